@@ -67,7 +67,15 @@ max = 54
 figure = "bench_candidates_per_event"
 min = 16
 
-# Outline at RTL freeze: 52% starting utilization, 1.4:1
+# Outline: the slot that the chip's floorplan holds for the block since
+# release 1.0, 2330.88 x 1666.98 um (52% starting utilization, 1.4:1). A
+# later revision may shrink within it, never grow.
 [[goal]]
 figure = "die_area_um2"
-max = 4121000
+max = 3885600
+
+# Power on the sustained workload, at most 85% of release 1.0's 28.54 mW,
+# of which 20.3 mW is the clock network and the flip-flops
+[[goal]]
+figure = "power_mw"
+max = 24.2
