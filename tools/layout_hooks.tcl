@@ -27,10 +27,12 @@ proc keep_nets_on_layers {nets layers} {
 # gcell edges over it and of those short of real tracks. laypnr prints
 # GRT-9010 only when the route ends over the capacity, and GRT-9038 for each
 # round, so the round's count stands only with GRT-9010; the final congestion
-# table must be read in every case, or the route counts as unread.
-proc global_route_overflow {report} {
+# table must be read in every case, or the route counts as unread. Further
+# options go to global_route: with -end_incremental the table counts the
+# rerouted nets against the tracks that the kept wires leave free.
+proc global_route_overflow {report args} {
   utl::teeStringBegin
-  global_route -allow_congestion -congestion_report_file $report -verbose
+  global_route -allow_congestion -congestion_report_file $report -verbose {*}$args
   set messages [utl::teeStringEnd]
   set over 0
   set short 0
