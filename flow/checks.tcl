@@ -74,3 +74,13 @@ proc check_supplies {args} {
     }
   }
 }
+
+# No gcell edge over the adjusted capacity at the end of a global route.
+# Further options go to the route, such as -end_incremental in the ECO.
+proc check_global_route {report stage args} {
+  lassign [global_route_overflow $report {*}$args] over short
+  utl::info FLW 701 "global route, $stage: $over gcell edges over the adjusted capacity, $short short of tracks"
+  if {$over > 0 || $short > 0} {
+    utl::error FLW 702 "global route, $stage, overflows on $over gcell edges, see $report"
+  }
+}

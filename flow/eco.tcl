@@ -284,7 +284,7 @@ proc route_changes {round {rerouted {}}} {
     }
   }
   utl::info FLW 907 "round $round: [llength $nets] nets routed again"
-  global_route -end_incremental
+  check_global_route $::reports/eco_congestion_$round.rpt "ECO round $round" -end_incremental
 
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $::reports/eco_drc_$round.rpt -verbose 1

@@ -42,14 +42,7 @@ file mkdir $reports
 # Detailed routing starts only from a global route with no edge over the
 # adjusted capacity, so the route is checked here and again once repair and
 # antenna diodes have changed it.
-proc check_global_route {reports stage} {
-  lassign [global_route_overflow $reports/route_congestion_$stage.rpt] over short
-  utl::info FLW 701 "global route, $stage: $over gcell edges over the adjusted capacity, $short short of tracks"
-  if {$over > 0 || $short > 0} {
-    utl::error FLW 702 "global route, $stage, overflows on $over gcell edges, see $reports/route_congestion_$stage.rpt"
-  }
-}
-check_global_route $reports placed
+check_global_route $reports/route_congestion_placed.rpt placed
 
 # Repair on global routes
 estimate_parasitics -global_routing
@@ -74,7 +67,7 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
-check_global_route $reports repaired
+check_global_route $reports/route_congestion_repaired.rpt repaired
 
 # Detailed routing
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \

@@ -122,7 +122,7 @@ eco-checks:
 	exit $$status
 
 # Each check against an input that it must refuse
-eco-check-tests:
+eco-check-tests: $(BUILD)/6_final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory eco-changes ECO_BASE_DEF=tests/cases/eco_changes_base.def \
 	  ECO_DEF=tests/cases/eco_changes_over.def ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
@@ -138,6 +138,11 @@ eco-check-tests:
 	$(MAKE) --no-print-directory eco-limits ECO_SDC_VIEWS=tests/cases/eco_limits_loose.sdc \
 	  ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
 	  && { echo "eco-limits passed 40 ps of hold uncertainty and a 1.0 ns limit"; status=1; }; \
+	mkdir -p $(ECO_BUILD)/check_tests; \
+	STAGE_IN=$(BUILD)/6_final.odb REPORT=$(ECO_BUILD)/check_tests/congestion.rpt \
+	  $(PNR_RUN) tests/cases/eco_route_overflow.tcl > $(ECO_BUILD)/check_tests/route_overflow.log 2>&1; \
+	grep -q 'FLW-0702' $(ECO_BUILD)/check_tests/route_overflow.log \
+	  || { echo "the ECO's route check passed an incremental route over the capacity"; status=1; }; \
 	test $$status = 0 && echo "eco-check-tests: every check refused its bad case"; \
 	exit $$status
 
