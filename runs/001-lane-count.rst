@@ -2,7 +2,7 @@ Lane count from the first synthesis
 ===================================
 
 The specification sets ``LANES`` to the allowed lane count whose synthesized
-cell count comes nearest 30,000. We synthesized the whole block (``make
+cell count comes nearest 30,000. The whole block was synthesized (``make
 lanes``) at the slow corner with the flow's synthesis settings: registers kept
 as written, clock gates kept, the kit LEF for the wire estimate.
 

@@ -18,9 +18,9 @@ With a bound of 0.1 ns the registers came within 130 ps (328 ps by the timer
 with derates), but the SRAMs were then balanced with the registers (1.85 to
 2.07 ns) and lost the advance that pays their input hold and the read path.
 
-We therefore take the SRAM clock pins off ``clk`` before the tree, build the
-register trees with a bound of 0.15 ns, and give the SRAMs a tree of their
-own behind a chain of buffers at the clock pin, which is made long enough
+The SRAM clock pins therefore leave ``clk`` before the tree, the
+register trees are built with a bound of 0.15 ns, and the SRAMs get a tree of
+their own behind a chain of buffers at the clock pin, which is made long enough
 for the advance.
 
 ========================  ==============  ==============

@@ -7,7 +7,7 @@ channel hung on a wire about 1.7 mm long that the south channel did not
 share, and the placement estimate priced that wire as if it ran on the upper
 layers.
 
-We moved the root of the SRAM tree west of the bank rows, halfway between
+The root of the SRAM tree moved west of the bank rows, halfway between
 the two channels, with a strong buffer at the clock pin taking the common
 wire. Routed low, that branch came out 0.19 ns early against the 0.40 ns
 planned; the routed wires of ``clkbuf_0_sram_clock`` carried 0.46 pF where

@@ -45,7 +45,7 @@ Written on its own, each unit gives the x finding only for the input stage,
 the merge sequencer and the emitter. A copy of the RTL with the three chains
 written as nested conditional expressions gives no x finding at all.
 
-We then ran the check with the unknowns of the reference kept free, so that
+The check then ran with the unknowns of the reference kept free, so that
 the netlist has to agree whatever an x holds, on 4 threads. The compare
 points are the 101 outputs, the 2,496 macro pins and the next state of 684
 registers of the reference (588 at ``d252d4c``).

@@ -5,9 +5,9 @@ At two lanes the input stage caps an event at 16 candidates, but the bank
 writer, merge sequencer, comparator array and emitter each kept 24 entries.
 Slots 16 to 23 of both arrival lists, their valid and turn flags, both kill
 vectors, the comparator entries and both emit buffers could never be
-written. Two mutants of run 012 survived there for that reason. We now
-derive the entry count once in ``hcm`` (16 at two lanes, 24 at three and
-six) and pass it down, with 4-bit indices and 5-bit counts at two lanes. The
+written. Two mutants of run 012 survived there for that reason. The entry
+count is now derived once in ``hcm`` (16 at two lanes, 24 at three and
+six) and passed down, with 4-bit indices and 5-bit counts at two lanes. The
 bank record keeps its 5-bit arrival index, zero-extended on write. The
 change is row C4 of the design review.
 

@@ -43,8 +43,8 @@ rounds change nothing.
 The last two edges went with the router's reserve. Metal3 now keeps 45% of
 its tracks for the detailed router (was 50%), and Metal4 and Metal5 keep 10%
 (was 15%). Run 010 routed clean in detail with 112 edges over the old
-reserve, so the detailed router needs less than that. We also found that the
-project's overflow count read the router's message of its last round, which
+reserve, so the detailed router needs less than that. The run also showed
+that the project's overflow count read the router's message of its last round, which
 it prints only while a round leaves overflow. A route that ended clean in a
 later round was reported with the count of the round before it. The count
 now comes from the closing message and the final congestion table.

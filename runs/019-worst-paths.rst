@@ -1,10 +1,10 @@
 Worst paths of the routed design
 ================================
 
-After runs 015 and 016 we read the ten worst setup endpoints of each path
+After runs 015 and 016 the ten worst setup endpoints of each path
 group at the slow corner and the ten worst hold endpoints at the fast
 corner, in the functional mode, on the final DEF with the final stage's
-extracted parasitics (``report_checks -group_path_count 10``). Sign-off's
+extracted parasitics, were read (``report_checks -group_path_count 10``). Sign-off's
 figures of the same layout are in run 020.
 
 Setup, ``clk`` group, slow corner::

@@ -57,7 +57,7 @@ candidates per event
 The hand-off views of both revisions were built in the same run, under
 ``build/hcm/handoff/`` and ``build/hcm_eco/handoff/``: GDS, LEF, Liberty at
 the slow, typical and fast corners, netlist, SPEF at each corner and SDC for
-each mode. We read the six SDC files: none sources another file, and the ECO
+each mode. The six SDC files were read: none sources another file, and the ECO
 revision's carry 60 ps of hold uncertainty and a 0.75 ns transition limit.
 The Liberty, LEF and netlist name the cell ``hcm``. Nothing is listed in
 ``signoff/pending``. The weaknesses that stay are listed in the README.
