@@ -269,6 +269,8 @@ module hcm #(
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     hcm_bank bank (
       .clk        (clk),
+      .rst_n      (main_rst_n),
+      .scan_en    (scan_en),
       .write_en   (bank_write_en[b]),
       .write_addr (bank_write_addr),
       .write_data (bank_write_data),
@@ -358,6 +360,18 @@ module hcm #(
     .entry_grade   (entry_grade),
     .entry_ids     (entry_ids)
   );
+
+  // The read registers load only in the cycle after their bank was read, so
+  // the comparator takes each one two cycles after its read: the candidate
+  // and three neighbours in the turn's cycle, the fourth neighbour in the next.
+  for (genvar b = 0; b < 4; b++) begin : gen_read_check
+    read_before_turn: assert property (@(posedge clk) disable iff (!main_rst_n)
+      turn_valid && (turn_bank == 2'(b) || (turn_present[0] && (turn_bank ^ 2'd1) == 2'(b))
+                     || (turn_present[1] && (turn_bank ^ 2'd3) == 2'(b)) || (turn_present[2] && (turn_bank ^ 2'd2) == 2'(b)))
+      |-> $past(bank_read_en[b], 2));
+    read_before_fourth: assert property (@(posedge clk) disable iff (!main_rst_n)
+      turn_valid && turn_present[3] && ~turn_bank == 2'(b) |-> $past(bank_read_en[b]));
+  end
 
   // emitter
   hcm_emit #(
