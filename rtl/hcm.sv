@@ -75,6 +75,7 @@ module hcm #(
   ) input_stage (
     .clk             (clk),
     .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
     .cand_valid      (cand_valid),
     .cand_frame      (cand_frame),
     .cand_event      (cand_event),

@@ -1,14 +1,16 @@
 // Candidate input stage at the west edge.
 // The 217 candidate pins are registered raw with nothing in front of the flops, because the bus
-// arrives late in the cycle. From the raw register we run our own 54-cycle event window, started
-// by the first cand_frame after reset, and decide in the same cycle whether a candidate is
-// accepted or dropped for parity, spacing or a full window. Later frames are only checked.
+// arrives late in the cycle. The cell, mask and stub flops sit behind clock gates that cand_valid
+// opens, so they hold the last candidate between candidates. From the raw register we run our own
+// 54-cycle event window, started by the first cand_frame after reset, and decide in the same cycle
+// whether a candidate is accepted or dropped for parity, spacing or a full window.
 module hcm_input #(
   parameter int LANES = 3,
   parameter int ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cand_valid,
   input  logic         cand_frame,
   input  logic         cand_event,
@@ -54,11 +56,38 @@ module hcm_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    raw_cell <= cand_cell;
-    raw_mask <= cand_mask;
-    raw_stub <= cand_stub;
+  // Candidate fields in eight gated groups of contiguous bus bits, so that each gate can sit by
+  // its own pins. The gates take cand_valid straight from the pin, because the bus leaves no time
+  // for logic ahead of the register.
+  localparam int BUS_BITS = 214;
+  localparam int GATES = 8;
+
+  logic [BUS_BITS-1:0] bus;
+  logic [BUS_BITS-1:0] raw_bus;
+
+  assign bus = {cand_stub, cand_mask, cand_cell};
+
+  for (genvar g = 0; g < GATES; g++) begin : gen_raw
+    localparam int LOW = g * BUS_BITS / GATES;
+    localparam int HIGH = (g + 1) * BUS_BITS / GATES - 1;
+
+    logic raw_clk;
+
+    hcm_clock_gate gate (
+      .clk         (clk),
+      .enable      (cand_valid),
+      .test_enable (scan_en),
+      .gated_clk   (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      raw_bus[HIGH:LOW] <= bus[HIGH:LOW];
+    end
   end
+
+  assign raw_cell = raw_bus[9:0];
+  assign raw_mask = raw_bus[15:10];
+  assign raw_stub = raw_bus[BUS_BITS-1:16];
 
   // window state
   logic                  started;
