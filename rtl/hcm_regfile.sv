@@ -2,7 +2,8 @@
 // Accesses come one at a time from the register port as a one-cycle request, and the read data
 // is the combinational view of the addressed register in that cycle. Every register word has its
 // own clock gate, opened by a write to its address, so its flops take the write data without a
-// hold multiplexer. Counters saturate and any write clears them.
+// hold multiplexer. Counters saturate and any write clears them, and each has a gate that opens
+// only when it counts or is cleared.
 module hcm_regfile
   import hcm_defaults_pkg::*;
 #(
@@ -204,13 +205,28 @@ module hcm_regfile
   assign increment[9] = cnt_survivor;
   assign increment[10] = cnt_event;
 
+  // A counter's gate opens for a clear or a count below saturation, and a clear wins.
   for (genvar n = 0; n < COUNTERS; n++) begin : gen_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clear;
+    logic count;
+    logic counter_clk;
+
+    assign clear = write & (acc_addr == 8'(8 + n));
+    assign count = increment[n] & (counter[n] != 16'hFFFF);
+
+    hcm_clock_gate counter_gate (
+      .clk        (clk),
+      .enable     (clear | count),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[n] <= '0;
-      end else if (write & (acc_addr == 8'(8 + n))) begin
+      end else if (clear) begin
         counter[n] <= '0;
-      end else if (increment[n] & (counter[n] != 16'hFFFF)) begin
+      end else begin
         counter[n] <= counter[n] + 16'd1;
       end
     end
