@@ -3,7 +3,8 @@
 // curvature and phi0, and then sum the weighted squared residuals, which are graded against the
 // thresholds while the fitted cell is checked against the seed cell. LANES stubs go through per
 // cycle, so a pass takes 6 / LANES cycles, and the candidate's own fields wait in slot registers
-// that move once per candidate spacing.
+// that move once per candidate spacing. Each stage of the lanes and sums is clocked only in the
+// cycles that the live line gives its pass.
 module hcm_filter #(
   parameter int LANES = 3
 ) (
@@ -50,7 +51,14 @@ module hcm_filter #(
   localparam int CHI_FIRST = GROUPS + 5;
   localparam int GRADE_CYCLE = 2 * GROUPS + 5;
   localparam int DEPTH = 2 * GROUPS + 6;
-  localparam int LANE_LAST = 2 * GROUPS + 3;
+
+  // Each lane stage loads in the GROUPS cycles of its pass, starting at these. The first-pass
+  // partial sums load in the GROUPS-1 cycles from cycle 2, and the last one is added in SUM_CYCLE.
+  localparam int OPERAND_CYCLE = 0;
+  localparam int PRODUCT_CYCLE = 1;
+  localparam int PARTIAL_CYCLE = 2;
+  localparam int RESIDUAL_CYCLE = PASS2_CYCLE + 1;
+  localparam int WEIGHTED_CYCLE = WEIGHT_CYCLE + 1;
 
   // slots read by each step
   localparam int GEOMETRY_SLOT = GROUPS / SPACING;
@@ -249,9 +257,20 @@ module hcm_filter #(
   logic [21:0]        weighted_square [LANES];
   logic signed [23:0] curvature;
   logic signed [19:0] phi0;
-  logic               lane_enable;
+  logic               operand_enable;
+  logic               product_enable;
+  logic               pass2_enable;
+  logic               residual_enable;
+  logic               square_enable;
+  logic               weighted_enable;
 
-  assign lane_enable = |live[LANE_LAST:0];
+  // stage enables
+  assign operand_enable = |live[OPERAND_CYCLE +: GROUPS];
+  assign product_enable = |live[PRODUCT_CYCLE +: GROUPS];
+  assign pass2_enable = |live[PASS2_CYCLE +: GROUPS];
+  assign residual_enable = |live[RESIDUAL_CYCLE +: GROUPS];
+  assign square_enable = |live[WEIGHT_CYCLE +: GROUPS];
+  assign weighted_enable = |live[WEIGHTED_CYCLE +: GROUPS];
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     logic [GROUPS*8*16-1:0] coef_q_set;
@@ -304,7 +323,12 @@ module hcm_filter #(
     ) lane (
       .clk            (clk),
       .scan_en        (scan_en),
-      .lane_enable    (lane_enable),
+      .operand_enable (operand_enable),
+      .product_enable (product_enable),
+      .pass2_enable   (pass2_enable),
+      .residual_enable(residual_enable),
+      .square_enable  (square_enable),
+      .weighted_enable(weighted_enable),
       .coef_q_set     (coef_q_set),
       .coef_p_set     (coef_p_set),
       .weight_set     (weight_set),
@@ -331,7 +355,7 @@ module hcm_filter #(
   logic               pass1_restart;
   logic               pass2_restart;
 
-  assign pass1_restart = live[2];
+  assign pass1_restart = live[PARTIAL_CYCLE];
   assign pass2_restart = live[CHI_FIRST];
 
   always_comb begin
@@ -349,13 +373,32 @@ module hcm_filter #(
     assign partial_q = '0;
     assign partial_p = '0;
   end else begin : gen_partial
-    always_ff @(posedge clk) begin
+    logic partial_clk;
+
+    hcm_clock_gate partial_gate (
+      .clk        (clk),
+      .enable     (|live[PARTIAL_CYCLE +: GROUPS-1]),
+      .test_enable(scan_en),
+      .gated_clk  (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
       partial_q <= sum_q;
       partial_p <= sum_p;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The chi-square holds after its last term until the grade is taken.
+  logic chi_clk;
+
+  hcm_clock_gate chi_gate (
+    .clk        (clk),
+    .enable     (|live[CHI_FIRST +: GROUPS]),
+    .test_enable(scan_en),
+    .gated_clk  (chi_clk)
+  );
+
+  always_ff @(posedge chi_clk) begin
     chi_square <= sum_square;
   end
 
