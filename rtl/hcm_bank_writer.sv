@@ -99,8 +99,18 @@ module hcm_bank_writer #(
     end
   end
 
-  // The record keeps its five-bit arrival index field at every lane count.
-  always_ff @(posedge clk) begin
+  // Address and record load with the append, together with bank_write_en, and hold until the
+  // next one. The record keeps its five-bit arrival index field at every lane count.
+  logic write_clk;
+
+  hcm_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (append_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     bank_write_addr <= {fit_parity, fit_cell[9:6], fit_cell[4:1]};
     bank_write_data <= {1'b0, 5'(append_index), fit_grade, fit_mask, fit_ids};
   end
