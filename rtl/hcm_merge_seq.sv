@@ -1,11 +1,13 @@
 // Merge sequencer.
 // When an event's window closes, each of its candidates gets one turn of two
-// cycles, in which its own cell and its four forward neighbours are read from
-// the banks. The next turn goes to the oldest unturned backward neighbour of
-// the oldest candidate that is not yet final, else to that candidate, else to
-// the oldest candidate without a turn, so a turn is issued every second cycle.
-// A candidate is final once it and its present backward neighbours have had
-// their turns. The final count reaches the emitter in step with the kills.
+// cycles, in which its own cell and those of its four forward neighbours that
+// are in the arrival list are read from the banks. The next turn goes to the
+// oldest unturned backward neighbour of the oldest candidate that is not yet
+// final, else to that candidate, else to the oldest candidate without a turn,
+// so a turn is issued every second cycle. A candidate is final once it and its
+// present backward neighbours have had their turns. The final count reaches
+// the emitter in step with the kills. Each pipeline register loads only in the
+// cycle of its stage's valid bit, behind its own clock gate.
 
 module hcm_merge_seq #(
   parameter int ENTRIES = 24,
@@ -14,6 +16,7 @@ module hcm_merge_seq #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // arrival lists
   input  logic [1:0][ENTRIES-1:0][9:0] list_cell,
@@ -232,11 +235,6 @@ module hcm_merge_seq #(
     if (!rst_n) begin
       active <= 1'b0;
       decide_phase <= 1'b0;
-      turn_flags <= '0;
-      issued <= '0;
-      oldest <= '0;
-      oldest_backward <= '0;
-      next_backward <= '0;
     end else begin
       decide_phase <= close_valid ? 1'b0 : !decide_phase;
 
@@ -245,12 +243,50 @@ module hcm_merge_seq #(
       end else if (close_valid) begin
         active <= count != '0;
       end
+    end
+  end
 
+  // turn flags, one gate per parity
+  for (genvar parity = 0; parity < 2; parity++) begin : gen_flags
+    logic               flag_clk;
+    logic [ENTRIES-1:0] flags;
+
+    hcm_clock_gate flag_gate (
+      .clk         (clk),
+      .enable      (turn_go && merge_parity == 1'(parity)),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else if (turn_go && merge_parity == 1'(parity)) begin
+        flags <= last_turn ? '0 : turned | pick;
+      end
+    end
+
+    assign turn_flags[parity] = flags;
+  end
+
+  // turn and final counts
+  logic count_clk;
+
+  hcm_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (turn_go || oldest_final),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '0;
+      oldest <= '0;
+    end else begin
       if (last_turn) begin
-        turn_flags[merge_parity] <= '0;
         issued <= '0;
       end else if (turn_go) begin
-        turn_flags[merge_parity] <= turned | pick;
         issued <= issued + COUNT_BITS'(1);
       end
 
@@ -259,14 +295,29 @@ module hcm_merge_seq #(
       end else if (oldest_final) begin
         oldest <= oldest + INDEX_BITS'(1);
       end
+    end
+  end
 
-      if (!running) begin
-        oldest_backward <= backward_of(preload_first);
-        next_backward <= backward_of(preload_second);
-      end else if (oldest_final) begin
-        oldest_backward <= next_backward;
-        next_backward <= backward_of(after_next_cell);
-      end
+  // backward search
+  logic backward_clk;
+
+  hcm_clock_gate backward_gate (
+    .clk         (clk),
+    .enable      (!running || oldest_final),
+    .test_enable (scan_en),
+    .gated_clk   (backward_clk)
+  );
+
+  always_ff @(posedge backward_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_backward <= '0;
+      next_backward <= '0;
+    end else if (!running) begin
+      oldest_backward <= backward_of(preload_first);
+      next_backward <= backward_of(preload_second);
+    end else if (oldest_final) begin
+      oldest_backward <= next_backward;
+      next_backward <= backward_of(after_next_cell);
     end
   end
 
@@ -278,24 +329,39 @@ module hcm_merge_seq #(
   logic [9:0]               issue_cell;
   logic [2:0]               issue_pattern;
   neighbours_t              issue_forward;
+  logic [3:0]               issue_present;
   logic [1:0]               issue_bank;
   logic [3:0][8:0]          first_addr;
   logic [3:0]               first_en;
+  logic                     issue_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_last <= 1'b0;
-      issue_onehot <= '0;
     end else begin
       issue_valid <= turn_go;
       issue_last <= last_turn;
-      issue_onehot <= turn_go ? pick : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    issue_parity <= merge_parity;
+  // The selected candidate is held between turns, so the selects and
+  // compares below stay quiet while no turn is issued.
+  hcm_clock_gate issue_gate (
+    .clk         (clk),
+    .enable      (turn_go),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_onehot <= '0;
+      issue_parity <= 1'b0;
+    end else begin
+      issue_onehot <= pick;
+      issue_parity <= merge_parity;
+    end
   end
 
   assign issue_cell = select_cell(issue_onehot, cells);
@@ -303,6 +369,18 @@ module hcm_merge_seq #(
 
   assign issue_forward = forward_of(issue_cell);
   assign issue_bank = {issue_cell[5], issue_cell[0]};
+
+  // Forward neighbours in the arrival list. The list of the merge parity
+  // does not change during a merge, so this is what the read cycle sees.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [ENTRIES-1:0] hit;
+      for (int j = 0; j < ENTRIES; j++) begin
+        hit[j] = present[j] && cells[j] == issue_forward.location[r];
+      end
+      issue_present[r] = issue_forward.exists[r] && |hit;
+    end
+  end
 
   // First read cycle: the candidate on its own bank, (q,p+1) on the bank with
   // p[0] flipped, (q+1,p) with q[0] flipped and (q+1,p-1) with both flipped.
@@ -315,15 +393,15 @@ module hcm_merge_seq #(
         end
         2'd1: begin
           first_addr[b] = address_of(issue_parity, issue_forward.location[0][9:6], issue_forward.location[0][4:1]);
-          first_en[b] = issue_valid && issue_forward.exists[0];
+          first_en[b] = issue_valid && issue_present[0];
         end
         2'd2: begin
           first_addr[b] = address_of(issue_parity, issue_forward.location[2][9:6], issue_forward.location[2][4:1]);
-          first_en[b] = issue_valid && issue_forward.exists[2];
+          first_en[b] = issue_valid && issue_present[2];
         end
         default: begin
           first_addr[b] = address_of(issue_parity, issue_forward.location[1][9:6], issue_forward.location[1][4:1]);
-          first_en[b] = issue_valid && issue_forward.exists[1];
+          first_en[b] = issue_valid && issue_present[1];
         end
       endcase
     end
@@ -333,36 +411,55 @@ module hcm_merge_seq #(
   logic       second_en;
   logic [1:0] second_bank;
   logic [8:0] second_addr;
+  logic [3:0] read_request;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_request[b] = first_en[b] || (second_en && second_bank == 2'(b));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_en <= 1'b0;
       bank_read_en <= '0;
     end else begin
-      second_en <= issue_valid && issue_forward.exists[3];
-      for (int b = 0; b < 4; b++) begin
-        bank_read_en[b] <= first_en[b] || (second_en && second_bank == 2'(b));
-      end
+      second_en <= issue_valid && issue_present[3];
+      bank_read_en <= read_request;
     end
   end
 
-  always_ff @(posedge clk) begin
-    second_bank <= ~issue_bank;
-    second_addr <= address_of(issue_parity, issue_forward.location[3][9:6], issue_forward.location[3][4:1]);
-    for (int b = 0; b < 4; b++) begin
-      bank_read_addr[b] <= second_en && second_bank == 2'(b) ? second_addr : first_addr[b];
+  // Read addresses, one gate per bank. The gate opens in every issue cycle
+  // rather than only for a read, because the presence compare in the read
+  // request is too deep to reach the gate's latch in time. An address loaded
+  // for a bank that is not read is never used.
+  for (genvar b = 0; b < 4; b++) begin : gen_read_addr
+    logic       address_clk;
+    logic [8:0] address;
+
+    hcm_clock_gate address_gate (
+      .clk         (clk),
+      .enable      (issue_valid || (second_en && second_bank == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= second_en && second_bank == 2'(b) ? second_addr : first_addr[b];
     end
+
+    assign bank_read_addr[b] = address;
   end
 
-  // first read cycle: presence of the forward neighbours in the arrival list
+  // first read cycle
   logic        read_valid;
   logic        read_last;
   logic        read_parity;
   logic [9:0]  read_cell;
   logic [2:0]  read_pattern;
   logic [1:0]  read_bank;
-  neighbours_t read_forward;
   logic [3:0]  read_present;
+  logic        read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,22 +471,21 @@ module hcm_merge_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    second_bank <= ~issue_bank;
+    second_addr <= address_of(issue_parity, issue_forward.location[3][9:6], issue_forward.location[3][4:1]);
     read_parity <= issue_parity;
     read_cell <= issue_cell;
     read_pattern <= issue_pattern;
     read_bank <= issue_bank;
-    read_forward <= issue_forward;
-  end
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      logic [ENTRIES-1:0] hit;
-      for (int j = 0; j < ENTRIES; j++) begin
-        hit[j] = present[j] && cells[j] == read_forward.location[r];
-      end
-      read_present[r] = read_forward.exists[r] && |hit;
-    end
+    read_present <= issue_present;
   end
 
   // second read cycle
@@ -399,6 +495,8 @@ module hcm_merge_seq #(
   logic [2:0]  hold_pattern;
   logic [1:0]  hold_bank;
   logic [3:0]  hold_present;
+  logic        hold_clk;
+  logic        turn_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -414,12 +512,29 @@ module hcm_merge_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate hold_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     hold_parity <= read_parity;
     hold_cell <= read_cell;
     hold_pattern <= read_pattern;
     hold_bank <= read_bank;
     hold_present <= read_present;
+  end
+
+  hcm_clock_gate turn_gate (
+    .clk         (clk),
+    .enable      (hold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
     turn_parity <= hold_parity;
     turn_cell <= hold_cell;
     turn_pattern <= hold_pattern;
@@ -457,6 +572,19 @@ module hcm_merge_seq #(
   always_ff @(posedge clk) begin
     open_parity <= merge_parity;
     open_count <= count;
+  end
+
+  // The delay line shifts only while a valid bit is in it.
+  logic final_clk;
+
+  hcm_clock_gate final_gate (
+    .clk         (clk),
+    .enable      (running || |final_delay_valid[FINAL_DELAY-2:0]),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
     final_delay_parity <= {final_delay_parity[FINAL_DELAY-2:0], merge_parity};
     final_delay_count <= {final_delay_count[FINAL_DELAY-2:0], final_now};
   end
@@ -468,5 +596,8 @@ module hcm_merge_seq #(
   // A full event needs at most 48 cycles of turns and three to drain, well
   // inside the 54-cycle window, so a close never meets a merge in progress.
   close_finds_idle: assert property (@(posedge clk) disable iff (!rst_n) !(close_valid && (active || drain)));
+
+  // Presence is taken in the issue cycle and used in the read cycle.
+  list_fixed_for_read: assert property (@(posedge clk) disable iff (!rst_n) issue_valid |=> $stable(present) && $stable(cells));
 
 endmodule
