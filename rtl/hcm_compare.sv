@@ -4,6 +4,8 @@
 // Two present neighbours overlap when they share at least merge_shared stubs,
 // and the worse of an overlapping pair is set in the kill vector of the
 // event's parity. The candidate's own record leaves here for the emit buffer.
+// The held record and the lane results load once a turn, and a kill vector
+// takes the clock only when it is set or cleared.
 
 module hcm_compare #(
   parameter int ENTRIES = 24,
@@ -11,6 +13,7 @@ module hcm_compare #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // bank read registers
   input  logic [3:0][63:0]        read_data,
@@ -97,6 +100,7 @@ module hcm_compare #(
   logic [2:0][2:0]            lane_shared;
   logic [2:0]                 lane_worse;
   logic [2:0][INDEX_BITS-1:0] lane_tag;
+  logic                       held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,8 +114,15 @@ module hcm_compare #(
     end
   end
 
+  hcm_clock_gate held_gate (
+    .clk         (clk),
+    .enable      (turn_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
   // A tag is always below ENTRIES, so only its low INDEX_BITS are kept.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     held_parity <= turn_parity;
     held_index <= INDEX_BITS'(candidate.tag);
     held_cell <= turn_cell;
@@ -144,6 +155,7 @@ module hcm_compare #(
   logic [2:0]            fourth_shared;
   logic                  fourth_worse;
   logic [INDEX_BITS-1:0] fourth_tag;
+  logic                  fourth_clk;
 
   assign fourth = read_data[~held_bank][62:0];
 
@@ -155,7 +167,14 @@ module hcm_compare #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate fourth_gate (
+    .clk         (clk),
+    .enable      (held_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fourth_clk)
+  );
+
+  always_ff @(posedge fourth_clk) begin
     fourth_parity <= held_parity;
     fourth_index <= held_index;
     fourth_shared <= shared_stubs(held_mask, held_ids, fourth.mask, fourth.ids);
@@ -191,14 +210,31 @@ module hcm_compare #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kill_vector <= '0;
-    end else begin
-      for (int parity = 0; parity < 2; parity++) begin
-        kill_vector[parity] <= (kill_clear[parity] ? '0 : kill_vector[parity]) | kill_set[parity];
+  // kill vectors, one gate per parity
+  for (genvar parity = 0; parity < 2; parity++) begin : gen_kill
+    logic               set_any;
+    logic               kill_clk;
+    logic [ENTRIES-1:0] kills;
+
+    // Every overlap sets a bit, so the overlaps give the enable without an OR over the set vector.
+    assign set_any = (|lane_overlap && held_parity == 1'(parity)) || (fourth_overlap && fourth_parity == 1'(parity));
+
+    hcm_clock_gate kill_gate (
+      .clk         (clk),
+      .enable      (kill_clear[parity] || set_any),
+      .test_enable (scan_en),
+      .gated_clk   (kill_clk)
+    );
+
+    always_ff @(posedge kill_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kills <= '0;
+      end else begin
+        kills <= (kill_clear[parity] ? '0 : kills) | kill_set[parity];
       end
     end
+
+    assign kill_vector[parity] = kills;
   end
 
 endmodule
