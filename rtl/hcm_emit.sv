@@ -3,7 +3,8 @@
 // parity. The emitter walks the oldest open event in arrival order, one
 // candidate a cycle and only as far as the final count allows, sends the
 // survivors, skips and counts the killed ones, and closes every event with a
-// separate end word. The output register sits at the east edge.
+// separate end word. The output register sits at the east edge and takes
+// the clock only for a word and for the idle word that follows one.
 
 module hcm_emit #(
   parameter int ENTRIES = 24,
@@ -64,6 +65,12 @@ module hcm_emit #(
 
   // emit buffers, one clock gate per entry
   for (genvar parity = 0; parity < 2; parity++) begin : gen_buffer
+    entry_t parity_in;
+
+    // The buffer of the other parity sees a quiet bus while an event merges,
+    // to save the data-pin power of its flip-flops.
+    assign parity_in = entry_parity == 1'(parity) ? entry_in : '0;
+
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
       logic   load;
       logic   entry_clk;
@@ -79,7 +86,7 @@ module hcm_emit #(
       );
 
       always_ff @(posedge entry_clk) begin
-        stored <= entry_in;
+        stored <= parity_in;
       end
 
       assign buffer[parity][entry] = stored;
@@ -168,8 +175,18 @@ module hcm_emit #(
     end
   end
 
-  // output register and count pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Output register. An idle word is all zero, so the register can hold
+  // from the second idle cycle on.
+  logic output_clk;
+
+  hcm_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (send || at_end || surv_valid || surv_last),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       surv_valid <= 1'b0;
       surv_last <= 1'b0;
@@ -178,10 +195,6 @@ module hcm_emit #(
       surv_pattern <= '0;
       surv_grade <= '0;
       surv_stub_id <= '0;
-      cnt_kill <= 1'b0;
-      cnt_survivor <= 1'b0;
-      cnt_event <= 1'b0;
-      kill_clear <= '0;
     end else begin
       surv_valid <= send;
       surv_last <= at_end;
@@ -190,6 +203,17 @@ module hcm_emit #(
       surv_pattern <= send ? chosen.pattern : '0;
       surv_grade <= send ? chosen.grade : '0;
       surv_stub_id <= send ? chosen.ids : '0;
+    end
+  end
+
+  // count pulses and kill clears
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_kill <= 1'b0;
+      cnt_survivor <= 1'b0;
+      cnt_event <= 1'b0;
+      kill_clear <= '0;
+    end else begin
       cnt_kill <= skip;
       cnt_survivor <= send;
       cnt_event <= at_end;
@@ -201,5 +225,9 @@ module hcm_emit #(
 
   // an event of one parity is closed before the next of that parity opens
   open_finds_closed: assert property (@(posedge clk) disable iff (!rst_n) !(open_valid && event_open[open_parity]));
+
+  // a closed output gate holds the zeros of an idle word
+  idle_word_zero: assert property (@(posedge clk) disable iff (!rst_n)
+                                   !surv_valid && !surv_last |-> {surv_event, surv_cell, surv_pattern, surv_grade, surv_stub_id} == '0);
 
 endmodule
