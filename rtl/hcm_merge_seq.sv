@@ -261,7 +261,7 @@ module hcm_merge_seq #(
     always_ff @(posedge flag_clk or negedge rst_n) begin
       if (!rst_n) begin
         flags <= '0;
-      end else if (turn_go && merge_parity == 1'(parity)) begin
+      end else begin
         flags <= last_turn ? '0 : turned | pick;
       end
     end
@@ -315,7 +315,7 @@ module hcm_merge_seq #(
     end else if (!running) begin
       oldest_backward <= backward_of(preload_first);
       next_backward <= backward_of(preload_second);
-    end else if (oldest_final) begin
+    end else begin
       oldest_backward <= next_backward;
       next_backward <= backward_of(after_next_cell);
     end
