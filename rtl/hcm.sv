@@ -300,6 +300,7 @@ module hcm #(
   ) merge_seq (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .scan_en        (scan_en),
     .list_cell      (list_cell),
     .list_pattern   (list_pattern),
     .list_count     (list_count),
@@ -343,6 +344,7 @@ module hcm #(
   ) compare (
     .clk           (clk),
     .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
     .read_data     (bank_read_data),
     .turn_valid    (turn_valid),
     .turn_parity   (turn_parity),
