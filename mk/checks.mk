@@ -99,3 +99,4 @@ own-checks:
 ci-checks: $(BUILD)/3_place.odb
 	@$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/3_place.def
+	@$(MAKE) --no-print-directory power-report-test
