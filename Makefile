@@ -71,7 +71,7 @@ define layout_stage
 	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 endef
 
-LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl
+LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/rc.tcl
 
 .PHONY: synth floorplan place picture equivalence lanes clean
 

@@ -55,7 +55,7 @@ foreach mode $modes {
 }
 set_scene func_slow
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # Worst slack and total negative slack of every scene, one line each

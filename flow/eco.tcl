@@ -15,30 +15,6 @@ foreach mode $modes {
   write_sdc -mode $mode $final/$::env(DESIGN)_$mode.sdc
 }
 
-# Via resistance
-# setRC.tcl gives every via from Metal1 up 2 ohm (set_layer_rc -via), a tenth
-# of the 20 ohm of the technology LEF, and the extraction takes the value
-# from there. On nets with many vias the slews then read up to 0.4 ns low
-# against sign-off, which is too much under a 0.75 ns limit, so the cut
-# layers get the LEF's values back before anything is estimated.
-set lef [open $::env(TECH_LEF)]
-set layer ""
-foreach line [split [read $lef] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-    continue
-  }
-  if {[regexp {^END\s} $line]} {
-    set layer ""
-  }
-  set tech_layer [expr {$layer == "" ? "NULL" : [[ord::get_db_tech] findLayer $layer]}]
-  if {$tech_layer != "NULL" && [$tech_layer getType] == "CUT" &&
-      [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    $tech_layer setResistance $ohms
-    utl::info FLW 901 "$layer: $ohms ohm a cut"
-  }
-}
-close $lef
-
 # Parasitics
 # One extraction with the kit's rules, read 12% higher at the slow corner and
 # 12% lower at the fast one, as sign-off reads it

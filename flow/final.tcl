@@ -38,6 +38,12 @@ foreach scene [get_scenes] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 foreach scene {func_slow func_fast} {
+  with_output_to_variable text {report_check_types -max_slew -max_count 1 -scenes $scene -digits 3}
+  lassign {none 0 0} pin limit slew
+  regexp {\n(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $text -> pin limit slew
+  utl::info FLW 806 [format "%s worst slew %.3f ns (limit %.3f) at %s" $scene $slew $limit $pin]
+}
+foreach scene {func_slow func_fast} {
   set worst [get_property [lindex [find_timing_paths -path_delay min -to [sram_input_pins] -scenes $scene] 0] slack]
   utl::info FLW 803 [format "%s worst hold slack into the SRAMs %.3f ns" $scene $worst]
 }

@@ -54,4 +54,4 @@ proc read_constraints {} {
 }
 read_constraints
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl

@@ -14,7 +14,7 @@ if {$::env(VIEW) == "lef"} {
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC)] $::env(DESIGN)_func.sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min

@@ -11,7 +11,7 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 export FAST_LIBS SRAM_GDS LAYOUT_HOOKS
 
 BACKEND_INPUTS := $(INPUTS) $(patsubst /%,$(STAMPS)/kit/%.md5,$(FAST_LIBS))
-BACKEND_SCRIPTS := flow/corners.tcl flow/checks.tcl $(LAYOUT_HOOKS)
+BACKEND_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/rc.tcl $(LAYOUT_HOOKS)
 FINAL := $(BUILD)/final
 HANDOFF := $(BUILD)/handoff
 

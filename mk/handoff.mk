@@ -36,7 +36,7 @@ $(2)/extraction/report.json: $(3)/$(1).gds
 $(2)/$(1)_%.spef: $(2)/extraction/report.json
 	cp $(2)/extraction/parasitics/$$*.spef $$@
 
-$(2)/$(1)_%.lib: $(2)/$(1)_%.spef $(4) flow/views.tcl
+$(2)/$(1)_%.lib: $(2)/$(1)_%.spef $(4) flow/views.tcl flow/rc.tcl
 	$$(call layout_stage,$(4),flow/views.tcl,DESIGN=$(1) SDC=$(6) VIEW=liberty CORNER=$$* \
 	  CORNER_LIBS="$$(call corner_libs,$$*)" SPEF=$$< HANDOFF=$(2))
 
