@@ -58,6 +58,36 @@ set_scene func_slow
 source flow/rc.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
+# Buffers and inverters that no longer drive anything, taken out from the
+# loads back to the root
+proc remove_unloaded {cells} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set left {}
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $cell
+        if {$net != "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        set removed 1
+      } else {
+        lappend left $cell
+      }
+    }
+    set cells $left
+  }
+  if {[llength $cells] > 0} {
+    utl::info FLW 611 "[llength $cells] cells stay, since they drive other loads too"
+  }
+}
+
 # Worst slack and total negative slack of every scene, one line each
 proc report_scenes {stage} {
   foreach scene [get_scenes] {

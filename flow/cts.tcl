@@ -22,36 +22,6 @@ foreach blockage [$block getBlockages] {
 utl::info FLW 608 "$hardened placement blockages over the gaps between macros made hard"
 detailed_placement
 
-# Buffers and inverters that no longer drive anything, taken out from the
-# loads back to the root
-proc remove_unloaded {cells} {
-  set removed 1
-  while {$removed} {
-    set removed 0
-    set left {}
-    foreach cell $cells {
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-        odb::dbInst_destroy $cell
-        if {$net != "NULL"} {
-          odb::dbNet_destroy $net
-        }
-        set removed 1
-      } else {
-        lappend left $cell
-      }
-    }
-    set cells $left
-  }
-  if {[llength $cells] > 0} {
-    utl::info FLW 611 "[llength $cells] cells stay, since they drive other loads too"
-  }
-}
-
 # Port buffers
 # Every port that switches needs a buffer of its own between it and the
 # logic. Synthesis puts none there and repairs added only some, so each port
@@ -63,58 +33,6 @@ foreach bterm $unbuffered {
     -buffer_name port_buffer -net_name port_net
 }
 utl::info FLW 612 "[llength $unbuffered] ports got a buffer"
-
-# Reset distribution
-# Repairs at placement buffered each reset net piece by piece, as long wires
-# broke the slew limit, which left chains of up to 19 buffers between the
-# reset synchronizer and the farthest registers, and every later repair made
-# them longer. Each reset that is not a tie goes back to its root net and is
-# buffered there again as one tree.
-set roots [dict create]
-set on_the_way [dict create]
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm RESET_B]
-  if {$pin == "NULL" || [$pin getNet] == "NULL"} {
-    continue
-  }
-  set net [$pin getNet]
-  set inverted 0
-  set path {}
-  while {[set driver [$net getFirstOutput]] != "NULL"} {
-    set cell [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
-      break
-    }
-    lappend path $cell
-    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$cell getMaster] getName]]}]
-    set net [[$cell findITerm A] getNet]
-  }
-  if {$driver == "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] || $inverted} {
-    continue
-  }
-  dict lappend roots [$net getName] $pin
-  foreach cell $path {
-    dict set on_the_way [$cell getName] $cell
-  }
-}
-dict for {name pins} $roots {
-  if {[llength $pins] <= 8} {
-    continue
-  }
-  set root [$block findNet $name]
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $root
-  }
-}
-remove_unloaded [dict values $on_the_way]
-dict for {name pins} $roots {
-  if {[llength $pins] > 8} {
-    set root [$block findNet $name]
-    utl::info FLW 609 "reset net $name rebuilt as one tree over [llength $pins] reset pins"
-    rsz::fully_rebuffer [timer_pin [$root getFirstOutput]]
-  }
-}
 
 # Tie cells
 # Placement also buffered the tie nets, so one tie cell drove the reset pins

@@ -47,6 +47,34 @@ foreach scene {func_slow func_fast} {
   set worst [get_property [lindex [find_timing_paths -path_delay min -to [sram_input_pins] -scenes $scene] 0] slack]
   utl::info FLW 803 [format "%s worst hold slack into the SRAMs %.3f ns" $scene $worst]
 }
+
+# Recovery and removal, and the reset trees
+set async_pins [all_registers -async_pins]
+foreach scene {func_slow func_fast} {
+  set recovery [lindex [find_timing_paths -path_delay max -to $async_pins -scenes $scene] 0]
+  set removal [lindex [find_timing_paths -path_delay min -to $async_pins -scenes $scene] 0]
+  utl::info FLW 804 [format "%s recovery %.3f ns at %s, removal %.3f ns at %s" $scene \
+    [get_property $recovery slack] [get_full_name [get_property $recovery endpoint]] \
+    [get_property $removal slack] [get_full_name [get_property $removal endpoint]]]
+}
+set reset_cells [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^reset_(tree|repeater)_}]
+set worst 0.0
+set depth 0
+foreach name $reset_cells {
+  set inst [$block findInst $name]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set worst [expr {max($worst, [get_property [timer_pin $iterm] slew_max])}]
+  }
+  set stages 1
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver != "NULL" && [regexp {^reset_(tree|repeater)_} [[$driver getInst] getName]]} {
+    incr stages
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set depth [expr {max($depth, $stages)}]
+}
+utl::info FLW 805 [format "reset trees: %d buffers, at most %d deep, worst slew %.3f ns" [llength $reset_cells] $depth $worst]
+
 report_clock_skew
 report_design_area
 utl::info FLW 801 [format "cell area %.0f um2" [cell_area]]

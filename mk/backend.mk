@@ -15,16 +15,21 @@ BACKEND_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/rc.tcl $(LAYOUT_HOOKS)
 FINAL := $(BUILD)/final
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: cts route final gds signoff handoff
+.PHONY: reset cts route final gds signoff handoff
 
+reset: $(BUILD)/3_2_reset.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(FINAL)/$(DESIGN).gds
 
+# Reset trees from the synchronizers
+$(BUILD)/3_2_reset.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/3_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/reset.tcl)
+	$(call layout_stage,$(BUILD)/3_place.odb,flow/reset.tcl)
+
 # Clock trees and timing repair in every mode
-$(BUILD)/4_cts.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/3_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl)
-	$(call layout_stage,$(BUILD)/3_place.odb,flow/cts.tcl)
+$(BUILD)/4_cts.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/3_2_reset.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl)
+	$(call layout_stage,$(BUILD)/3_2_reset.odb,flow/cts.tcl)
 
 # Global and detailed routing, antennas, fill
 $(BUILD)/5_route.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/4_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/route.tcl)
