@@ -197,6 +197,42 @@ foreach inst $read_registers {
 write_db [file dirname $::env(STAGE_OUT)]/3_1_global.odb
 write_def [file dirname $::env(STAGE_OUT)]/3_1_global.def
 
+# Clock gates at their registers
+# Global placement leaves a gate where the pull of its enable logic and the
+# clock net ends, often hundreds of microns from the registers it drives.
+# Each gate goes to the centroid of its loads, so that the gated net is short
+# and the tree below it stays local. Detailed placement legalizes it.
+set gates 0
+set moved 0.0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output == "NULL" || [$output getNet] == "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {round($sum_x / $loads - [$box dx] / 2.0)}]
+  set y [expr {round($sum_y / $loads - [$box dy] / 2.0)}]
+  set moved [expr {$moved + [microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]}]
+  $inst setLocation $x $y
+  incr gates
+}
+utl::info FLW 406 [format "%d clock gates moved to the centroid of their registers, %.0f um on average" \
+  $gates [expr {$gates ? $moved / $gates : 0}]]
+
 # Scan chains by location
 # The scan data pins are open until here, so the constraints are checked now.
 source flow/scan.tcl

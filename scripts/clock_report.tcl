@@ -88,10 +88,12 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
 }
 set misses 0
 set register_clock {}
+set clock_sinks {}
 puts ""
 puts [format "%-8s %6s %8s %8s %8s %8s %8s" clock sinks "min ns" "mean ns" "max ns" "skew ns" "limit ns"]
 foreach clock [all_clocks] {
   set arrivals {}
+  set sink_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] eq $::env(SRAM)} {
@@ -99,6 +101,7 @@ foreach clock [all_clocks] {
     }
     dict set register_clock [get_full_name $cell] $pin
     lappend arrivals [arrival $pin]
+    lappend sink_pins $pin
   }
   if {[llength $arrivals] == 0} {
     error "clock_report: [get_name $clock] reaches no register"
@@ -117,6 +120,42 @@ foreach clock [all_clocks] {
   }
   puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f %s  %s" [get_name $clock] [llength $arrivals] \
     $earliest [mean $arrivals] $latest $skew $limit_text $verdict]
+  dict set clock_sinks [get_name $clock] $sink_pins
+}
+
+# Gated and free branches
+# The tree builder balances the branches behind clock gates against the
+# free ones only coarsely, so the registers behind a gate and the others
+# are given apart.
+proc clock_gate_above {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net != "NULL" && [set driver [$net getFirstOutput]] != "NULL"} {
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] != "NULL"} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+puts ""
+puts [format "%-8s %-6s %6s %8s %8s %8s" clock branch sinks "min ns" "mean ns" "max ns"]
+dict for {name pins} $clock_sinks {
+  set branches [dict create gated {} free {}]
+  foreach pin $pins {
+    dict lappend branches [expr {[clock_gate_above $pin] ? "gated" : "free"}] [arrival $pin]
+  }
+  dict for {branch arrivals} $branches {
+    if {[llength $arrivals] > 0} {
+      puts [format "%-8s %-6s %6d %8.3f %8.3f %8.3f" $name $branch [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
 }
 
 # Early SRAM clock
