@@ -21,3 +21,6 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 014-timing-eco,2026-12-24,b5942f5,2,ECO sign-off on a development base,0.843,0.000,0.030,,0,,"ECO stage developed on a copy of the base before d252d4c: 13 cells changed, 15 slew misses cleared; rtl and record failed on the stale base"
 021-eco-signoff,2026-12-24,611ab16,2,ECO sign-off,1.051,0.000,0.015,,0,878785,"SIGNOFF PASS hcm_eco: 30 passed; 4 nets routed again, no cell changed; own checks and equivalence pass"
 022-release,2026-12-24,bcbb00a,2,release sign-off from a clean checkout,1.051,0.000,0.015,0,0,878785,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30) and hcm_eco (31), own checks and hand-off views of both, 20 minutes"
+023-via-resistance,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"technology LEF's via resistance in every stage: final stage within 3 ps of sign-off on fast hold and 4 ps on worst slew; setup still 0.1 ns pessimistic"
+024-reset-tree,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"reset trees from the synchronizers in their own stage: recovery +1.351 to +4.690 ns slow, 495 buffers, 10 deep, worst slew 0.326 ns; crosstalk warning on one tree net open"
+025-clock-gates,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, insertion delay +0.19 ns"
