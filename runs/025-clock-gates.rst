@@ -53,3 +53,26 @@ repairs aim at 0.1 ns of slack, so nothing in the flow holds the floor, and
 the slack after the tree stage moved between +0.57 and +0.92 ns with small
 changes to the reset trees (run 024). With the clock gates that the RTL is
 gaining, this margin of 35 ps needs watching.
+
+A whole sign-off of the same layout (``signoff run signoff/hcm.toml --out
+build/signoff/flow-full``, 8 threads, 28 minutes) passed every check but two::
+
+   FAIL  goals        4 of 5 items passed
+           fail power_mw: 28.426 (at most 24.2)
+   FAIL  record       16 of 18 items passed
+           fail setup_slack_ns: 0.86461, recorded as 1.0508 (within 0.166)
+           fail wire_length_um: 3.343e+06, recorded as 3.1789e+06 (within 6.36e+04)
+
+The power goal of release 1.1 waits for the RTL's new clock gates, and the
+record holds release 1.0's figures until a release run writes new ones.
+
+==========================================  ============  ============
+sign-off figure                             release 1.0   this run
+==========================================  ============  ============
+clock network power, workload (mW)          7.008         6.772
+power, workload (mW)                        28.543        28.426
+clock latency, skew (ns)                    1.765, 0.234  1.959, 0.172
+port skew (ns)                              0.104         0.070
+clock slew (ps)                             64.6          66.1
+==========================================  ============  ============
+

@@ -23,4 +23,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 022-release,2026-12-24,bcbb00a,2,release sign-off from a clean checkout,1.051,0.000,0.015,0,0,878785,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30) and hcm_eco (31), own checks and hand-off views of both, 20 minutes"
 023-via-resistance,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"technology LEF's via resistance in every stage: final stage within 3 ps of sign-off on fast hold and 4 ps on worst slew; setup still 0.1 ns pessimistic"
 024-reset-tree,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"reset trees from the synchronizers in their own stage: recovery +1.351 to +4.690 ns slow, 495 buffers, 10 deep, worst slew 0.326 ns; crosstalk warning on one tree net open"
-025-clock-gates,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, insertion delay +0.19 ns"
+025-clock-gates,2026-12-24,70a06f2,2,sign-off,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, clock power 7.01 to 6.77 mW; SIGNOFF FAIL on the power goal and the record only"
