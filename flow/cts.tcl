@@ -218,9 +218,12 @@ repair_design_with_case_nets
 report_scenes tree
 
 # Timing repair
+# Setup is repaired up to 0.85 ns, because the specification keeps 0.83 ns
+# of the period in hand for the dose-dependent slowing that the ECO stepping
+# answers, and the stages before sign-off read up to 0.1 ns apart from it.
 # The general hold margin covers the ECO revision's 20 ps of extra uncertainty.
 set_sram_hold_margin
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.85
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

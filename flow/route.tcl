@@ -51,7 +51,7 @@ set_sram_hold_margin
 tune_sram_clock global_route 0.4
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.85
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
@@ -78,10 +78,11 @@ open_wire_rings
 
 # Repair on extracted parasitics
 # The kit's rules are nominal, and sign-off reads 12% more capacitance at the
-# slow corner and 12% less at the fast one, which the margins cover.
+# slow corner and 12% less at the fast one, which the margins cover. Setup
+# keeps the margin of the clock-tree stage.
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-repair_on_extraction 0.1 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
+repair_on_extraction 0.85 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
 report_scenes routed
 set left [open_wire_rings]
 utl::info FLW 706 "after repair on extracted parasitics: $left violations or rings of wire"
