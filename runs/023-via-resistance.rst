@@ -9,9 +9,9 @@ stage set the LEF's values back. That code now lives in ``flow/rc.tcl``,
 which every stage sources in place of ``setRC.tcl`` (floorplan to final, the
 ECO stage and the hand-off views), and the ECO stage has no copy of its own.
 
-We built the base with it from synthesis (``make final gds``, 8 threads) and
-ran ``signoff run signoff/hcm.toml --only slack,electrical --out
-build/signoff/flow-slack``, which passed (28 and 57 items, 111 s). The final
+The base was built with it from synthesis (``make final gds``, 8 threads),
+and ``signoff run signoff/hcm.toml --only slack,electrical --out
+build/signoff/flow-slack`` passed (28 and 57 items, 111 s). The final
 stage now also prints its worst slew at each corner::
 
    [INFO FLW-0502] final func_slow    setup   0.759 ns TNS     0.000 ns, hold   0.220 ns TNS     0.000 ns
