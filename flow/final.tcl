@@ -48,6 +48,33 @@ foreach scene {func_slow func_fast} {
   utl::info FLW 803 [format "%s worst hold slack into the SRAMs %.3f ns" $scene $worst]
 }
 
+# Distance from each B_DOUT pin to the read register that takes it
+set farthest 0.0
+set far_pin none
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load == $iterm || [[$load getInst] findITerm CLK] == "NULL"} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set distance [microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+utl::info FLW 807 [format "read registers at most %.1f um from their B_DOUT pins (%s)" $farthest $far_pin]
+
 # Recovery and removal, and the reset trees
 set async_pins [all_registers -async_pins]
 foreach scene {func_slow func_fast} {
