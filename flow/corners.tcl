@@ -132,9 +132,11 @@ proc sram_clock_pins {} {
   return $pins
 }
 
-# Clock pins of the registers around the SRAMs: those that B_DOUT loads, and
-# those that drive an input through buffers, inverters or delay cells
-proc sram_neighbour_pins {} {
+# Clock pins of the registers that launch into the SRAMs, through buffers,
+# inverters or delay cells. The SRAM clock advance is set against these alone,
+# because its lower bound pays their hold into the SRAM inputs. The read
+# registers sit behind clock gates and would pull the mean later.
+proc sram_launch_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -146,12 +148,6 @@ proc sram_neighbour_pins {} {
         continue
       }
       if {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set clock [[$load getInst] findITerm CLK]
-          if {[$load isInputSignal] && $clock != "NULL"} {
-            lappend pins $clock
-          }
-        }
         continue
       }
       while {$net != "NULL" && [set driver [$net getFirstOutput]] != "NULL"} {
@@ -193,9 +189,9 @@ proc mean_arrival {pins} {
 }
 
 proc report_sram_clock {stage} {
-  set registers [mean_arrival [sram_neighbour_pins]]
+  set registers [mean_arrival [sram_launch_pins]]
   set sram [mean_arrival [sram_clock_pins]]
-  utl::info FLW 503 [format "%s SRAM clock %.3f ns, registers around the SRAMs %.3f ns, all registers %.3f ns at the slow corner: %.3f ns early" \
+  utl::info FLW 503 [format "%s SRAM clock %.3f ns, registers launching into the SRAMs %.3f ns, all registers %.3f ns at the slow corner: %.3f ns early" \
     $stage $sram $registers [mean_clock_arrival clk func_slow] [expr {$registers - $sram}]]
   return [expr {$registers - $sram}]
 }

@@ -165,7 +165,7 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-set register_mean [mean_arrival [sram_neighbour_pins]]
+set register_mean [mean_arrival [sram_launch_pins]]
 set target [expr {$register_mean - $sram_advance}]
 set head $sram_drive
 set chain [list $sram_drive]
@@ -181,7 +181,7 @@ for {set step 1} {$step < 24} {incr step} {
   lappend chain $head
   estimate_parasitics -placement
 }
-utl::info FLW 603 [format "SRAM clock %.3f ns, registers around them %.3f ns (slow corner, mean): %.3f ns early, %d delay stages" \
+utl::info FLW 603 [format "SRAM clock %.3f ns, registers launching into them %.3f ns (slow corner, mean): %.3f ns early, %d delay stages" \
   $latency $register_mean [expr {$register_mean - $latency}] [expr {[llength $chain] - 1}]]
 if {abs($register_mean - $latency - $sram_advance) > 0.1} {
   utl::error FLW 604 "the SRAM branch misses its advance of $sram_advance ns"

@@ -48,7 +48,12 @@ check_global_route $reports/route_congestion_placed.rpt placed
 estimate_parasitics -global_routing
 report_scenes global_route
 set_sram_hold_margin
-tune_sram_clock global_route 0.4
+
+# The SRAM clock is tuned 0.5 ns ahead of the registers that launch into the
+# SRAMs, for 0.4 ns once extracted. On global routes the register tree reads
+# about 0.1 ns later than on the extracted layout (2.13 against 2.00 ns),
+# while the SRAM branch, routed high, reads the same.
+tune_sram_clock global_route 0.5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.85
