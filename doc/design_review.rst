@@ -267,3 +267,104 @@ own checks, and were fixed.
        for ``VDD`` and 649 for ``VSS`` on the frozen outline).
      - ``make power-sources-check``, which was seen to fail on moved straps, a moved point and a
        missing layout (run 018), and the static drop of 0.050% in sign-off (run 020)
+
+
+Release 1.1: clock gating
+=========================
+
+Before the RTL of release 1.1 changed, its clock-gating plan was reviewed the same way, from the
+requirements, the specification and the plan alone. The plan gated each register group that holds
+in most cycles by its load enable, loaded the candidate register and the SRAM read registers only
+when their data is used, and kept the SRAM clock pins on their ungated early branch. Each finding
+was fixed before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1
+     - The plan named the load conditions of the merge and comparator registers loosely ("a turn
+       issued", ``held_valid``). Applied as written, four groups fail. The read address of a
+       bank also loads for the second read of a turn, so the turn of (18,11) would read (19,10)
+       twice and never compare with (19,12). The comparator's held record loads on
+       ``turn_valid``, not ``held_valid``, or the emit buffer takes the previous turn's record.
+       The backward-search registers load in idle cycles and whenever ``oldest_final`` is set, or
+       the first turn after reset goes to the wrong candidate. The bank writer's write data loads
+       with ``append_valid``, or the macro stores the previous record.
+     - medium
+     - Fixed. Each gated register has the exact enable of its stage: ``turn_valid`` for the held
+       record and lane results, ``held_valid`` for the fourth neighbour, ``!running |
+       oldest_final`` for the backward search, ``append_valid`` for the write address and data.
+       The read addresses load on ``issue_valid`` or the second read of their bank, a superset of
+       the reads, because an address loaded for a bank that is not read is never used.
+     - All eleven testbench runs, ``+test=turns`` and ``+test=chain`` among them, with the
+       survivor cycles predicted; mutants 29 of 30 and 20 of 20 (run 026). Assertions
+       ``read_before_turn`` and ``read_before_fourth`` in ``hcm`` and ``list_fixed_for_read`` in
+       the merge sequencer, each seen to fail on a copy with a wrong delay or enable
+   * - P2
+     - The SRAM clock advance was tuned against the mean arrival of the read and the launching
+       registers together, and the read registers are about 68% of them. Behind a gate they could
+       arrive later, which would pull the SRAM clock later and leave the launching registers with
+       less advance than the 0.3 ns that their hold into the SRAM inputs needs. One gate per bank
+       would spread a bank's 64 read registers over both macros.
+     - medium
+     - Fixed. One gate per macro, placed at the centre of its 32 (or 30) read registers. The
+       advance is set against the registers that launch into the SRAMs alone, 0.5 ns on global
+       routes for 0.4 ns once extracted.
+     - ``make clock-report`` at both corners, which passes with the launching registers 0.31 to
+       0.37 ns behind the SRAM clock at the slow corner (run 026); hold into the SRAMs +0.296 ns
+       slow and +0.059 ns fast in the final stage, and hold at the fast corner in sign-off (run
+       026)
+   * - P3
+     - One gate for the 214 candidate flip-flops along 1.1 mm of the west edge, enabled by
+       ``cand_valid`` straight from the pin, leaves 0.56 to 1.18 ns of setup slack at the slow
+       corner by estimate. The floor of 0.83 ns lies inside that range.
+     - medium
+     - Fixed. Eight gates of 26 or 27 contiguous bus bits, each placed at the centre of its
+       flip-flops.
+     - The clock-gating checks of the eight gates: +1.37 to +1.51 ns of setup slack at the slow
+       corner, +0.22 ns of hold at the fast corner, in the final stage of run 026, and sign-off's
+       setup check in every mode
+   * - P4
+     - The emitter's output register shares its reset block with the count pulses and
+       ``kill_clear``. Behind one gate with the output's enable, a skipped candidate after an idle
+       cycle would not raise ``cnt_kill``, and a pulse raised after a word would not fall.
+     - low
+     - Fixed. Only the 68 ``surv_*`` flip-flops are gated, on ``send | at_end | surv_valid |
+       surv_last``. The count pulses and ``kill_clear`` stay ungated.
+     - ``+test=workload`` and ``+test=errors`` with the counters read back; the assertion
+       ``idle_word_zero``
+   * - P5
+     - At 2 lanes the fit's stages are busy in 48 of the 54 cycles of a full window, so gating
+       them by stage saves about 0.35 mW, and the plan's total came near the 4.3 mW needed.
+     - low
+     - Reads of absent neighbours were taken out as well (P7). The saving measured on the
+       workload is far larger than the estimate (28.54 to 17.96 mW), mostly in the clock network,
+       the read registers and the emit buffers.
+     - The power report of runs 022 and 026 by class, unit and register group (specification,
+       `Power`)
+   * - P6
+     - The workload holds the last candidate on the bus in idle cycles, so the gated candidate
+       register saves only its clock there, not toggles in the fit.
+     - low
+     - Accepted; the saving is counted as clock power only.
+     - The power report of run 026 (``input_stage`` clocked in 21.7% of cycles)
+   * - P7
+     - Finding R2 stated that an SRAM word is read only for a present cell. In release 1.0 every
+       forward neighbour inside the array was read whether present or not, four reads a turn that
+       nothing used.
+     - low
+     - Fixed. The merge sequencer finds the presence of each forward neighbour in the issue cycle
+       from the arrival list, with no added stage, and reads only present ones. Bank reads fell
+       from 24 to 26% of workload cycles to 9 to 11%. R2 is corrected below.
+     - ``+test=turns`` and ``+test=stale`` with cycle-exact survivors, the assertion
+       ``list_fixed_for_read``, and the macros' power in run 026
+
+Finding R2 above describes release 1.0 as planned. As built in release 1.0 the SRAM word was read
+for every neighbour inside the array and used only for a present cell. From release 1.1 only
+present neighbours are read.

@@ -102,7 +102,7 @@ The block takes a candidate every third cycle and at most 16 per event (SPACING 
 interface document). The specification's limits hold the throughput goal at 16 candidates per event
 at two lanes, the lane count that the sizing rule chose. Three lanes would take 24 per event at
 10,544 more cells, and their worst-case latency is given under `Latency`_. The routed base revision
-passes sign-off (SIGNOFF PASS, run 020, the layout built from commit be476e4). The state of the
+of release 1.1 passes sign-off (SIGNOFF PASS, run 026), as release 1.0 did (run 020). The state of the
 timing ECO revision is given in the integration notes.
 
 
@@ -357,7 +357,9 @@ data, reaches the bank writer. The event's last record is written into its bank 
 the latest, two cycles before the first read. The sequencer copies the event's count to the
 emitter and issues one turn every second cycle, and every candidate gets exactly one turn. In the
 first cycle of a turn the candidate's own bank and the three banks of its first three forward
-neighbours are read, and in the second the fifth cell. The comparator array compares the
+neighbours are read, and in the second the fifth cell. A neighbour's bank is read only when the
+neighbour is present in the arrival list, which the sequencer decides in the cycle that issues the
+turn, so a bank is idle in a turn whose neighbours are absent. The comparator array compares the
 candidate's record with the three neighbours at once, and then with the fourth, and marks the
 worse of each overlapping pair in the kill vector of the event's parity. A neighbour that is not
 present in the arrival list is not compared.
@@ -517,7 +519,8 @@ for elsewhere. Six lanes give 137.
 
 The workload run of the testbench contains this worst case, four seeds and twelve later
 neighbours with the first candidate in window cycle 0. It measured a worst latency of 118 cycles at
-2 lanes, as derived, with 54 cycles and 16 candidates per event (sign-off bench check, run 020).
+2 lanes, as derived, with 54 cycles and 16 candidates per event (sign-off bench check, runs 020
+and 026).
 Each seed event is followed two windows later by one of the same parity on the same cells.
 
 The merge of an event reads its half for the last time at cycle 100, and the event after next, of
@@ -576,7 +579,35 @@ are released. The data registers of the port (the request fields, and the read d
 have no reset, so a reset of one domain can never leave a half-cleared word for the other.
 Flip-flops that hold only data (the filter pipeline, read registers, emit buffer contents, SRAM
 contents) have no reset either, because every use of them is qualified by a control flop that has
-one.
+one. A reset acts on a flip-flop behind a closed clock gate as on any other, because it is
+asynchronous.
+
+Each released reset reaches its registers through a buffered tree that a stage of the flow builds
+from the placed reset pins, before the clock tree (``flow/reset.tcl``). The pins are clustered by
+location, eight loads a buffer at most, each buffer at the centre of its cluster, level by level
+up to the synchronizer, with ``sg13g2_buf_2`` at the leaves and stronger buffers above. Later
+repairs leave the trees alone. In release 1.0 timing repair had grown chains of about 30 small
+buffers instead (run 019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Reset tree figure (final stage of the flow)
+     - Release 1.1 (run 026)
+     - Release 1.0 (run 019)
+   * - Buffers, deepest path
+     - 494, 11 deep
+     - 581, about 30 deep
+   * - Worst slew on the trees, slow corner
+     - 0.348 ns
+     -
+   * - Recovery slack, slow and fast corner
+     - +4.468 and +6.607 ns
+     - +1.351 and +5.398 ns
+   * - Removal slack, slow and fast corner, worst of both resets
+     - +0.867 and +0.329 ns
+     - +0.734 and +0.269 ns
 
 
 Clocks and test
@@ -617,12 +648,65 @@ qualified data. All crossings are bounded to one ``clk`` period with ``set_max_d
 -ignore_clock_latency``, with their hold check removed. We do not use clock groups, so a crossing
 that grows too long is still reported.
 
-Clock gates (``sg13g2_slgcp_1`` behind ``hcm_clock_gate``, test enable on ``scan_en``) gate the
-filter lanes and pipeline stages, every arrival list entry and emit buffer entry (32 of each at 2
-lanes), the register port's request registers and both of its read data registers, and every word of
-the register file. Each register word is its own write group with its own gate (48 coefficient, 48
-weight, 8 mask and 15 threshold words and MERGE, 120 gates), so its flip-flops take the write data
-without a hold multiplexer. The counters are not gated.
+Clock gates (``sg13g2_slgcp_1`` behind ``hcm_clock_gate``, test enable on ``scan_en``) gate every
+register group that holds in most cycles, each by its own load enable, so that a flip-flop takes
+the clock only in the cycles in which it loads. In shift every gate is open, so every flip-flop
+shifts and captures. Gate enables come from flip-flops or shallow logic behind them, except that
+of the candidate register, which is the ``cand_valid`` pin. Each register word of the register
+file is its own write group with its own gate (48 coefficient, 48 weight, 8 mask and 15 threshold
+words and MERGE, 120 gates), so its flip-flops take the write data without a hold multiplexer.
+The SRAM clock pins are never gated. Release 1.1 added the gates below, with the power report as
+their reason (see `Power`_). At 2 lanes the block has 254 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Register group
+     - Gates
+     - Enable
+     - Clocked on the workload
+   * - Candidate register (214 flip-flops)
+     - 8
+     - ``cand_valid``
+     - 22% of cycles
+   * - SRAM read registers (62 a bank)
+     - 1 per macro
+     - the bank's read of the previous cycle
+     - 10%
+   * - Event counters (16 bits each)
+     - 11
+     - a write to the counter, or a count below saturation
+     - 0 to 13%
+   * - Fit stages of each lane (operands, products, second-pass operands, residual, square and
+       weight, weighted square), partial sums, chi-square sum
+     - 6 per lane and 2
+     - the ``live`` taps of the stage's pass
+     - 42 to 63%
+   * - Bank writer's write address and record (73)
+     - 1
+     - ``append_valid``
+     - 21%
+   * - Merge sequencer: read addresses, issue, read, hold and turn stages, turn flags, backward
+       search, final-count delay line
+     - 13
+     - the load condition of each stage
+     - by stage
+   * - Comparator: held record and lane results, fourth neighbour, kill vectors
+     - 4
+     - ``turn_valid``, ``held_valid``, a set or clear of the parity
+     - by stage
+   * - Emitter output register (68)
+     - 1
+     - a word sent, an end word, or a word to be cleared
+     - by traffic
+
+Each gated register holds, in every cycle in which it is used, the value that an ungated one would
+hold, so the ports behave exactly as in release 1.0, cycle by cycle. The read registers rest on the
+kit's SRAM model keeping ``B_DOUT`` between reads, and the assertions ``read_before_turn`` and
+``read_before_fourth`` hold the comparator to reading a bank's register two cycles after its read.
+The emit buffers' write bus is masked to each parity's buffer with the record's parity, so a buffer
+sees the bus change only while turns of its own parity run.
 
 Full scan has eight chains balanced to within 2%. A lockup latch (``sg13g2_dllrq_1``) sits where a
 chain passes from ``sc_clk`` to ``clk`` flip-flops, and no chain ends on the first stage of a
@@ -632,20 +716,23 @@ synchronizer.
 Floorplan
 =========
 
-The RTL is frozen at commit d252d4c, and the outline below is derived from its synthesized
-netlist. That commit derives the entry count of the arrival lists, kill vectors and emit buffers
-from ``LANES`` (finding C4 of the design review), after a first freeze at commit 923cb1c. A later
-change to the RTL needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit d252d4c, which derives the entry count of the arrival
+lists, kill vectors and emit buffers from ``LANES`` (finding C4 of the design review), after a first
+freeze at commit 923cb1c. Release 1.1 changed the RTL for power alone, with the power report and
+the design review of its clock-gating plan as the reason (findings P1 to P7), and the outline below
+is derived again from its synthesized netlist. A later change to the RTL needs a reason from a
+report, a review or a failing test.
 
 The outline follows from the area at 52% starting utilization and a 1.4:1 rectangle with the long
 side east-west. The eight macros are 685.49 by 219.77 um each, 1.205 mm² together. The floorplan
 script measures the cell area in the synthesized netlist, counting every flip-flop as its scan
-version, and sizes the core as (cells + macros) / 0.52. At 2 lanes the cells take 0.780 mm², so the
-core is (0.780 + 1.205) / 0.52 = 3.82 mm², which is 2,311.68 by 1,651.86 um once rounded to whole
-sites and rows. A site is 0.48 um wide and a row 3.78 um high, so the core is 437 rows of 4,816
-sites, from (9.60, 7.56) to (2,321.28, 1,659.42) um. A margin of 20 sites east and west and two
-rows north and south holds the pins, so the die is 2,330.88 by 1,666.98 um (3,885,530 um², within
-the outline goal of 4,121,000 um²), as the DEF of the floorplan stage gives it. For comparison, the
+version, and sizes the core as (cells + macros) / 0.52. At 2 lanes the cells of release 1.1 take
+0.774 mm², so the core is (0.774 + 1.205) / 0.52 = 3.81 mm², which is 2,308.32 by 1,648.08 um once
+rounded to whole sites and rows. A site is 0.48 um wide and a row 3.78 um high, so the core is 436
+rows of 4,809 sites. A margin of 20 sites east and west and two rows north and south holds the
+pins, so the die is 2,327.52 by 1,663.20 um (3,871,131 um²), as the DEF of the floorplan stage
+gives it. That lies inside the slot of 3,885,600 um² that the chip holds for the block since
+release 1.0, whose die was 2,330.88 by 1,666.98 um (0.780 mm² of cells). For comparison, the
 netlist of the first freeze gave a die of 2,400.96 by 1,716.12 um, and the 3-lane netlist one of
 2,438.40 by 1,742.58 um.
 
@@ -675,14 +762,14 @@ edge in R0), on Metal2.
 
 The two channels take what the core height H leaves after the four rows and a narrow gap between
 banks 1 and 2 for the supply straps. Each is (H - 4 * 219.77 - gap) / 2, rounded down to whole
-rows, with a gap of at least 15 um. At H = 1,651.86 um each channel is 378.00 um and the gap 16.78
+rows, with a gap of at least 15 um. At H = 1,648.08 um each channel is 374.22 um and the gap 20.56
 um. The channels hold the tie cells, the hold buffers and the read registers, which must sit within
-about 100 um of the ``B_DOUT`` pins. Routing does not set the width, because a 378 um channel has
-900 tracks on each of the horizontal layers Metal3 and Metal5 (0.42 um pitch), against 128 read
+about 100 um of the ``B_DOUT`` pins. Routing does not set the width, because a 374 um channel has
+891 tracks on each of the horizontal layers Metal3 and Metal5 (0.42 um pitch), against 128 read
 data bits and about 100 write data, address and enable bits per channel.
 
-Beside the rows, the width left over (2,311.68 - 1,400.98 = 910.70 um) is split in the proportion
-550 to 370, which gives a west strip of 544.32 um and an east strip of 366.38 um. The west strip
+Beside the rows, the width left over (2,308.32 - 1,400.98 = 907.34 um) is split in the proportion
+550 to 370, which gives a west strip of 542.40 um and an east strip of 364.94 um. The west strip
 holds the input stage, the filter, the register file and the bank writer, and the east strip the
 merge sequencer, the comparator array and the emitter. Data enters at the west edge, runs east
 through the filter into the two channels, and leaves the channels eastward into the merge logic and
@@ -710,8 +797,8 @@ therefore keep signals out of the gaps (run 016):
   global routing leaves any gcell edge over that adjusted capacity, on the placed design and again
   after repair and antenna diodes.
 
-The placed design at 2 lanes has these figures, and the routed design of run 020 (the layout built
-from commit be476e4) has the same outline:
+The placed design of release 1.1 at 2 lanes has these figures, and the routed design of run 026
+has the same outline:
 
 .. list-table::
    :header-rows: 1
@@ -720,30 +807,30 @@ from commit be476e4) has the same outline:
    * - Item
      - Placed design
    * - Die
-     - 2,330.88 by 1,666.98 um (1.40:1), 3,885,530 um²
+     - 2,327.52 by 1,663.20 um (1.40:1), 3,871,131 um²
    * - Core
-     - 2,311.68 by 1,651.86 um
+     - 2,308.32 by 1,648.08 um
    * - Starting utilization
-     - 52.0% (1,984,929 um² of cells and macros in 3,818,572 um² of core)
+     - 52.0% (1,979,480 um² of cells and macros in 3,804,296 um² of core)
    * - Bank rows
-     - x from 553.92 to 1,954.90 um, macro gap 30 um
+     - x from 552.00 to 1,952.98 um, macro gap 30 um
    * - Channels
-     - 378.00 um each, 16.78 um between banks 1 and 2
+     - 374.22 um each, 20.56 um between banks 1 and 2
    * - Strips
-     - 544.32 um west, 366.38 um east
+     - 542.40 um west, 364.94 um east
    * - Pins
      - 217 west, 68 east, 97 south
    * - Read registers
-     - within 13 um of their ``B_DOUT`` pins
+     - within 28.9 um of their ``B_DOUT`` pins (final stage, run 026)
    * - Scan chains
-     - eight, of 996 or 997 flip-flops (7,975 scan flip-flops in all)
-   * - Cell area, routed (run 020)
-     - 878,785 um²
-   * - Utilization, routed (run 020)
-     - 54.6% after the clock tree and the repairs
-   * - Wire length, routed (run 020)
-     - 3,178,910 um
-   * - Router, DRC, LVS and antenna faults (run 020)
+     - eight, of 992 or 993 flip-flops (7,939 scan flip-flops in all)
+   * - Cell area, routed (run 026)
+     - 881,328 um²
+   * - Utilization, routed (run 026)
+     - 54.8% after the clock tree and the repairs
+   * - Wire length, routed (run 026)
+     - 3,268,254 um
+   * - Router, DRC, LVS and antenna faults (run 026)
      - 0
 
 The supply grid has Metal1 followpins, Metal5 stripes over the macro rows that cross the macros'
@@ -752,7 +839,8 @@ and TopMetal1 straps over the whole block, which are the block's supply pins. To
 the chip. The static drop, at most 2% per rail, is computed with feed points where the chip's
 TopMetal2 straps would cross the TopMetal1 straps, at a 100 um pitch along each strap. The feed
 points are generated from the TopMetal1 straps of the routed layout, 680 for ``VDD`` and 649 for
-``VSS`` on this outline (run 018). This is the block's own share of the drop, and the chip adds the
+``VSS`` on the outline of release 1.0 (run 018) and the same counts on that of release 1.1 (run
+026). This is the block's own share of the drop, and the chip adds the
 drop down to its TopMetal2 straps on top. Signals route on Metal1 to Metal5 only.
 
 .. list-table::
@@ -761,13 +849,13 @@ drop down to its TopMetal2 straps on top. Signals route on Metal1 to Metal5 only
 
    * - Supply figure
      - Limit
-     - Sign-off, run 020
+     - Sign-off, run 026
    * - Static drop per rail
      - 2%
-     - 0.050%
+     - 0.040% (0.050% in release 1.0, run 020)
    * - Power on the workload
-     -
-     - 28.5 mW
+     - 24.2 mW
+     - 17.96 mW (28.54 mW in release 1.0, run 022), see `Power`_
 
 
 Timing budgets
@@ -777,7 +865,7 @@ The figures below come from the kit's Liberty views of the SRAM
 (``RM_IHPSG13_2P_512x32_c2_bm_bist``, views slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C) and
 of the standard cells. The Liberty is the only timing model of the macro in the kit, so every budget
 that rests on it was an estimate until sign-off checked the routed block with extracted parasitics.
-Sign-off of the base revision (run 020) did so, and its figures stand next to the budgets below.
+Sign-off of the base revision (run 026) did so, and its figures stand next to the budgets below.
 (For function the kit also ships a behavioural Verilog model of the macro, in
 ``libs.ref/sg13g2_sram/verilog``, which the simulations use.) We read these values:
 
@@ -836,10 +924,13 @@ The SRAM read path sets the clock. Clock-to-``B_DOUT`` is at most 6.86 ns at the
 the 5% late derate it becomes 7.20 ns, and with 250 ps of setup uncertainty 8.316 - 7.20 - 0.25 =
 0.86 ns remains for the wire and the setup of the read register. The register's setup is about 0.2
 ns for a sharp data edge, so about 0.65 ns is left for the wire, which is why the read registers sit
-within about 100 um of the pins (13 um at most in the placed design). The macros are placed on an
-early branch of the clock tree, about 0.4 ns ahead of the registers around them, which adds the same
-to this margin. The write side gives it up without harm, because the SRAM's input setup is negative
-at the slow corner. The read register loads every cycle with no enable in front of it.
+within about 100 um of the pins (28.9 um at most in the final layout of run 026). The macros are
+placed on an early branch of the clock tree, about 0.4 ns ahead of the registers that launch into
+them, which adds about the same to this margin. The write side gives it up without harm, because the
+SRAM's input setup is negative at the slow corner. Each macro's read register sits behind its own
+clock gate, which opens only in the cycle after a read, and no logic stands between ``B_DOUT`` and
+the register. The clock tree balances the gated registers against the free ones (1.989 against
+1.978 ns mean at the slow corner, run 026).
 
 The early macro clock also pays part of the SRAM input hold (see `SRAM input hold and hold
 buffers`_). With the least clock-to-output of a write register (0.3 ns) and one delay cell per input
@@ -852,34 +943,51 @@ SRAM clock pin on the routed design, with sign-off's extraction, and reports the
 and skew of each clock. No limit is set on the skew itself, because the timing of every mode
 reads each register's own arrival and sign-off holds the port registers near the mean arrival.
 
-Sign-off (run 020) and the clock report (run 017) measured the routed base revision, both on
-sign-off's extraction:
+Sign-off and the clock report measured the routed base revision of release 1.1, both on
+sign-off's extraction (run 026). The SRAM clock advance is measured against the registers that
+launch into the SRAMs, which its lower bound serves. Release 1.0's figures (runs 017 and 020) are
+given for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 40 18 22 20
 
    * - Figure
      - Budget
-     - Measured
+     - Release 1.1 (run 026)
+     - Release 1.0
    * - Setup slack, ``func``, slow corner
-     - 0 or more
-     - +1.051 ns (run 020)
+     - 0.83 ns or more
+     - +0.920 ns
+     - +1.051 ns
    * - Setup slack, ``shift`` and ``capture``
      - 0 or more
-     - +1.627 ns (run 020)
-   * - SRAM clock ahead of the registers around it, slow corner
+     - +1.788 ns
+     - +1.627 ns
+   * - SRAM clock ahead of the launching registers, slow corner (means per pin)
      - 0.3 to 0.6 ns
-     - 0.41 to 0.50 ns, pin spread 12 ps (run 017)
-   * - SRAM clock ahead of the registers around it, fast corner
+     - 0.31 to 0.37 ns, pin spread 14 ps
+     - 0.41 to 0.50 ns
+   * - SRAM clock ahead of the launching registers, fast corner (means per pin)
      - 0.1 to 0.3 ns
-     - 0.17 to 0.22 ns, pin spread 6 ps (run 017)
-   * - Clock skew of ``clk``, slow corner
+     - 0.11 to 0.13 ns, pin spread 7 ps
+     - 0.17 to 0.22 ns
+   * - Insertion delay of ``clk``, slow corner (least, mean, most)
      - none, reported
-     - 0.234 ns (run 020)
+     - 1.913, 1.988, 2.070 ns
+     - 1.661, 1.765, 1.895 ns
+   * - Insertion delay of ``clk``, fast corner
+     - none, reported
+     - 0.820, 0.851, 0.885 ns
+     - 0.738, 0.781, 0.820 ns
+   * - Clock skew of ``clk``, slow and fast corner
+     - none, reported
+     - 0.157 and 0.065 ns
+     - 0.234 and 0.082 ns
    * - Port skew of ``clk``, slow corner
      - 0.5 ns (sign-off's bar)
-     - 0.104 ns (run 020)
+     - 0.075 ns
+     - 0.104 ns
 
 
 Candidate input and survivor output
@@ -928,16 +1036,134 @@ project's own check (``make hold-area``).
      - Measured
    * - Hold slack, fast corner, every mode (sign-off)
      - above 20 ps
-     - +0.035 ns (run 020)
+     - +0.059 ns (run 026)
    * - Hold slack at the SRAM inputs, slow corner (final stage of the flow)
      - above 20 ps
-     - +0.238 ns (run 010)
+     - +0.296 ns (run 026)
    * - Hold slack at the SRAM inputs, fast corner (final stage of the flow)
      - above 20 ps
-     - +0.077 ns (run 010)
+     - +0.059 ns (run 026)
    * - Hold cells, share of the cell area
      - under 2% (limit 8%)
-     - 0.47%, 327 cells and 4,090 um² (run 020)
+     - 0.68%, 458 cells and 5,995 um² (run 026)
+
+
+Power
+=====
+
+Power is measured by sign-off on the workload run of the testbench (``+test=workload``), at the
+typical corner in ``func`` mode, with the activity of the final netlist and the extracted
+parasitics. The specification's limit is 24.2 mW, 85% of release 1.0. ``make power-report`` breaks
+sign-off's instance power of a run down by class, by unit and by register group, and gives for each
+register group the share of workload cycles in which it takes the clock. It reads sign-off's figures
+and judges none of them. Release 1.0 was measured in run 022 and release 1.1 in run 026, on the same
+workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+     - Change
+   * - Clock network, with the clock gates
+     - 7.008
+     - 5.312
+     - -24%
+   * - Flip-flops behind a clock gate
+     - 5.184 (6,435)
+     - 5.918 (7,740)
+     -
+   * - Flip-flops on the free clock
+     - 8.150 (1,540)
+     - 1.036 (199)
+     -
+   * - Flip-flops and latches, together
+     - 13.334
+     - 6.956
+     - -48%
+   * - Combinational logic
+     - 5.682
+     - 5.023
+     - -12%
+   * - SRAM macros
+     - 2.519
+     - 0.672
+     - -73%
+   * - Total
+     - 28.543
+     - 17.962
+     - -37%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+     - Change
+   * - Filter (``filter``)
+     - 9.496
+     - 9.125
+     - -0.371
+   * - Merge sequencer (``merge_seq``)
+     - 3.511
+     - 1.640
+     - -1.871
+   * - Emitter (``emit``)
+     - 2.818
+     - 1.450
+     - -1.368
+   * - Register file (``regfile``)
+     - 2.215
+     - 1.164
+     - -1.051
+   * - Input stage (``input_stage``)
+     - 1.825
+     - 0.905
+     - -0.920
+   * - Comparator array (``compare``)
+     - 1.792
+     - 0.637
+     - -1.155
+   * - Bank writer (``bank_writer``)
+     - 1.358
+     - 1.185
+     - -0.173
+   * - Banks, four (``gen_bank``), macros included
+     - 5.419
+     - 1.724
+     - -3.695
+   * - Register port and reset synchronizer
+     - 0.110
+     - 0.132
+     - +0.022
+
+Cells with a unit's hierarchical name belong to that unit. Clock buffers, logic and repair buffers,
+whose names are flat, are shared among the units of the registers, macros and ports that their
+outputs reach first, in proportion to their count.
+
+The saving comes from activity. An ungated flip-flop costs 4.5 to 5.5 uW on this workload and an
+idle gated one under 0.2 uW, so every register group that held in most cycles was put behind a
+clock gate on its load enable (see `Clocks and test`_). The largest single items:
+
+- The SRAM read registers (248 flip-flops) fell from 1.257 to 0.172 mW, because they now take the
+  clock in 10% of the cycles.
+- The banks are read only for present neighbours, in 9 to 11% of the cycles against 24 to 26%, and
+  the macros fell from 2.519 to 0.672 mW.
+- The emit buffers (2,080 gated flip-flops) fell from 1.481 to 0.447 mW. Their clocks ran in under
+  1% of the cycles before too, but their D pins toggled in 13.6% of the cycles, driven by the
+  comparator's held record, which loaded in every cycle. The D pin of the scan flip-flop costs
+  about 39 fJ a transition, so that was 0.63 of each flip-flop's 0.71 uW. The held record now
+  loads once a turn, and each parity's buffer sees the bus only while its own turns run.
+- The candidate register (214) fell from about 1.0 to 0.329 mW, and the event counters (176) from
+  0.888 to 0.021 mW.
+
+The fit's stages stay busy, because at 2 lanes a full event occupies each stage in 48 of its 54
+cycles, so the filter is now about half of the block's power. The figures leave out glitch power,
+since the activity comes from a simulation without cell delays.
 
 
 Verification
@@ -965,5 +1191,8 @@ reports insertion delay, skew and the early SRAM clock at both corners (run 017)
 ``make equivalence`` proves the placed netlist equal to the RTL with the unknowns of the reference
 kept free, so that an unknown which the RTL leaves open cannot pass as a don't-care (run 013).
 ``make power-sources-check`` generates the feed points of the static drop from the TopMetal1 straps
-of the layout and fails when they differ from the committed ones (run 018). The findings of the
+of the layout and fails when they differ from the committed ones (run 018). ``make power-report``
+writes the power tables of a sign-off run, and ``make power-report-test`` sees it refuse a malformed
+power row. ``make eco-check-tests`` sees each check of the ECO revision refuse its bad case, the
+overflow check of the ECO's incremental global route among them. The findings of the
 design review, and the test or run that covers each, are in the design review document.
