@@ -13,9 +13,11 @@ every second cycle and 24 per event. Candidates beyond the block's rate are drop
 (``drop_close`` and ``drop_full``), so the accumulator should keep to that rate.
 
 Two revisions are delivered, the base revision and the timing ECO revision, with the same pins,
-outline, clock tree and logic. Both are signed off: the sign-off command gives
-SIGNOFF PASS on the base revision and on the ECO revision with the release bars, from a clean
-checkout of release 1.0 (run 022), and the project's own checks pass on both. The outline is 2,330.88 by 1,666.98 um.
+outline, clock tree and logic. These notes describe release 1.1, whose sign-off runs and release
+state the README gives. Release 1.1 recovers power by clock gating: the block draws 17.96 mW on
+the workload instead of the 28.54 mW of release 1.0, with the same pins, port timing and
+behaviour at the ports, cycle by cycle. The outline is 2,327.52 by 1,663.20 um, inside release
+1.0's slot of 2,330.88 by 1,666.98 um, with the pins in the same order on the same edges.
 
 
 Placement of the two blocks
@@ -77,11 +79,14 @@ none of it. The SRAM supplies (``VDD!`` and ``VDDARRAY!``) are both tied to the 
 The static IR drop was analysed with feed points where the chip's TopMetal2 straps would cross the
 TopMetal1 straps. The analysis assumes chip straps that alternate VDD and VSS every 50 um, the first
 VDD strap 50 um above the block's south edge, so that each rail is fed every 100 um along each of
-its straps (680 VDD and 649 VSS points, generated from the routed layout). The drop came to 0.050%
-(0.60 mV) on the worst rail in both revisions. The chip's straps must have that pitch or less over
+its straps (680 VDD and 649 VSS points, generated from the routed layout). The drop came to 0.040%
+(0.48 mV) on the worst rail in both revisions (run 026; 0.050% in release 1.0). The chip's straps must have that pitch or less over
 the block. The specification's limit of 2% per rail is the block's own share of the drop, and the
 drop from the chip's supply pads down to the TopMetal2 crossings must be budgeted at the chip level
-on top of it. The block draws 28.5 mW on the workload of the testbench at the typical corner.
+on top of it. The block draws 17.96 mW on the workload of the testbench at the typical corner
+(run 026): 5.31 mW in the clock network, 6.96 mW in the flip-flops, 5.02 mW in the logic and 0.67
+mW in the SRAMs. Release 1.0 drew 28.54 mW (7.01, 13.33, 5.68 and 2.52 mW). The current follows the
+traffic more closely than before, because most registers take the clock only when they load.
 
 
 Clocks
@@ -116,21 +121,25 @@ the same in both revisions, because the ECO does not touch the clock tree.
      - Typical corner
      - Fast corner
    * - ``clk`` insertion delay
-     - 1.765 (1.661 to 1.895)
-     - 1.132 (1.078 to 1.204)
-     - 0.781 (0.738 to 0.820)
+     - 1.988 (1.913 to 2.070)
+     - 1.265 (1.219 to 1.313)
+     - 0.851 (0.820 to 0.885)
    * - ``sc_clk`` insertion delay
-     - 0.640 (0.622 to 0.660)
-     - 0.408 (0.385 to 0.417)
-     - 0.278 (0.257 to 0.286)
+     - 0.556 (0.498 to 0.566)
+     - 0.351 (0.316 to 0.357)
+     - 0.232 (0.209 to 0.237)
    * - SRAM clock advance, per macro pin
-     - 0.41 to 0.50
-     - 0.26 to 0.32
-     - 0.17 to 0.22
+     - 0.31 to 0.37
+     - 0.19 to 0.22
+     - 0.11 to 0.13
 
-The registers at the ports sit near the mean arrival, so a chip that balances its own clock to the
-mean insertion delay sees the port budgets as specified. The clock skew inside the block is 0.234 ns
-at the slow corner and is part of the block's own timing.
+The figures come from the clock report on sign-off's extraction of run 026. Release 1.0's
+insertion delay of ``clk`` was 0.22 ns shorter at the slow corner (1.765 ns), because the tree now
+runs through 254 clock gates, most of them placed at the centre of their registers. The registers at
+the ports sit near the mean arrival, so a chip that balances its own clock to the mean insertion
+delay sees the port budgets as specified. The clock skew inside the block is 0.157 ns at the slow
+corner (0.234 ns in release 1.0) and is part of the block's own timing. The SRAM clock advance is
+measured against the registers that drive the SRAM inputs.
 
 
 Resets
@@ -155,7 +164,8 @@ the clocks. ``rst_n`` resets the whole block and its registers, the ``sc_clk`` s
 port included, and ``sc_rst_n`` only that side. Either may be released first. The port drops
 ``reg_ack`` at once when either reset asserts and takes no request until both are released. After
 ``rst_n`` the block waits for the next frame from the accumulator, so the accumulator may start at
-any time after the release.
+any time after the release. A reset reaches the registers through a buffered tree, with 4.47 ns of
+recovery slack at the slow corner (run 026).
 
 
 Test
@@ -164,7 +174,10 @@ Test
 ``test_mode`` is high for the whole scan test and low in functional use. It bypasses the two reset
 synchronizers so that the tester controls the resets directly. ``scan_en`` selects the scan path and
 enables every clock gate. Full scan has eight chains, from ``scan_in[n]`` to ``scan_out[n]``,
-balanced to within 2%. They hold 996 or 997 flip-flops each. A lockup latch sits wherever a chain
+balanced to within 2%. They hold 992 or 993 flip-flops each (996 or 997 in release 1.0). In a
+capture cycle ``scan_en`` is low, so a flip-flop behind a clock gate captures only when its own
+load enable is high. Release 1.1 gates most registers, so the test patterns must set those
+enables, which all come from scan flip-flops or the ``cand_valid`` pin. A lockup latch sits wherever a chain
 passes from ``sc_clk`` to ``clk`` flip-flops. Shift and capture run at 25 MHz on both clocks.
 
 During shift both clocks may pulse together, because the lockup latches absorb the skew between
@@ -181,10 +194,10 @@ ECO revision
 The ECO revision is the base revision's routed database, repaired by a script under the
 specification's ECO figures: 60 ps of hold uncertainty instead of 40 ps and a transition limit of
 0.75 ns instead of 1.0 ns on every net. Macros, pins, clock tree, scan chains and logic are frozen.
-Under the ECO constraints the base had three pins over 0.75 ns at the slow corner and met hold with
-the extra 20 ps. The ECO routed four nets again on Metal4 and Metal5, which cleared every miss, and
-changed no cell (9 nets rewired in sign-off's count, run 021). Its worst transition is 0.659 ns at
-the slow corner and its hold slack 15 ps at the fast corner with 60 ps of uncertainty. Setup slack,
+In release 1.1 the ECO added 24 cells and resized 5 (0.06% of the base's 46,230 cells, run 026),
+mostly hold buffers for the extra 20 ps, and routed the nets near the transition limit again on
+Metal4 and Metal5. Its worst transition is 0.665 ns at the slow corner and its hold slack 49 ps at
+the fast corner with 60 ps of uncertainty. In release 1.0 it changed no cell (run 021). Setup slack,
 power and the IR drop are those of the base. Its pins, outline, LEF abstract, clock insertion delays and scan chains are those of the
 base revision, so either can be placed in the same slot.
 
@@ -219,8 +232,7 @@ Every view names the block ``hcm``.
        final database so that they source no other file. The ECO revision's carry its 60 ps of hold
        uncertainty and its 0.75 ns transition limit.
 
-The views of the base revision come from the layout of run 020, those of the ECO revision from the
-layout of run 021, and the release run (run 022, commit ``bcbb00a``) built both sets from a clean
-checkout. The two sets differ only in the wiring of the nets that the ECO routed again, and
+The views of both revisions come from the layouts of run 026, and the README names the release run
+that built them again from a clean checkout. The two sets differ only in the wiring of the nets that the ECO routed again, and
 in the SDC's hold uncertainty and transition limit. The Liberty views of the ECO revision are written
 from its own constraints.
