@@ -24,3 +24,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 023-via-resistance,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"technology LEF's via resistance in every stage: final stage within 3 ps of sign-off on fast hold and 4 ps on worst slew; setup still 0.1 ns pessimistic"
 024-reset-tree,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"reset trees from the synchronizers in their own stage: recovery +1.351 to +4.690 ns slow, 495 buffers, 10 deep, worst slew 0.326 ns; crosstalk warning on one tree net open"
 025-clock-gates,2026-12-24,70a06f2,2,sign-off,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, clock power 7.01 to 6.77 mW; SIGNOFF FAIL on the power goal and the record only"
+026-clock-gating,2026-12-24,fb27235,2,sign-off of both revisions (--record),0.920,0.000,0.059,0,0,881328,"clock gating and reads of present neighbours: 28.54 to 17.96 mW; SIGNOFF PASS hcm (29) and hcm_eco (30), own checks pass; ECO 29 cells changed"
