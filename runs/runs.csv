@@ -25,3 +25,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 024-reset-tree,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"reset trees from the synchronizers in their own stage: recovery +1.351 to +4.690 ns slow, 495 buffers, 10 deep, worst slew 0.326 ns; crosstalk warning on one tree net open"
 025-clock-gates,2026-12-24,70a06f2,2,sign-off,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, clock power 7.01 to 6.77 mW; SIGNOFF FAIL on the power goal and the record only"
 026-clock-gating,2026-12-24,fb27235,2,sign-off of both revisions (--record),0.920,0.000,0.059,0,0,881328,"clock gating and reads of present neighbours: 28.54 to 17.96 mW; SIGNOFF PASS hcm (29) and hcm_eco (30), own checks pass; ECO 29 cells changed"
+027-release-1.1,2026-12-24,61cd303,2,release sign-off from a clean checkout,0.920,0.000,0.049,0,0,881328,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30) and hcm_eco (31), own checks and hand-off views of both, 19 minutes; 17.96 mW"
