@@ -23,8 +23,8 @@ behaviour at the ports, cycle by cycle. The outline is 2,327.52 by 1,663.20 um, 
 Placement of the two blocks
 ===========================
 
-The blocks have pins on the west, east and south edges and none on the north edge. We suggest
-placing the second block above the first, mirrored about the x axis (``MX``), so that the two
+The blocks have pins on the west, east and south edges and none on the north edge. The suggested
+placement puts the second block above the first, mirrored about the x axis (``MX``), so that the two
 north edges face each other. The two blocks then share one gap without pins, and each keeps its
 register port, clocks, resets and scan pins on the edge away from the other. The gap only has to
 hold the chip's TopMetal2 straps and a ring if the chip wants one, because no signal leaves a

@@ -4,8 +4,8 @@ Krefeld-HCM specification
 
 Krefeld-HCM is the clone merger of a Level-1 track trigger. An r-phi Hough accumulator finds track
 candidates in a 32 by 32 array of cells in q/pT and phi0, and one real track usually lights up
-several neighbouring cells. We fit and grade every candidate, store it by its cell in one of four
-SRAM banks, compare it with its neighbouring cells, and kill the worse of any two neighbours that
+several neighbouring cells. The block fits and grades every candidate, stores it by its cell in one of four
+SRAM banks, compares it with its neighbouring cells, and kills the worse of any two neighbours that
 share stubs. The survivors of each event leave in arrival order towards the track fitter. The
 processor ASIC carries two of these blocks, one per detector sector.
 
