@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``bcbb00a`` (tag ``v1.0``). From a fresh clone of it,
+Release 1.0 is commit ``bcbb00a``. From a fresh clone of it,
 with an empty build folder and an empty ``HOME``, ``make signoff
 SIGNOFF_FLAGS=--release THREADS=8`` rebuilt both revisions to GDS, ran the
 sign-off command with the release bars on ``hcm`` and ``hcm_eco`` side by

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``61cd303`` (tag ``v1.1``). From a fresh clone of it,
+Release 1.1 is commit ``61cd303``. From a fresh clone of it,
 with nothing built, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both
 revisions from synthesis to GDS, ran the sign-off command on each with the
 release bars, the project's own checks of both, and the hand-off views.
@@ -32,7 +32,7 @@ The hand-off views of both revisions were built in the same run, under
 the slow, typical and fast corners, netlist, SPEF at each corner and SDC for
 each mode.
 
-Release 1.0 was built again from its tag ``v1.0`` (commit ``bcbb00a``) in a
+Release 1.0 was built again from commit ``bcbb00a`` in a
 fresh clone with ``make final gds``, which reached GDS in 2 min 6 s with the
 final stage at +0.963 ns of setup, as in run 023. Its sign-off was not run
 again against the limits of release 1.1, which it would fail on power by
