@@ -368,3 +368,237 @@ was fixed before the RTL changed.
 Finding R2 above describes release 1.0 as planned. As built in release 1.0 the SRAM word was read
 for every neighbour inside the array and used only for a present cell. From release 1.1 only
 present neighbours are read.
+
+
+Release 1.2: spare cells and the metal-only revision
+====================================================
+
+Before the spare cells went into the base and before the patch of ``hcm_fix`` was written, the
+plan of release 1.2 was reviewed the same way, from the requirements, the specification, the
+interface and the plan alone. Each case was worked against the kit's cell views, the flow's scripts
+and the layout and sign-off of release 1.1 (run 027). Rows S1 to S3 were found on a first draft of
+the plan, which takes their fixes, and rows S4 to S15 on the plan with those fixes. These IDs belong
+to this section and are not the S rows of the second review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Counting 1% of spare cells (7,743 um²) in the outline rule at 52% gives a core of 437 rows
+       of 4,819 sites and a die of 2,332.32 by 1,666.98 um (3,887,931 um²), over the slot of
+       3,885,600 um². Release 1.1's die leaves only 14,469 um² of the slot, so the outline goal
+       would fail on all three revisions.
+     - high
+     - The outline is derived from the synthesized netlist at 52% as before, and the spare cells
+       are placed inside it like clock and repair buffers. The die stays 2,327.52 by 1,663.20 um.
+     - The floorplan and scan check in CI (``make ci-checks``) with the spare cells placed, and
+       the outline goal in sign-off of ``hcm``, ``hcm_eco`` and ``hcm_fix``
+   * - S2
+     - A cluster holds 283 um² of cells, and the tie repair of the clock-tree stage gives each of
+       its tied pins a tie cell of its own (about 170 um² more). On the 2.54 mm² of standard-cell
+       rows a reach of 150 um needs about 59 clusters, 3.5% of the synthesized cell area, while 1%
+       buys 17 clusters and a reach of about 270 um, so the nets of a fix grow nearly twice as long.
+     - medium
+     - The cluster shares its tie cells (one of each kind in the plan, three of at most eight
+       pins after S6), the spare cells are kept out of the per-pin tie repair, and about 40
+       clusters of about 300 um² give a reach of about 200 um.
+     - The spare-cell stage report of the base layout flow (cluster count, spare area and share,
+       farthest standard cell from a cluster), and the transition check in sign-off of
+       ``hcm_fix``
+   * - S3
+     - With the spare gate's enable tied low and ``scan_en`` low in capture, the spare flip-flops
+       never capture. Faults on their D pins, on the data leg of their scan multiplexers and on
+       the gate's enable go untested on every base die, and a fix uses exactly these.
+     - low
+     - The spare gate's enable is ``test_mode``, low in function and high in shift and capture,
+       so the spares capture their tied values on every capture pulse and take no clock in
+       function. The pattern that shows it is given in S11.
+     - ``make scan-shift`` with its capture case
+   * - S4
+     - The chains are stitched by location inside the placement stage, right after global
+       placement. A spare-cell stage that runs after the placement stage leaves the 80 spare
+       flip-flops out of every chain. The floorplan check then counts 7,939 of 8,019 scan
+       flip-flops in chains, and their scan data pins stay open, which sign-off's structure
+       check reports as undriven. A spare gate whose clock pin is not on ``clk`` stops stitching
+       (no clock port behind the flip-flop) or puts the spares on ``sc_clk``.
+     - medium
+     - The clusters are placed inside the placement stage, after global placement and the move of
+       the clock gates to their registers and before stitching, and each spare gate takes its
+       clock from ``clk``. The spare flip-flops are then stitched by location into the ``clk``
+       part of their chains, which needs no lockup latch, and their tied D pins keep them from
+       ending a chain. The chains hold 1,002 or 1,003 flip-flops.
+     - The floorplan and scan check in CI (``make ci-checks``), ``make scan-shift``
+   * - S5
+     - SEED_KEEP needs a reset on ``rst_n``, and a spare flip-flop's reset pin is tied. The reset
+       stage builds the trees in clusters of eight and keeps them do-not-touch. In release 1.1's
+       layout (run 027) 409 of the 417 leaf buffers of the trees, and 464 of their 494 nets,
+       drive eight loads, the kit's fanout limit. The leaf nearest the MERGE gate is 14 um from it and full,
+       so a ninth reset pin fails sign-off's fanout check. The nearest buffer with a free load
+       beside the register port (171 um from ``read_data_main[8]``) drives the ``sc_clk`` side's
+       reset, which ``sc_rst_n`` alone asserts, so SEED_KEEP would be cleared by a register port
+       reset, against the interface.
+     - medium
+     - In the base every spare flip-flop's reset pin is a load of the ``clk`` reset tree, which the
+       reset stage clusters with the other pins (about ten more leaves). The spares then leave
+       ``rst_n`` at 0 on every die, and the fix needs no reset wire. No spare takes the ``sc_clk``
+       side's reset.
+     - Sign-off of ``hcm_fix`` (fanout, and the resets item of equiv and rtl), and the patched
+       testbench run ``+test=seed_keep`` with each reset alone and both together while the bit
+       is set
+   * - S6
+     - One tie cell of each kind for a cluster serves 23 pins (the D and reset pins of the two
+       flip-flops and 19 logic inputs), so one tie drives at least 12 against the kit's fanout
+       limit of 8. No tie in release 1.1 drives more than eight pins (2,732 tie cells, run 027).
+       The placement stage repairs slew, load and fanout after stitching, which in release 1.0
+       buffered the tie nets (run 009), and the clock-tree stage then gives every pin behind a
+       buffered tie net a tie cell of its own. That undoes S2 and puts tie cells into the
+       clusters that are not named ``spare_*``.
+     - medium
+     - At most eight pins on each tie, which takes three tie cells a cluster (7.3 um² more, about
+       305 um² a cluster), and every spare cell and spare tie net marked do-not-touch by the
+       spare-cell stage, so that no repair, tie step or later ECO changes them.
+     - The spare-cell stage report of the base layout flow, read again on the final layout for
+       the ``spare_*`` cells and the loads of each spare tie, a reading that no check listed for
+       this release makes yet; the fanout check in sign-off of ``hcm``
+   * - S7
+     - The configuration of ``hcm_eco`` takes the base's design file. If that of ``hcm_fix`` does
+       the same, sign-off runs the base testbench and model on the fix netlist and compares it
+       with the base RTL. Every run reads CONFIG at its start and expects 0x00031002 where
+       ``hcm_fix`` reads 0x01031002, so all eleven runs fail in gatesim, and rtl finds
+       ``fit_valid``, ``cnt_drop_seed`` and ``read_data_main[8]`` and ``[24]`` unlike the base RTL.
+     - medium
+     - make writes a design file for ``hcm_fix`` that names the patched copies of the RTL,
+       testbench and model, with the eleven runs of the base and ``+test=seed_keep``, and the
+       configuration of ``hcm_fix`` names it. Twelve runs are the most that sign-off takes, so
+       every new case goes into ``+test=seed_keep``.
+     - Sign-off of ``hcm_fix`` (design, bench, gatesim, coverage, mutants, rtl), the patched
+       testbench run ``+test=seed_keep`` and the base runs on the patched design
+   * - S8
+     - ``+test=random`` writes MERGE with random bits 31 to 3, so bit 8 is set in about half of the
+       phases of both random runs, and ``+test=regs`` writes random data and all ones to MERGE
+       and reads them back. On the patched design these base runs keep candidates that leave
+       their seed cell and read MERGE[8] as 1. A patched model that knows SEED_KEEP only in the
+       new run predicts the drops and read data of the base, and three base runs fail.
+     - medium
+     - The patched model holds MERGE[8] in every run, reads it back, keeps a candidate that leaves
+       its seed cell while the bit is set without counting it in ``drop_seed``, and reads
+       CONFIG[31:24] as 1. The base runs then also cover SEED_KEEP at 1 under random traffic.
+     - The base runs on the patched design, and sign-off of ``hcm_fix`` (bench, gatesim)
+   * - S9
+     - Sign-off's equiv and rtl compare the fix netlist with the patched design register by
+       register. If the patch masks the seed miss where it enters ``seed_line`` (filter cycle 5)
+       while the metal change masks ``seed_line[11]`` where ``fit_valid`` and ``cnt_drop_seed``
+       take it (cycle 11), or the reverse, the six ``seed_line`` registers differ between the two
+       designs and the checks fail although every port agrees. The same happens to a SEED_KEEP
+       register outside the MERGE write group or without its reset.
+     - medium
+     - The specification fixes the tap, and the patch and the metal map both use it. SEED_KEEP is
+       a ``clk`` register in the MERGE write group, reset to 0 by ``rst_n``. It masks
+       ``seed_line[11]`` for both ``fit_valid`` and ``cnt_drop_seed``, and MERGE[8] and CONFIG[24]
+       are ORed into the read data at ``read_data_main``. The decode for the read-back comes from
+       the read multiplexer, because the MERGE gate's enable includes the write flag and is low
+       in every read.
+     - ``make fix-equivalence`` (fix netlist against the patched RTL), and equiv and rtl in
+       sign-off of ``hcm_fix``
+   * - S10
+     - The plan gives SEED_KEEP the write rule of PATTERN, which lets a candidate in flight take
+       the old values, the new ones or a mixture. For SEED_KEEP a mixture is a candidate that is
+       both stored and counted in ``drop_seed``, or neither, and a testbench written to that rule
+       passes it.
+     - low
+     - The interface gives SEED_KEEP its own window. The bit is read in the cycle that forms
+       ``fit_valid``, 12 cycles after the pins, and the access ends 50 to 100 ns (6 to 12 cycles)
+       before ``reg_ack`` rises. A candidate at the pins 24 or more cycles before ``reg_ack`` rises
+       is judged with the old value, and one at the pins 17 or fewer cycles before it, or later,
+       with the new one. Each candidate is either stored and not counted, or dropped and counted
+       once. The base ignores the bit, reads MERGE[8] as 0 and CONFIG as 0x00031002, and drops
+       such candidates whatever was written.
+     - The patched testbench run ``+test=seed_keep``, with writes at both edges of the window and
+       survivors and ``drop_seed`` checked together
+   * - S11
+     - The capture case of S3 loads every spare flip-flop with its tied 0. Where the shifted
+       pattern already holds 0, a spare gate that never opens, or a stuck D, unloads the same 0 as
+       a good spare, and ``make scan-shift`` shifts random bits, so each spare goes untested half
+       of the time. Its testbench also drives ``clk`` and ``sc_clk`` from one signal, while a
+       capture pulse may clock only one of them.
+     - low
+     - The capture case shifts ones into every spare position, taken from the chain order,
+       pulses ``clk`` alone with ``scan_en`` low, and expects zeros there, leaving the other
+       positions unjudged. A stuck-at-0 on a spare D pin stays untested on the base die, and the
+       wires that the fix adds are covered by the checks of ``hcm_fix``.
+     - ``make scan-shift`` with its capture case
+   * - S12
+     - The timing ECO's stage removes and places the fill again, repairs with added and resized
+       cells, and inserts antenna diodes when the antenna check fails. Any of these in the
+       metal-only stage changes a base layer, and the frozen check of ``hcm_fix`` fails.
+     - low
+     - The metal-only stage changes connections and routes only, with no fill, placement or
+       repair step. An antenna fault is cured by taking the wire up a layer near the gate, as the
+       router did for release 1.1, which has no diode (run 027). A fault left after routing stops
+       the stage.
+     - ``make fix-checks`` (cells unchanged, incremental route overflow) and the frozen check in
+       sign-off of ``hcm_fix``
+   * - S13
+     - The plan says the spares cost no clock power on the workload. The gate holds its output
+       low, but its own clock pin switches in every cycle: about 15 fJ of internal energy and 5 fF
+       of pin a cycle at the typical corner, 2.7 uW a gate at 120.24 MHz, 0.11 mW for 40 gates,
+       plus the tree's wire to 40 scattered sinks. Each gate costs half an ungated flip-flop.
+     - low
+     - None needed against 24.2 mW (17.96 mW in release 1.1). The spares' share is recorded from
+       sign-off's instance power by the ``spare_*`` names.
+     - The power figure in sign-off of ``hcm``, broken down by ``make power-report``, which is not
+       among the checks listed for this release
+   * - S14
+     - Sign-off's structure check fails on an allowance that matches no finding, as on a finding
+       without one. Allowances for the spares written before a run, for kinds that the spares do
+       not raise, fail the base.
+     - low
+     - Each configuration allows for ``spare_*`` exactly the kinds that its first run with spares
+       reports, each with its reason, the base and ``hcm_eco`` alike and ``hcm_fix`` after the
+       fix.
+     - The structure check in sign-off of ``hcm``, ``hcm_eco`` and ``hcm_fix``
+   * - S15
+     - Sign-off's record check holds a run's main figures within 2% of the recorded figures
+       (``runs/signoff.csv``) and errs on a name with no rows (run 009). The release run of
+       ``hcm_fix`` has none, and the spares alone move the cell area of ``hcm`` by 1.4%.
+     - low
+     - A whole run of each revision on the release commit is recorded and committed before the
+       release run from a clean clone.
+     - The record check in sign-off of ``hcm``, ``hcm_eco`` and ``hcm_fix``
+
+The rest of the plan was recomputed and found consistent. A cluster (two ``sg13g2_sdfrbp_1``, one
+``sg13g2_slgcp_1``, a NAND2, a NOR2, two inverters, a MUX2, an AOI21, an OAI21, an XOR2, buffers of
+drive 4 and 8 and two ties) covers 297.6 um², so 40 clusters take 11,903 um². That is 1.54% of the
+synthesized cell area (774,300 um²) and 1.35% of release 1.1's routed cell area (881,328 um²), and
+the routed utilization rises from 54.85% to 55.16%, less than the plan's 2% and one point. The
+standard-cell rows cover 2.54 mm² (the strips of 542.40 and 364.94 by 1,648.08 um and two channels
+of 1,400.98 by 374.22 um), so 40 clusters leave about 63,600 um² each. That is a reach of about
+180 um in a straight line and 250 to 270 um along the routing layers.
+
+At the slow corner the spare flip-flop, inverter and MUX2 reach the 1.0 ns transition limit at about
+160 fF, the NAND2 at about 110 fF and the AOI21 at about 80 fF, which is about 900, 610 and 430 um
+of wire at 0.173 fF/um, while the spare ``sg13g2_buf_4`` drives 200 fF at 0.33 ns. In release 1.1's
+layout (run 027) the fix's nets meet at the seed decision gates (480, 645 um), the MERGE gate's
+enable (521, 431 um), ``request_wdata[8]`` (397, 102 um) and ``read_data_main[8]`` and ``[24]``
+(522, 129 and 94, 185 um). SEED_KEEP placed near (500, 450 um) drives 400 to 550 um of net (0.48 to
+0.65 ns), and one reach farther about 1,000 um (about 1.1 ns), which then takes a spare buffer. It
+gets its clock from its spare gate, whose enable moves from ``test_mode`` to the MERGE write enable,
+and its data from a buffer of the ``request_wdata[8]`` tree with free loads, so no clock-tree sink
+and no chain changes. In that netlist the read multiplexer already carries ``acc_addr[5:0]`` equal
+to 2 and to 1 as nets, so the read-back takes about six spare gates. The paths that the fix
+lengthens have slack at the slow corner (run 027): ``read_data_main[8]`` +2.175 ns and ``[24]``
++2.899 ns within the crossing bound, ``fit_valid`` +1.693 ns, ``cnt_drop_seed`` +2.119 ns and
+``seed_line[6]`` +2.063 ns. A spare gate and a few hundred microns leave each above +0.83 ns, and
+the worst path of the block (+0.920 ns, into the chi-square sum) is not touched.
+
+The frozen table of ``hcm_fix`` (ports, pins, pin order, outline, clock tree, base layers) allows
+any change of connections and wires outside the clock tree, the spare gate's enable and a spare
+flip-flop's D among them. It rejects a new clock-tree sink and any cell that is added, removed,
+resized or moved, fill included. It compares neither the chains nor the function, which
+``make fix-checks`` and the two equivalence checks cover.
