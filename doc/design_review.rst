@@ -437,9 +437,9 @@ to this section and are not the S rows of the second review above.
    * - S5
      - SEED_KEEP needs a reset on ``rst_n``, and a spare flip-flop's reset pin is tied. The reset
        stage builds the trees in clusters of eight and keeps them do-not-touch. In release 1.1's
-       layout (run 027) 409 of the 417 leaf buffers of the trees, and 464 of their 494 nets,
-       drive eight loads, the kit's fanout limit. The leaf nearest the MERGE gate is 14 um from it and full,
-       so a ninth reset pin fails sign-off's fanout check. The nearest buffer with a free load
+       layout (run 027) 409 of the 417 leaf buffers of the trees, and 464 of their 494 nets, drive
+       eight loads, the kit's fanout limit. The leaf nearest the MERGE gate is 14 um from it and
+       full, so a ninth reset pin fails sign-off's fanout check. The nearest buffer with a free load
        beside the register port (171 um from ``read_data_main[8]``) drives the ``sc_clk`` side's
        reset, which ``sc_rst_n`` alone asserts, so SEED_KEEP would be cleared by a register port
        reset, against the interface.
