@@ -14,11 +14,13 @@ for lib in $SLOW_LIBS; do
 done
 
 # The RTL ties scan_out low, and the netlist drives it from the chains, so the
-# port leaves the reference and becomes an inner wire of the netlist.
+# port leaves the reference and becomes an inner wire of the netlist. The
+# layout tool writes one port a line in the module header, and gatesyn several.
 gatesyn ref --top "$DESIGN" "${libs[@]}" -G "LANES=$LANES" --remove-port scan_out \
   --threads "$THREADS" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES
 awk '
   !header_done && $1 == "scan_out," { next }
+  !header_done { sub(/\(scan_out, */, "("); gsub(/[ \t]scan_out,/, "") }
   !header_done && /;/ { header_done = 1 }
   /^ *output \[7:0\] scan_out;/ { sub(/output/, "wire") }
   { print }
