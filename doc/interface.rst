@@ -318,7 +318,8 @@ in this order, with one count per candidate:
    * - ``drop_chi2``
      - The chi-square sum is above THRESHOLD 14
    * - ``drop_seed``
-     - The fitted cell is more than one cell from the seed cell in q or in p
+     - The fitted cell is more than one cell from the seed cell in q or in p, and SEED_KEEP is
+       clear (see `Revision hcm_fix`_)
    * - ``drop_same_cell``
      - An earlier candidate of the same event, which passed the filter, has the same cell
 
@@ -381,12 +382,12 @@ MERGE, PATTERN, THRESHOLD, COEF and WEIGHT are the defaults listed in the specif
      - CONFIG
      - RO
      - see text
-     - [3:0] lanes, [12:8] CAP, [17:16] SPACING
+     - [3:0] lanes, [12:8] CAP, [17:16] SPACING, [31:24] revision
    * - 0x02
      - MERGE
      - RW
      - 2
-     - [2:0] shared-stub threshold S
+     - [2:0] shared-stub threshold S, [8] SEED_KEEP
    * - 0x03
      - STATUS
      - RO
@@ -424,6 +425,35 @@ value of S above 6 means that no pair ever overlaps, and S of 0 makes every pair
 neighbours overlap.
 
 
+Revision hcm_fix
+----------------
+
+The functional revision ``hcm_fix`` adds two register fields and changes nothing else at the
+ports. The base revision ``hcm`` and its timing ECO ``hcm_eco`` have neither, and software tells
+the revisions apart by CONFIG[31:24].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - ``hcm`` and ``hcm_eco``
+     - ``hcm_fix``
+   * - CONFIG[31:24], revision
+     - 0, so CONFIG reads 0x00031002
+     - 1, so CONFIG reads 0x01031002
+   * - MERGE[8], SEED_KEEP
+     - Not implemented. A write ignores the bit and a read returns 0
+     - Read-write, reset 0
+
+With SEED_KEEP set, a candidate whose fitted cell lies more than one cell from its seed cell in q
+or in p is kept, graded and stored like any other, and ``drop_seed`` does not count it. It is
+still stored at its seed cell and merged with the seed cell's neighbours. With SEED_KEEP clear,
+``hcm_fix`` behaves exactly as the base. MERGE is written as a whole word, so a write that changes
+S or SEED_KEEP must carry the value of the other field too. For example, 0x00000102 sets
+SEED_KEEP and keeps the default S of 2.
+
+
 Counters
 --------
 
@@ -457,7 +487,8 @@ the data.
      - per candidate above the last threshold
    * - 0x0E
      - ``drop_seed``
-     - per candidate whose fit left its seed cell and its neighbours
+     - per candidate whose fit left its seed cell and its neighbours while SEED_KEEP is clear
+       (always, in the base)
    * - 0x0F
      - ``drop_same_cell``
      - per candidate on a cell already in its event
@@ -492,6 +523,17 @@ Register write to MERGE during a merge
    An event whose window closes after ``reg_ack`` rises is merged with the new threshold, and an
    event whose window closed 90 or more cycles before ``reg_ack`` rises with the old one. An event
    in between can see either value, pair by pair.
+
+Register write of SEED_KEEP while candidates are in flight (``hcm_fix``)
+   Each candidate takes SEED_KEEP once, in one cycle of its fit, and that value decides both
+   whether the filter keeps it and whether ``drop_seed`` counts it. A candidate at the pins 25 or more
+   cycles before ``reg_ack`` rises is judged with the old value, and one at the pins 16 or fewer
+   cycles before ``reg_ack`` rises, or at any time after, with the new value. A candidate in
+   between sees one value or the other, so of the candidates whose fit leaves the seed cell each
+   one is either kept or counted, never both and never neither. The S field of the same write
+   follows the rule for MERGE above. In the base the same write sets S alone, every candidate
+   whose fit leaves the seed cell is dropped and counted whatever bit 8 held, and MERGE reads
+   back with bit 8 clear.
 
 Counter clear in the same cycle as an increment
    The clear wins and the counter reads zero, so that increment is lost. Increments before the

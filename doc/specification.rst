@@ -134,7 +134,8 @@ For a candidate with mask M, stubs (id, r, phi) on layers k and seed cell (cq, c
 3. If chi2 is above T[14], the candidate is dropped (``drop_chi2``). Otherwise its grade is the
    number of thresholds T[0] to T[13] that chi2 exceeds, from 0 to 14.
 4. The fitted cell is fq = (curv >>> 8) + 16 and fp = phi0 >>> 8. If fq differs from cq, or fp
-   from cp, by more than one, the candidate is dropped (``drop_seed``).
+   from cp, by more than one, the candidate is dropped (``drop_seed``). The revision ``hcm_fix``
+   can keep such a candidate (see `Functional revision hcm_fix`_).
 
 A candidate that fails several checks is counted once, for the first in the order pattern,
 chi-square, seed. The values used are those in the register file while the candidate is in the
@@ -1164,6 +1165,90 @@ clock gate on its load enable (see `Clocks and test`_). The largest single items
 The fit's stages stay busy, because at 2 lanes a full event occupies each stage in 48 of its 54
 cycles, so the filter is now about half of the block's power. The figures leave out glitch power,
 since the activity comes from a simulation without cell delays.
+
+
+Functional revision hcm_fix
+===========================
+
+The revision ``hcm_fix`` is the base with one small functional change, made in the metal layers
+over the base's cells. It adds two register fields, SEED_KEEP in MERGE[8] and the revision number
+in CONFIG[31:24], which the interface document specifies. The base RTL stays frozen. The change
+is a patch, ``eco/rtl.patch``, beside the patches of the model and the testbench, and
+``make fix-source`` applies every patch in ``eco/`` to a copy of ``rtl/``, ``model/``, ``tb/`` and
+``design.json`` in ``build/hcm_fix/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``hcm_regfile``
+     - One flip-flop ``seed_keep``, loaded with write data bit 8 behind MERGE's clock gate (the
+       same enable, a write to 0x02) and cleared by ``rst_n``. It is read back on MERGE[8] and
+       leaves on a new output port. CONFIG carries the revision 1 in bits 31 to 24.
+   * - ``hcm_filter``
+     - A new input ``seed_keep``. The seed drop that gates ``fit_valid`` and ``cnt_drop_seed``
+       becomes ``seed_line[GRADE_CYCLE] & ~seed_keep``. The seed check and its delay line are
+       unchanged.
+   * - ``hcm``
+     - Connects ``seed_keep`` from the register file to the filter. No port of ``hcm`` changes.
+
+So the change needs one flip-flop on an existing clock gate, a gate or two where the filter loads
+``fit_valid`` and ``cnt_drop_seed``, and two more bits in the read multiplexer (MERGE[8] and the
+constant CONFIG[24]), which suits the spare cells that the base carries for metal changes.
+
+SEED_KEEP acts where the filter makes its drop decision. At 2 lanes a candidate at the pins in
+cycle t is accepted into the filter in cycle t + 1. The seed check compares the fitted cell with
+the seed cell in cycle t + 6 (``SEED_CYCLE``, GROUPS + 2 after the accept), and its result is
+delayed in ``seed_line`` to cycle t + 12 (``GRADE_CYCLE``, 2 * GROUPS + 5 after the accept), where
+the chi-square is graded. The edge that ends cycle t + 12 loads ``fit_valid`` and
+``cnt_drop_seed`` from the grade, the delayed seed result and SEED_KEEP. That is the only edge at
+which a candidate reads SEED_KEEP, and both flip-flops take the same value, so a candidate is
+either stored or counted. The fit itself does not depend on SEED_KEEP.
+
+A write of MERGE is made in its access cycle a, and ``seed_keep`` takes the new value at the edge
+that ends it. A candidate at the pins in cycle t therefore sees the old value when t + 12 <= a and
+the new one when t + 12 > a. The interface gives the rule against ``reg_ack``, and it follows from
+the register port. The port raises its done flag at the edge that ends the access cycle. Done
+passes a two-flop ``hcm_sync`` into ``sc_clk``, and ``reg_ack`` rises at the next ``sc_clk``
+edge. So ``reg_ack`` rises at the third ``sc_clk`` edge after done, or at the fourth when done
+changes in the setup and hold window of the first synchronizer stage and is taken one edge late.
+The access cycle thus ends more than 50 ns (2 * 25) and at most 100 ns (4 * 25) before
+``reg_ack`` rises, which is 6.0 to 12.0 cycles of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Before ``reg_ack`` rises, in ``clk`` cycles
+     - Derived
+     - Interface
+   * - End of the access cycle
+     - 6.0 to 12.0
+     -
+   * - Candidate at the pins that sees the old value
+     - 12 + 12.03 = 24.03 or more
+     - 25 or more
+   * - Candidate at the pins that sees the new value
+     - 11 + 6.01 = 17.01 or fewer
+     - 16 or fewer
+
+The interface adds one cycle on each side for what the derivation leaves out: the insertion delays
+of the two clock trees, which differ, and the wire of the crossing, which the constraints allow up
+to one ``clk`` period. In a simulation without delays no synchronizer takes its input late. The
+access cycle then ends at the third ``clk`` edge after the ``sc_clk`` edge that took the request,
+always before the next ``sc_clk`` edge, so it ends 50.1 to 58.4 ns before ``reg_ack`` rises, and
+the switch from the old to the new value falls 17 to 19 cycles before it.
+Candidates at 25 and at 16 cycles before ``reg_ack`` are therefore judged the same way in
+simulation and on silicon.
+
+``make fix-synth`` synthesizes the patched RTL with the base's script and settings into
+``build/hcm_fix/1_synth.v``, and ``make fix-equivalence`` proves that netlist equal to the patched
+RTL with the base's equivalence flow. The netlist is the reference of the revision's sign-off and
+is never placed, because the layout of ``hcm_fix`` starts from the base's signed-off layout with
+every cell in its place. ``make fix-function`` runs the patched testbench, its coverage and its
+mutants under ``signoff/hcm_fix.toml``.
 
 
 Verification
