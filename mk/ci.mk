@@ -1,5 +1,5 @@
-# Continuous integration: function, the flow through placement, equivalence,
-# early constraint checks and the floorplan targets
+# Continuous integration: function of both revisions, the flow through
+# placement, equivalence, early constraint checks and the floorplan targets
 SIGNOFF_CONFIG := signoff/hcm.toml
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -14,4 +14,4 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci-early -j 8
 
-ci: model-tests ci-function place equivalence ci-early ci-checks
+ci: model-tests ci-function place equivalence ci-early ci-checks fix-function
