@@ -1,5 +1,7 @@
 // Register image and candidate fit of the reference model
-module model_fit_test;
+module model_fit_test #(
+  parameter bit [7:0] REVISION = 8'h00
+);
 
   import hcm_defaults_pkg::*;
   import hcm_model_pkg::*;
@@ -11,6 +13,9 @@ module model_fit_test;
   int offset [6];
   int id [6];
   int zero [6] = '{0, 0, 0, 0, 0, 0};
+  // MERGE[8] and the revision byte exist from hcm_fix on
+  localparam bit [31:0] MERGE_BITS = (REVISION == 8'h00) ? 32'h007 : 32'h107;
+
   bit [7:0] unmapped [14] = '{8'h04, 8'h07, 8'h13, 8'h1F, 8'h28, 8'h2F, 8'h3F, 8'h46, 8'h47, 8'h7E, 8'h86, 8'hBF,
                               8'hC0, 8'hFF};
 
@@ -20,14 +25,14 @@ module model_fit_test;
 
     // Constant and configuration registers
     check_value(model.read_register(8'h00), 32'h48434D31, "ID");
-    check_value(model.read_register(8'h01), 32'h0002_1803, "CONFIG at 3 lanes");
+    check_value(model.read_register(8'h01), {REVISION, 24'h02_1803}, "CONFIG at 3 lanes");
     check_value(model.read_register(8'h02), 2, "MERGE reset value");
     check_value(model.read_register(8'h03), 0, "STATUS before the first frame");
     begin
       automatic hcm_model two = new(2);
       automatic hcm_model six = new(6);
-      check_value(two.read_register(8'h01), 32'h0003_1002, "CONFIG at 2 lanes");
-      check_value(six.read_register(8'h01), 32'h0002_1806, "CONFIG at 6 lanes");
+      check_value(two.read_register(8'h01), {REVISION, 24'h03_1002}, "CONFIG at 2 lanes");
+      check_value(six.read_register(8'h01), {REVISION, 24'h02_1806}, "CONFIG at 6 lanes");
     end
 
     // Defaults read back
@@ -47,7 +52,7 @@ module model_fit_test;
 
     // Field widths and read-only or unmapped addresses
     model.write_register(8'h02, 32'hFFFF_FFFD);
-    check_value(model.read_register(8'h02), 5, "MERGE keeps bits 2:0");
+    check_value(model.read_register(8'h02), 32'hFFFF_FFFD & MERGE_BITS, "MERGE keeps its bits");
     model.write_register(8'h02, 32'd2);
     model.write_register(8'h27, 32'hFFFF_FFEA);
     check_value(model.read_register(8'h27), 6'h2A, "PATTERN keeps bits 5:0");
@@ -62,7 +67,7 @@ module model_fit_test;
     model.write_register(8'h01, 32'h0);
     model.write_register(8'h03, 32'hFFFF_FFFF);
     check_value(model.read_register(8'h00), 32'h48434D31, "write to ID ignored");
-    check_value(model.read_register(8'h01), 32'h0002_1803, "write to CONFIG ignored");
+    check_value(model.read_register(8'h01), {REVISION, 24'h02_1803}, "write to CONFIG ignored");
     check_value(model.read_register(8'h03), 0, "write to STATUS ignored");
     foreach (unmapped[n]) begin
       model.write_register(unmapped[n], 32'hFFFF_FFFF);
