@@ -1,24 +1,26 @@
 diff --git a/model/hcm_model_pkg.sv b/model/hcm_model_pkg.sv
-index 0596736..78d0a47 100644
+index 0596736..b59890d 100644
 --- a/model/hcm_model_pkg.sv
 +++ b/model/hcm_model_pkg.sv
-@@ -68,8 +68,15 @@ package hcm_model_pkg;
+@@ -68,8 +68,17 @@ package hcm_model_pkg;
    localparam int COUNTER_LAST = COUNTER_FIRST + COUNTER_COUNT - 1;
  
    localparam bit [31:0] ID_VALUE = 32'h48434D31;
 +  localparam bit [7:0] REVISION = 8'h01;
    localparam int WINDOW_CYCLES = 54;
  
-+  // Write window of SEED_KEEP against the cycle in which reg_ack rises. The
-+  // model counts it from the cycle of its write_register call, so a caller
-+  // that wants the exact window makes that call when reg_ack rises.
-+  localparam int SEED_GUARD_BEFORE = 24;
-+  localparam int SEED_GUARD_AFTER = 16;
++  // A SEED_KEEP write reaches a candidate at the pins SEED_NEW_BEFORE or
++  // fewer cycles before the cycle in which reg_ack rises, and not one
++  // SEED_OLD_BEFORE or more cycles before it. The model hears of a write
++  // only after those candidates, so it counts the window back from its
++  // write_register call and leaves every candidate inside it open.
++  localparam int SEED_OLD_BEFORE = 25;
++  localparam int SEED_NEW_BEFORE = 16;
 +
    localparam int ADDR_ID = 'h00;
    localparam int ADDR_CONFIG = 'h01;
    localparam int ADDR_MERGE = 'h02;
-@@ -115,6 +122,7 @@ package hcm_model_pkg;
+@@ -115,6 +124,7 @@ package hcm_model_pkg;
      bit [15:0] weight [8][6];
      bit [23:0] threshold [15];
      bit [2:0] merge_shared;
@@ -26,7 +28,7 @@ index 0596736..78d0a47 100644
      int counters [COUNTER_COUNT];
  
      function new(int lane_count = 3);
-@@ -135,6 +143,7 @@ package hcm_model_pkg;
+@@ -135,6 +145,7 @@ package hcm_model_pkg;
          threshold[j] = THRESHOLD[j];
        end
        merge_shared = MERGE_SHARED;
@@ -34,7 +36,7 @@ index 0596736..78d0a47 100644
        for (int n = 0; n < COUNTER_COUNT; n++) begin
          counters[n] = 0;
        end
-@@ -148,6 +157,7 @@ package hcm_model_pkg;
+@@ -148,6 +159,7 @@ package hcm_model_pkg;
        other.weight = weight;
        other.threshold = threshold;
        other.merge_shared = merge_shared;
@@ -42,7 +44,7 @@ index 0596736..78d0a47 100644
        other.counters = counters;
        return other;
      endfunction
-@@ -171,6 +181,7 @@ package hcm_model_pkg;
+@@ -171,6 +183,7 @@ package hcm_model_pkg;
        int k = address % 8;
        if (address == ADDR_MERGE) begin
          merge_shared = data[2:0];
@@ -50,7 +52,7 @@ index 0596736..78d0a47 100644
          return WRITE_MERGE;
        end
        if (address >= COUNTER_FIRST && address < COUNTER_LAST + 1) begin
-@@ -211,8 +222,10 @@ package hcm_model_pkg;
+@@ -211,8 +224,10 @@ package hcm_model_pkg;
          data[3:0] = lanes[3:0];
          data[12:8] = cap_value[4:0];
          data[17:16] = spacing_value[1:0];
@@ -61,7 +63,7 @@ index 0596736..78d0a47 100644
        end else if (address == ADDR_STATUS) begin
          data[1:0] = status;
        end else if (address >= COUNTER_FIRST && address < COUNTER_LAST + 1) begin
-@@ -305,10 +318,11 @@ package hcm_model_pkg;
+@@ -305,10 +320,11 @@ package hcm_model_pkg;
        end
      end
  
@@ -75,28 +77,7 @@ index 0596736..78d0a47 100644
        fit.drop = DROP_SEED;
      end
      return fit;
-@@ -463,6 +477,7 @@ package hcm_model_pkg;
- 
-   typedef struct {
-     int            cycle;
-+    int            after;
-     hcm_registers  previous;
-   } hcm_fit_write_t;
- 
-@@ -616,8 +631,10 @@ package hcm_model_pkg;
-       open_event.accepted_cells.push_back(cell_address);
- 
-       // Writes whose new value may not have reached this candidate
--      while (fit_writes.size() > 0 && now >= fit_writes[0].cycle + guard_after) begin
--        void'(fit_writes.pop_front());
-+      for (int n = fit_writes.size() - 1; n >= 0; n--) begin
-+        if (now >= fit_writes[n].cycle + fit_writes[n].after) begin
-+          fit_writes.delete(n);
-+        end
-       end
-       foreach (fit_writes[n]) begin
-         if (fit_differs(fit, fit_candidate(fit_writes[n].previous, cell_address, mask, stub))) begin
-@@ -633,7 +650,7 @@ package hcm_model_pkg;
+@@ -633,7 +649,7 @@ package hcm_model_pkg;
        record.stub = stub;
        record.fit = fit;
        recent.push_back(record);
@@ -105,33 +86,28 @@ index 0596736..78d0a47 100644
          void'(recent.pop_front());
        end
  
-@@ -658,6 +675,25 @@ package hcm_model_pkg;
+@@ -658,6 +674,20 @@ package hcm_model_pkg;
        endcase
      endfunction
  
 +    protected function int lookback();
-+      return (SEED_GUARD_BEFORE > guard_before) ? SEED_GUARD_BEFORE : guard_before;
++      return (SEED_OLD_BEFORE > guard_before) ? SEED_OLD_BEFORE : guard_before;
 +    endfunction
 +
-+    // Candidates fitted from cycle first on whose fit the write may change
-+    protected function void fit_write(hcm_registers previous, int first, int after);
-+      hcm_fit_write_t record;
++    // Candidates from cycle first on whose fit the write changes
++    protected function void mark_refit(int first);
 +      foreach (recent[n]) begin
 +        if (recent[n].cycle >= first &&
 +            fit_differs(recent[n].fit, fit_candidate(regs, recent[n].cell_address, recent[n].mask, recent[n].stub))) begin
 +          mark_uncertain(recent[n].window, 1);
 +        end
 +      end
-+      record.cycle = cycle_count;
-+      record.after = after;
-+      record.previous = previous;
-+      fit_writes.push_back(record);
 +    endfunction
 +
      protected function void close_window(int now);
        open_event.close_cycle = now;
        merge_event(open_event.entries, int'(regs.merge_shared), open_event.parity, open_event.words, open_event.kills);
-@@ -697,20 +733,13 @@ package hcm_model_pkg;
+@@ -697,12 +727,7 @@ package hcm_model_pkg;
            uncertain_counter[int'(addr) - COUNTER_FIRST] = 0;
          end
          WRITE_FIT: begin
@@ -141,18 +117,16 @@ index 0596736..78d0a47 100644
 -              mark_uncertain(recent[n].window, 1);
 -            end
 -          end
--          begin
--            hcm_fit_write_t record;
--            record.cycle = cycle_count;
--            record.previous = previous;
--            fit_writes.push_back(record);
--          end
-+          fit_write(previous, cycle_count - guard_before, guard_after);
++          mark_refit(cycle_count - guard_before);
+           begin
+             hcm_fit_write_t record;
+             record.cycle = cycle_count;
+@@ -711,6 +736,9 @@ package hcm_model_pkg;
+           end
          end
          WRITE_MERGE: begin
-+          // A candidate exactly SEED_GUARD_BEFORE cycles back has the old value
 +          if (previous.seed_keep != regs.seed_keep) begin
-+            fit_write(previous, cycle_count - SEED_GUARD_BEFORE + 1, SEED_GUARD_AFTER);
++            mark_refit(cycle_count - SEED_OLD_BEFORE + 1);
 +          end
            if (previous.merge_shared != regs.merge_shared) begin
              foreach (pending[n]) begin

@@ -13,10 +13,10 @@ index d1adf04..0427cbc 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/hcm_tb.sv b/tb/hcm_tb.sv
-index cd7edcd..29cc1a6 100644
+index cd7edcd..b5e37a5 100644
 --- a/tb/hcm_tb.sv
 +++ b/tb/hcm_tb.sv
-@@ -1789,6 +1789,463 @@ module hcm_tb;
+@@ -1789,6 +1789,468 @@ module hcm_tb;
      end
    endtask
  
@@ -295,11 +295,12 @@ index cd7edcd..29cc1a6 100644
 +  endtask
 +
 +  // One write of SEED_KEEP while seed misses pass the filter, one every
-+  // spacing cycles over three windows. A candidate at the pins SEED_GUARD_BEFORE
-+  // or more cycles before the cycle in which reg_ack rises must see the old
-+  // value, and one SEED_GUARD_AFTER or more cycles after it the new one.
-+  // hit_before and hit_after tell whether a candidate stood exactly on either edge.
-+  task automatic seed_write_in_flight(input bit keep, output bit hit_before, output bit hit_after);
++  // spacing cycles over three windows. A candidate at the pins
++  // SEED_OLD_BEFORE or more cycles before the cycle in which reg_ack rises
++  // must see the old value, and one SEED_NEW_BEFORE or fewer cycles before
++  // it, or later, the new one. hit_old and hit_new tell whether a candidate
++  // stood exactly on either edge.
++  task automatic seed_write_in_flight(input bit keep, output bit hit_old, output bit hit_new);
 +    stim_window windows [$];
 +    stim_window quiet;
 +    hcm_registers strict;
@@ -317,8 +318,8 @@ index cd7edcd..29cc1a6 100644
 +    int start;
 +    int unsettled;
 +
-+    hit_before = 1'b0;
-+    hit_after = 1'b0;
++    hit_old = 1'b0;
++    hit_new = 1'b0;
 +    strict = model.regs.copy();
 +    strict.seed_keep = 1'b0;
 +    for (int n = 0; n < 3; n++) begin
@@ -338,10 +339,11 @@ index cd7edcd..29cc1a6 100644
 +    seen_survivors.delete();
 +    queue_windows(windows);
 +
-+    // reg_ack comes some 12 to 19 cycles after the request starts
++    // reg_ack comes some 12 to 19 cycles after the request starts, and the
++    // stream runs from window cycle 6 to 153
 +    wait_window_cycle(windows[0], 0);
-+    start = random_range(SEED_GUARD_BEFORE - 4, 3 * WINDOW - 30 - SEED_GUARD_AFTER);
-+    wait_cycles((start > 0) ? start : 0);
++    start = random_range(SEED_OLD_BEFORE - 5, 3 * WINDOW - 40);
++    wait_cycles(start);
 +    #(real'($urandom_range(2500)) / 100.0);
 +    seed_write_data = merge_word(keep, MERGE_SHARED);
 +    seed_write_armed = 1'b1;
@@ -358,9 +360,9 @@ index cd7edcd..29cc1a6 100644
 +    unsettled = 0;
 +    foreach (seen_candidates[n]) begin
 +      offset = seen_candidates[n].edge_number - ack_edge;
-+      if (offset <= -SEED_GUARD_BEFORE) begin
++      if (offset <= -SEED_OLD_BEFORE) begin
 +        expected = !keep;
-+      end else if (offset >= SEED_GUARD_AFTER) begin
++      end else if (offset >= -SEED_NEW_BEFORE) begin
 +        expected = keep;
 +      end else begin
 +        unsettled++;
@@ -371,11 +373,11 @@ index cd7edcd..29cc1a6 100644
 +                       seen_candidates[n].cell_address[9:5], seen_candidates[n].cell_address[4:0], offset,
 +                       expected ? "dropped" : "kept", keep));
 +      end
-+      if (offset == -SEED_GUARD_BEFORE) begin
-+        hit_before = 1'b1;
++      if (offset == -SEED_OLD_BEFORE) begin
++        hit_old = 1'b1;
 +      end
-+      if (offset == SEED_GUARD_AFTER) begin
-+        hit_after = 1'b1;
++      if (offset == -SEED_NEW_BEFORE) begin
++        hit_new = 1'b1;
 +      end
 +    end
 +    if (seen_candidates.size() != 3 * cap) begin
@@ -389,29 +391,29 @@ index cd7edcd..29cc1a6 100644
 +                     seen_candidates.size(), seen_survivors.size()));
 +    end
 +    $display("seed_keep: SEED_KEEP written to %0d, reg_ack in cycle %0d, %0d candidates between the edges, on edge %0d: %0d, on edge %0d: %0d",
-+             keep, ack_edge, unsettled, -SEED_GUARD_BEFORE, hit_before, SEED_GUARD_AFTER, hit_after);
++             keep, ack_edge, unsettled, -SEED_OLD_BEFORE, hit_old, -SEED_NEW_BEFORE, hit_new);
 +    clear_counters();
 +  endtask
 +
 +  task automatic seed_in_flight();
-+    bit hit_before;
-+    bit hit_after;
-+    bit seen_before;
-+    bit seen_after;
++    bit hit_old;
++    bit hit_new;
++    bit seen_old;
++    bit seen_new;
 +    int attempts;
 +
 +    for (int keep = 1; keep >= 0; keep--) begin
-+      seen_before = 1'b0;
-+      seen_after = 1'b0;
++      seen_old = 1'b0;
++      seen_new = 1'b0;
 +      attempts = 0;
-+      while (!(seen_before && seen_after) && attempts < 30) begin
++      while (!(seen_old && seen_new) && attempts < 30) begin
 +        write_register(ADDR_MERGE, merge_word(keep == 0, MERGE_SHARED));
-+        seed_write_in_flight(keep == 1, hit_before, hit_after);
-+        seen_before |= hit_before;
-+        seen_after |= hit_after;
++        seed_write_in_flight(keep == 1, hit_old, hit_new);
++        seen_old |= hit_old;
++        seen_new |= hit_new;
 +        attempts++;
 +      end
-+      if (!(seen_before && seen_after)) begin
++      if (!(seen_old && seen_new)) begin
 +        fail($sformatf("seed_keep: no candidate on an edge of the write window of SEED_KEEP=%0d in %0d attempts",
 +                       keep, attempts));
 +      end
@@ -437,6 +439,9 @@ index cd7edcd..29cc1a6 100644
 +    windows.push_back(quiet);
 +    queue_windows(windows);
 +    wait_window_cycle(windows[0], random_range(10, 40));
++
++    // off the clk edge, where the reset and the output register would race
++    #(0.2 + real'($urandom_range(780)) / 100.0);
 +    if (main) begin
 +      $display("seed_keep: rst_n alone with SEED_KEEP set");
 +    end else begin
@@ -480,7 +485,7 @@ index cd7edcd..29cc1a6 100644
    initial begin
      if ($value$plusargs("seed=%d", seed)) begin
        void'($urandom(seed));
-@@ -1807,6 +2264,7 @@ module hcm_tb;
+@@ -1807,6 +2269,7 @@ module hcm_tb;
        "turns": test_turns();
        "resets": test_resets();
        "regs": test_regs();

@@ -16,8 +16,9 @@ module model_fix_test;
   int zero [6] = '{0, 0, 0, 0, 0, 0};
   int write_cycle;
 
-  // A SEED_KEEP write from 0 to 1 with one candidate in its own event, some
-  // cycles from the write. Returns whether the event came out uncertain.
+  // A SEED_KEEP write from 0 to 1 with one candidate in its own event,
+  // distance cycles before the write, or after it when distance is negative.
+  // Returns whether the event came out uncertain.
   function automatic bit candidate_near_write(int distance, output int survivors, output int dropped);
     hcm_model local_model;
     hcm_expected_t local_words [$];
@@ -112,22 +113,20 @@ module model_fix_test;
     check_value(model.counter(CNT_DROP_SEED), 1, "drop_seed counts only at 0");
     check_value(model.counter(CNT_KILL), 1, "one kill at 1");
 
-    // Write window: a candidate SEED_GUARD_BEFORE cycles before the write
-    // and one SEED_GUARD_AFTER cycles after it are certain, one cycle closer
-    // they are not
+    // Write window: a candidate SEED_OLD_BEFORE cycles before the write keeps
+    // the old value, one a cycle later is open, and one after the write
+    // takes the new value
     begin
       automatic int survivors;
       automatic int dropped;
-      check(!candidate_near_write(SEED_GUARD_BEFORE, survivors, dropped), "candidate on the early edge certain");
-      check_value(survivors, 0, "candidate on the early edge dropped");
-      check_value(dropped, 1, "candidate on the early edge counted");
-      check(candidate_near_write(SEED_GUARD_BEFORE - 1, survivors, dropped), "candidate inside the early edge uncertain");
-      if (SEED_GUARD_AFTER > 0) begin
-        check(!candidate_near_write(-SEED_GUARD_AFTER, survivors, dropped), "candidate on the late edge certain");
-        check_value(survivors, 1, "candidate on the late edge kept");
-        check_value(dropped, 0, "candidate on the late edge not counted");
-        check(candidate_near_write(-(SEED_GUARD_AFTER - 1), survivors, dropped), "candidate inside the late edge uncertain");
-      end
+      check(!candidate_near_write(SEED_OLD_BEFORE, survivors, dropped), "candidate on the old edge certain");
+      check_value(survivors, 0, "candidate on the old edge dropped");
+      check_value(dropped, 1, "candidate on the old edge counted");
+      check(candidate_near_write(SEED_OLD_BEFORE - 1, survivors, dropped), "candidate inside the window open");
+      check(candidate_near_write(SEED_NEW_BEFORE, survivors, dropped), "candidate before the model hears of the write open");
+      check(!candidate_near_write(-1, survivors, dropped), "candidate after the write certain");
+      check_value(survivors, 1, "candidate after the write kept");
+      check_value(dropped, 0, "candidate after the write not counted");
     end
 
     finish("model_fix_test");
