@@ -13,10 +13,10 @@ index d1adf04..0427cbc 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/hcm_tb.sv b/tb/hcm_tb.sv
-index cd7edcd..b5e37a5 100644
+index cd7edcd..1007fa5 100644
 --- a/tb/hcm_tb.sv
 +++ b/tb/hcm_tb.sv
-@@ -1789,6 +1789,468 @@ module hcm_tb;
+@@ -1789,6 +1789,378 @@ module hcm_tb;
      end
    endtask
  
@@ -120,113 +120,16 @@ index cd7edcd..b5e37a5 100644
 +    end
 +  endtask
 +
-+  // One event around seed misses, with its survivors and counts at SEED_KEEP
-+  // 0 and 1 as the interface gives them
-+  class seed_case;
-+    cand_t list [$];
-+    bit    kept_off [$];
-+    bit    kept_on [$];
-+    int    drop_seed [2];
-+    int    same_cell [2];
-+    int    kills [2];
-+    int    drop_pattern;
-+    int    drop_chi2;
 +
-+    function new();
-+      drop_seed = '{0, 0};
-+      same_cell = '{0, 0};
-+      kills = '{0, 0};
-+      drop_pattern = 0;
-+      drop_chi2 = 0;
-+    endfunction
-+
-+    function void add(cand_t value, bit off, bit on);
-+      list.push_back(value);
-+      kept_off.push_back(off);
-+      kept_on.push_back(on);
-+    endfunction
-+  endclass
-+
-+  function automatic seed_case build_seed_case();
-+    seed_case result;
++  function automatic seed_case new_seed_case();
++    seed_case item;
 +    hcm_registers strict;
-+    logic [9:0] slots [$];
-+    cand_t miss;
-+    cand_t clone;
-+    cand_t value;
-+    int lone_q [4] = '{0, 0, 2, -3};
-+    int lone_p [4] = '{2, -2, -2, 1};
-+    int q;
-+    int p;
 +
-+    result = new();
++    item = new();
 +    strict = model.regs.copy();
 +    strict.seed_keep = 1'b0;
-+    seed_slots(slots);
-+
-+    // Fitted two cells up in q, then a clone one cell up that shares every
-+    // stub. At 1 the two tie and the clone, at the higher address, is killed.
-+    miss = seed_miss_on_slot(strict, slots, 2, 0, 6'h3F);
-+    clone = clone_of(miss, make_cell(cell_q(miss.cell_address) + 1, cell_p(miss.cell_address)), 6'h3F, 6'h3F);
-+    result.add(miss, 1'b0, 1'b1);
-+    result.add(clone, 1'b1, 1'b0);
-+    result.drop_seed[0]++;
-+    result.kills[1]++;
-+
-+    // fitted two cells down, after a clone one cell down, which kills it at 1
-+    miss = seed_miss_on_slot(strict, slots, -2, 0, 6'h3F);
-+    clone = clone_of(miss, make_cell(cell_q(miss.cell_address) - 1, cell_p(miss.cell_address)), 6'h3F, 6'h3F);
-+    result.add(clone, 1'b1, 1'b1);
-+    result.add(miss, 1'b0, 1'b0);
-+    result.drop_seed[0]++;
-+    result.kills[1]++;
-+    if (!passes(strict, result.list[1]) || !passes(strict, result.list[2])) begin
-+      $fatal(1, "seed_keep: a clone one cell from the fit fails the filter");
-+    end
-+
-+    // alone, two cells away in p or on a diagonal, and one three cells away
-+    foreach (lone_q[n]) begin
-+      miss = seed_miss_on_slot(strict, slots, lone_q[n], lone_p[n],
-+                               (n % 2 == 0) ? 6'h3F : MASK_OF_PATTERN[$urandom_range(1, 7)]);
-+      result.add(miss, 1'b0, 1'b1);
-+      result.drop_seed[0]++;
-+    end
-+
-+    // a miss and then a track on its cell: the first that the filter keeps is stored
-+    miss = seed_miss_on_slot(strict, slots, 0, -2, 6'h3F);
-+    q = cell_q(miss.cell_address);
-+    p = cell_p(miss.cell_address);
-+    if (!track_cand(value, strict, q, p, 6'h3F, random_ids(), 0, 5)) begin
-+      $fatal(1, "seed_keep: no track at (%0d,%0d)", q, p);
-+    end
-+    result.add(miss, 1'b0, 1'b1);
-+    result.add(value, 1'b1, 1'b0);
-+    result.drop_seed[0]++;
-+    result.same_cell[1]++;
-+
-+    // misses that the pattern match and the chi-square drop first
-+    miss = seed_miss_on_slot(strict, slots, 2, 2, 6'h3F);
-+    miss.mask = 6'h07;
-+    result.add(miss, 1'b0, 1'b0);
-+    result.drop_pattern++;
-+    miss = spoil(seed_miss_on_slot(strict, slots, -2, -2, 6'h3F));
-+    strict.seed_keep = 1'b1;
-+    if (fit_candidate(strict, miss.cell_address, miss.mask, miss.stub).drop != DROP_CHI2) begin
-+      $fatal(1, "seed_keep: a spoiled miss passes the chi-square");
-+    end
-+    strict.seed_keep = 1'b0;
-+    result.add(miss, 1'b0, 1'b0);
-+    result.drop_chi2++;
-+
-+    // tracks in their own cells up to a full event
-+    while (result.list.size() < cap && slots.size() > 0) begin
-+      q = cell_q(slots[0]);
-+      p = cell_p(slots.pop_front());
-+      if (track_cand(value, strict, q, p, 6'h3F, random_ids(), 0, 5)) begin
-+        result.add(value, 1'b1, 1'b1);
-+      end
-+    end
-+    return result;
++    build_seed_case(strict, cap, item);
++    return item;
 +  endfunction
 +
 +  // One event of a case at the current SEED_KEEP, checked word by word and
@@ -236,6 +139,8 @@ index cd7edcd..b5e37a5 100644
 +    seen_t expected [$];
 +    seen_t seen;
 +    int index;
++    int counters [6] = '{CNT_DROP_SEED, CNT_DROP_SAME_CELL, CNT_KILL, CNT_DROP_PATTERN, CNT_DROP_CHI2, CNT_SURVIVOR};
++    int counts [6];
 +
 +    clear_counters();
 +    seen_survivors.delete();
@@ -264,32 +169,36 @@ index cd7edcd..b5e37a5 100644
 +    end
 +
 +    index = int'(keep);
-+    expect_counter(CNT_DROP_SEED, item.drop_seed[index]);
-+    expect_counter(CNT_DROP_SAME_CELL, item.same_cell[index]);
-+    expect_counter(CNT_KILL, item.kills[index]);
-+    expect_counter(CNT_DROP_PATTERN, item.drop_pattern);
-+    expect_counter(CNT_DROP_CHI2, item.drop_chi2);
-+    expect_counter(CNT_SURVIVOR, expected.size());
++    counts = '{item.drop_seed[index], item.same_cell[index], item.kills[index], item.drop_pattern, item.drop_chi2,
++               expected.size()};
++    foreach (counters[n]) begin
++      expect_counter(counters[n], counts[n]);
++    end
 +    check_counters();
 +  endtask
 +
 +  // MERGE holds [2:0] and [8], CONFIG carries the revision and ignores writes
 +  task automatic seed_registers();
++    logic [7:0] addrs [2] = '{ADDR_CONFIG, ADDR_MERGE};
 +    logic [31:0] values [$];
++    logic [31:0] expected;
 +
 +    values = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0100, 32'hFFFF_FEFF, 32'h0000_0007, 32'h0000_0200};
 +    repeat (4) begin
 +      values.push_back($urandom);
 +    end
-+    expect_register(ADDR_CONFIG, CONFIG_FIX);
-+    foreach (values[n]) begin
-+      write_register(ADDR_CONFIG, values[n]);
-+      expect_register(ADDR_CONFIG, CONFIG_FIX);
-+    end
-+    expect_register(ADDR_MERGE, 32'(MERGE_SHARED));
-+    foreach (values[n]) begin
-+      write_register(ADDR_MERGE, values[n]);
-+      expect_register(ADDR_MERGE, values[n] & MERGE_BITS);
++    foreach (addrs[a]) begin
++      for (int n = -1; n < values.size(); n++) begin
++        if (addrs[a] == ADDR_CONFIG) begin
++          expected = CONFIG_FIX;
++        end else begin
++          expected = (n < 0) ? 32'(MERGE_SHARED) : values[n] & MERGE_BITS;
++        end
++        if (n >= 0) begin
++          write_register(addrs[a], values[n]);
++        end
++        expect_register(addrs[a], expected);
++      end
 +    end
 +    write_register(ADDR_MERGE, 32'(MERGE_SHARED));
 +  endtask
@@ -433,7 +342,7 @@ index cd7edcd..b5e37a5 100644
 +    merge_value = merge_word(1'b1, 3);
 +    write_register(ADDR_MERGE, merge_value);
 +    expect_register(ADDR_MERGE, merge_value);
-+    item = build_seed_case();
++    item = new_seed_case();
 +    windows.push_back(list_window(item.list, "before reset"));
 +    quiet = new("quiet");
 +    windows.push_back(quiet);
@@ -453,7 +362,7 @@ index cd7edcd..b5e37a5 100644
 +    drain();
 +    check_counters();
 +
-+    item = build_seed_case();
++    item = new_seed_case();
 +    run_seed_case(item, !main);
 +    write_register(ADDR_MERGE, 32'(MERGE_SHARED));
 +  endtask
@@ -467,7 +376,7 @@ index cd7edcd..b5e37a5 100644
 +
 +    // the same event at 0 and 1, and a second one at 1 and 0
 +    for (int round = 0; round < 2; round++) begin
-+      item = build_seed_case();
++      item = new_seed_case();
 +      for (int n = 0; n < 2; n++) begin
 +        keep = (n == round) ? 1'b0 : 1'b1;
 +        write_register(ADDR_MERGE, merge_word(keep, MERGE_SHARED));
@@ -476,8 +385,9 @@ index cd7edcd..b5e37a5 100644
 +    end
 +
 +    seed_in_flight();
-+    seed_reset(1'b1);
-+    seed_reset(1'b0);
++    for (int main = 1; main >= 0; main--) begin
++      seed_reset(main == 1);
++    end
 +    expect_register(ADDR_MERGE, 32'(MERGE_SHARED));
 +    check_counters();
 +  endtask
@@ -485,7 +395,7 @@ index cd7edcd..b5e37a5 100644
    initial begin
      if ($value$plusargs("seed=%d", seed)) begin
        void'($urandom(seed));
-@@ -1807,6 +2269,7 @@ module hcm_tb;
+@@ -1807,6 +2179,7 @@ module hcm_tb;
        "turns": test_turns();
        "resets": test_resets();
        "regs": test_regs();
@@ -494,10 +404,10 @@ index cd7edcd..b5e37a5 100644
      endcase
      finish_run();
 diff --git a/tb/hcm_tb_pkg.sv b/tb/hcm_tb_pkg.sv
-index 75bc729..08c1614 100644
+index 75bc729..b55f56e 100644
 --- a/tb/hcm_tb_pkg.sv
 +++ b/tb/hcm_tb_pkg.sv
-@@ -892,6 +892,75 @@ package hcm_tb_pkg;
+@@ -892,6 +892,193 @@ package hcm_tb_pkg;
      end
    endfunction
  
@@ -568,6 +478,124 @@ index 75bc729..08c1614 100644
 +    end
 +    $fatal(1, "no seed cell left for a fit %0d,%0d cells away", dq, dp);
 +    return value;
++  endfunction
++
++  function automatic hcm_drop_e drop_of(hcm_registers regs, cand_t value);
++    /* verilator no_inline_task */
++    hcm_fit_t fit;
++
++    fit = fit_candidate(regs, value.cell_address, value.mask, value.stub);
++    return fit.drop;
++  endfunction
++
++  // One event around seed misses, with its survivors and counts at SEED_KEEP
++  // 0 and 1 as the interface gives them
++  class seed_case;
++    cand_t list [$];
++    bit    kept_off [$];
++    bit    kept_on [$];
++    int    drop_seed [2] = '{0, 0};
++    int    same_cell [2] = '{0, 0};
++    int    kills [2] = '{0, 0};
++    int    drop_pattern = 0;
++    int    drop_chi2 = 0;
++  endclass
++
++  // Fills an empty case from the grid, with regs at SEED_KEEP 0 for the fits
++  function automatic void build_seed_case(hcm_registers regs, int count, seed_case result);
++    /* verilator no_inline_task */
++    logic [9:0] slots [$];
++    cand_t miss;
++    cand_t clone;
++    cand_t value;
++    int lone_q [4] = '{0, 0, 2, -3};
++    int lone_p [4] = '{2, -2, -2, 1};
++    int q;
++    int p;
++
++    seed_slots(slots);
++
++    // Fitted two cells up in q, then a clone one cell up that shares every
++    // stub. At 1 the two tie and the clone, at the higher address, is killed.
++    miss = seed_miss_on_slot(regs, slots, 2, 0, 6'h3F);
++    clone = clone_of(miss, make_cell(cell_q(miss.cell_address) + 1, cell_p(miss.cell_address)), 6'h3F, 6'h3F);
++    result.list.push_back(miss);
++    result.kept_off.push_back(1'b0);
++    result.kept_on.push_back(1'b1);
++    result.list.push_back(clone);
++    result.kept_off.push_back(1'b1);
++    result.kept_on.push_back(1'b0);
++    result.drop_seed[0]++;
++    result.kills[1]++;
++
++    // fitted two cells down, after a clone one cell down, which kills it at 1
++    miss = seed_miss_on_slot(regs, slots, -2, 0, 6'h3F);
++    clone = clone_of(miss, make_cell(cell_q(miss.cell_address) - 1, cell_p(miss.cell_address)), 6'h3F, 6'h3F);
++    result.list.push_back(clone);
++    result.kept_off.push_back(1'b1);
++    result.kept_on.push_back(1'b1);
++    result.list.push_back(miss);
++    result.kept_off.push_back(1'b0);
++    result.kept_on.push_back(1'b0);
++    result.drop_seed[0]++;
++    result.kills[1]++;
++    if (!passes(regs, result.list[1]) || !passes(regs, result.list[2])) begin
++      $fatal(1, "seed case: a clone one cell from the fit fails the filter");
++    end
++
++    // alone, two cells away in p or on a diagonal, and one three cells away
++    foreach (lone_q[n]) begin
++      miss = seed_miss_on_slot(regs, slots, lone_q[n], lone_p[n],
++                               (n % 2 == 0) ? 6'h3F : MASK_OF_PATTERN[$urandom_range(1, 7)]);
++      result.list.push_back(miss);
++      result.kept_off.push_back(1'b0);
++      result.kept_on.push_back(1'b1);
++      result.drop_seed[0]++;
++    end
++
++    // a miss and then a track on its cell: the first that the filter keeps is stored
++    miss = seed_miss_on_slot(regs, slots, 0, -2, 6'h3F);
++    q = cell_q(miss.cell_address);
++    p = cell_p(miss.cell_address);
++    if (!track_cand(value, regs, q, p, 6'h3F, random_ids(), 0, 5)) begin
++      $fatal(1, "seed case: no track at (%0d,%0d)", q, p);
++    end
++    result.list.push_back(miss);
++    result.kept_off.push_back(1'b0);
++    result.kept_on.push_back(1'b1);
++    result.list.push_back(value);
++    result.kept_off.push_back(1'b1);
++    result.kept_on.push_back(1'b0);
++    result.drop_seed[0]++;
++    result.same_cell[1]++;
++
++    // Misses that the pattern match and the chi-square drop first. The
++    // spoiled phi leaves a residual far above the last threshold.
++    miss = seed_miss_on_slot(regs, slots, 2, 2, 6'h3F);
++    miss.mask = 6'h07;
++    result.list.push_back(miss);
++    result.kept_off.push_back(1'b0);
++    result.kept_on.push_back(1'b0);
++    result.drop_pattern++;
++    miss = spoil(seed_miss_on_slot(regs, slots, -2, -2, 6'h3F));
++    if (drop_of(regs, miss) != DROP_CHI2) begin
++      $fatal(1, "seed case: a spoiled miss passes the chi-square");
++    end
++    result.list.push_back(miss);
++    result.kept_off.push_back(1'b0);
++    result.kept_on.push_back(1'b0);
++    result.drop_chi2++;
++
++    // tracks in their own cells up to a full event
++    while (result.list.size() < count && slots.size() > 0) begin
++      q = cell_q(slots[0]);
++      p = cell_p(slots.pop_front());
++      if (track_cand(value, regs, q, p, 6'h3F, random_ids(), 0, 5)) begin
++        result.list.push_back(value);
++        result.kept_off.push_back(1'b1);
++        result.kept_on.push_back(1'b1);
++      end
++    end
 +  endfunction
 +
    // ---------------------------------------------------------------------
