@@ -101,8 +101,8 @@ $(BUILD)/2_2_scan.odb: $(INPUTS) $(call stamp,$(BUILD)/2_1_floorplan.odb $(SDC_F
 $(BUILD)/2_3_pdn.odb: $(INPUTS) $(call stamp,$(BUILD)/2_2_scan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/pdn.tcl)
 	$(call layout_stage,$(BUILD)/2_2_scan.odb,flow/pdn.tcl)
 
-# Global placement, scan chains, detailed placement
-$(BUILD)/3_place.odb: $(INPUTS) $(call stamp,$(BUILD)/2_3_pdn.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl)
+# Global placement, spare cells, scan chains, detailed placement
+$(BUILD)/3_place.odb: $(INPUTS) $(call stamp,$(BUILD)/2_3_pdn.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan.tcl)
 	$(call layout_stage,$(BUILD)/2_3_pdn.odb,flow/place.tcl,SCAN_STEP=stitch)
 
 $(BUILD)/reports/place_report.rpt: $(INPUTS) $(call stamp,$(BUILD)/3_place.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/report.tcl)

@@ -1,9 +1,29 @@
 # Checks that stop a stage
 
 proc check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
-          -generated_clocks -no_output_delay]} {
-    utl::error FLW 201 "check_setup found unconstrained or unclocked paths in $::env(SDC)"
+  # In function test_mode holds the spare flip-flops' gate shut, so their
+  # clock pins take no clock and the scan links into and out of them are
+  # untimed in this mode. The test modes time them, so only these pins are
+  # let through.
+  utl::redirectStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+               -generated_clocks -no_output_delay]
+  set findings [utl::redirectStringEnd]
+  if {!$clean} {
+    set listed 0
+    set spare 0
+    foreach line [split $findings "\n"] {
+      if {[regexp {^Warning: There (are|is) ([0-9]+) } $line -> verb count]} {
+        incr listed $count
+      } elseif {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> name pin] && [spare_flop_pin $name $pin]} {
+        incr spare
+      }
+    }
+    if {$listed == 0 || $spare < $listed} {
+      puts $findings
+      utl::error FLW 201 "check_setup found unconstrained or unclocked paths in $::env(SDC)"
+    }
+    utl::info FLW 204 "$spare clock and scan data pins at the spare flip-flops are untimed in this mode"
   }
 
   # An input without a delay, such as an asynchronous reset, must still be
@@ -19,6 +39,37 @@ proc check_constraints {} {
       utl::info FLW 203 "input $port is bounded by an exception"
     }
   }
+}
+
+# A pin of a spare flip-flop, or the scan data pin that a spare flip-flop drives
+proc spare_flop_pin {name pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst == "NULL"} {
+    return 0
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return 1
+  }
+  set iterm [$inst findITerm $pin]
+  if {$pin ne "SCD" || $iterm == "NULL"} {
+    return 0
+  }
+  # back through the buffers that repair put on the scan link
+  while {[$iterm getNet] != "NULL" && [set driver [[$iterm getNet] getFirstOutput]] != "NULL"} {
+    set cell [$driver getInst]
+    if {[string match spare_* [$cell getName]]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set iterm [$cell findITerm A]
+    if {$iterm == "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # Macros inside the core, on the manufacturing grid, apart, fixed in place

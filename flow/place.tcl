@@ -1,4 +1,4 @@
-# Placement: global, scan chains, detailed
+# Placement: global, spare cells, scan chains, detailed
 source flow/setup.tcl
 source flow/checks.tcl
 check_macros
@@ -232,6 +232,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 406 [format "%d clock gates moved to the centroid of their registers, %.0f um on average" \
   $gates [expr {$gates ? $moved / $gates : 0}]]
+
+# Spare cells
+source flow/spares.tcl
+write_db [file dirname $::env(STAGE_OUT)]/3_1_spares.odb
+write_def [file dirname $::env(STAGE_OUT)]/3_1_spares.def
 
 # Scan chains by location
 # The scan data pins are open until here, so the constraints are checked now.
