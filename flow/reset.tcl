@@ -209,6 +209,33 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_placement
 }
 
+# A net that the largest buffer cannot hold to the aim is a wire that runs
+# around a bank row, longer than its ends suggest. Its slowest load gets a
+# repeater halfway along.
+estimate_parasitics -placement
+foreach inst $tree_cells {
+  if {[net_slew $inst] <= $slew_aim || [dict exists $larger [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slowest ""
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && ($slowest eq "" || [get_property [timer_pin $load] slew_max] > [get_property [timer_pin $slowest] slew_max])} {
+      set slowest $load
+    }
+  }
+  lassign [pin_location [$inst findITerm X]] from_x from_y
+  lassign [pin_location $slowest] to_x to_y
+  set repeater [add_buffer reset_repeater_$repeaters sg13g2_buf_8 [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]]
+  set driven [$slowest getNet]
+  $slowest disconnect
+  $slowest connect [[$repeater findITerm X] getNet]
+  [$repeater findITerm A] connect $driven
+  lappend tree_cells $repeater
+  incr repeaters
+  utl::info FLW 308 "[$inst getName] at the largest size over $slew_aim ns: a repeater to [[$slowest getInst] getName]"
+}
+detailed_placement
+
 # Later repairs keep their hands off the trees, as off the SRAM clock
 # branch, and add no buffers to their nets.
 foreach inst $tree_cells {
