@@ -27,14 +27,16 @@ foreach inst [$block getInsts] {
 
 # Global routing
 # Metal2 keeps 30% of its tracks back for pin access. Metal3 carries most of
-# the horizontal wire and keeps 45% back, Metal4 and Metal5 10%, because
+# the horizontal wire and keeps 43% back, Metal4 and Metal5 10%, because
 # Metal4 is the only other vertical layer in the 30 um gaps of a bank row
 # and beside the macros. Earlier layouts routed clean in detail with more
 # than 100 edges over a reserve of 50% and 15% on these layers, so the
-# detailed router needs less than that.
+# detailed router needs less than that. With 45% on Metal3 the spare cells
+# left one to three edges one track over, in the gcells that straddle a
+# macro's pin edge where a channel meets a strip, all with free tracks.
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.43
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
