@@ -24,7 +24,9 @@ proc microns {value} {
 #
 # scan_en is held by case analysis in every mode, so no repair would see its
 # buffer tree, while sign-off holds it to the slew, load and fanout limits.
-# The stages that repair therefore time shift with scan_en free.
+# The stages that repair therefore time shift with scan_en free. test_mode
+# is held as well, and reaches the gate of every spare cluster across the
+# die, so it goes free in shift too.
 set modes {func shift capture}
 proc read_modes {} {
   foreach mode $::modes {
@@ -42,6 +44,7 @@ proc read_modes {} {
     set file [file dirname $::env(STAGE_OUT)]/scan_enable_free.sdc
     set channel [open $file w]
     puts $channel "unset_case_analysis \[get_ports scan_en\]"
+    puts $channel "unset_case_analysis \[get_ports test_mode\]"
     close $channel
     read_sdc -mode shift $file
   }
