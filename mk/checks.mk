@@ -14,7 +14,7 @@ ROUTED_VIEWS = LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def NETLIST=$(BUILD)/final/$(
 FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: check-floorplan scan-shift four-state hold-area clock-report own-checks ci-checks
+.PHONY: check-floorplan check-spares-test scan-shift scan-capture-test four-state hold-area clock-report own-checks ci-checks
 
 # Floorplan, pins, keep-outs, routing layers and scan chains
 check-floorplan:
@@ -23,7 +23,20 @@ check-floorplan:
 	@DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SCRIPTS="$(wildcard flow/*.tcl)" \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log | $(SHOW)
 
-# Scan shift at 40 ns through every chain, each as long as the netlist says
+# The spare-cell part of check-floorplan on a layout whose one cluster lacks
+# its tielo, whose gate is held by a tie and whose far cell has no cluster
+# within reach: every spare target must miss.
+check-spares-test:
+	@mkdir -p $(CHECKS)
+	@echo "check-spares-test: tests/cases/spares_bad.def must miss every spare target"
+	@DEF=tests/cases/spares_bad.def FLOW_SCRIPTS="$(wildcard flow/*.tcl)" \
+	  $(CHECK_RUN) scripts/check_spares.tcl > $(CHECKS)/spares_test.log 2>&1; \
+	  status=$$?; $(SHOW) $(CHECKS)/spares_test.log; \
+	  test $$status -ne 0 && test $$(grep -c '^MISS  spare' $(CHECKS)/spares_test.log) -eq 4
+
+# Scan shift at 40 ns through every chain, each as long as the netlist says,
+# then one capture pulse that every spare flip-flop must answer with its
+# tied 0
 scan-shift:
 	@mkdir -p $(CHECKS)
 	@echo "scan-shift: $(NETLIST)"
@@ -31,8 +44,21 @@ scan-shift:
 	  $(CHECK_RUN) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_chains.log | $(SHOW)
 	@$(SIM_RUN) scan_shift_tb -- $(NETLIST) tests/scan_shift_tb.sv -f $(CHECKS)/scan_chains.f \
 	  > $(CHECKS)/scan_shift.log 2>&1 || { tail -20 $(CHECKS)/scan_shift.log; exit 1; }
-	@grep '^chain\|^scan shift:' $(CHECKS)/scan_shift.log
+	@grep '^chain\|^scan shift:\|^scan capture:' $(CHECKS)/scan_shift.log
 	@grep -q '^scan shift: 0 of 8 chains wrong' $(CHECKS)/scan_shift.log
+	@grep -q '^scan capture: 0 of [1-9][0-9]* spare' $(CHECKS)/scan_shift.log
+
+# The same on a copy of the netlist whose spare gates are held shut: every
+# spare flip-flop must be found wrong.
+scan-capture-test:
+	@mkdir -p $(CHECKS)/capture_test
+	@echo "scan-capture-test: $(NETLIST) with the spare gates' enable tied low"
+	@awk -f tests/cases/spare_gate_shut.awk $(NETLIST) > $(CHECKS)/capture_test/$(DESIGN).v
+	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(CHECKS)/capture_test/$(DESIGN).v CHECKS=$(CHECKS)/capture_test \
+	  > $(CHECKS)/capture_test/make.log 2>&1
+	@grep '^scan shift:\|^scan capture:' $(CHECKS)/capture_test/scan_shift.log
+	@grep -q '^scan shift: 0 of 8 chains wrong' $(CHECKS)/capture_test/scan_shift.log
+	@awk '/^scan capture:/ { exit !($$3 > 0 && $$3 == $$5) }' $(CHECKS)/capture_test/scan_shift.log
 
 # Control outputs known after reset, in the testbench's register run on the
 # RTL and on the synthesized netlist
@@ -100,3 +126,5 @@ ci-checks: $(BUILD)/3_place.odb
 	@$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory power-report-test
+	@$(MAKE) --no-print-directory check-spares-test
+	@$(MAKE) --no-print-directory scan-capture-test NETLIST=$(BUILD)/3_place.v

@@ -250,11 +250,13 @@ foreach {key count} $counts {
 source [file join [file dirname [info script]] scan_walk.tcl]
 
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[scan_flop $inst]} {
     incr scan_flops
+    incr spare_flops [string match spare_* [$inst getName]]
   } elseif {![$master isBlock] && [has_pin $master CLK] && [has_pin $master Q]} {
     incr plain_flops
   }
@@ -303,7 +305,10 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
 result "chain balance" [expr {$spread <= 2.0}] [format "%d to %d, %.2f%%, limit 2%%" $shortest $longest $spread]
 result "full scan" [expr {$chained == $scan_flops && $plain_flops == 0}] \
-  "$chained of $scan_flops scan flip-flops in chains, $plain_flops flip-flops without scan"
+  "$chained of $scan_flops scan flip-flops in chains ($spare_flops spares), $plain_flops flip-flops without scan"
+
+# Spare cells
+source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$misses > 0} {
   puts "check_floorplan: $misses targets missed"

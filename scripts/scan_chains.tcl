@@ -1,4 +1,5 @@
-# Scan chain lengths of a netlist, written as plusargs for the shift bench
+# Scan chain lengths and the places of the spare flip-flops in them, written
+# as plusargs for the shift bench
 
 foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)] {
   read_lef $lef
@@ -16,8 +17,12 @@ set plusargs [open $::env(PLUSARGS) w]
 for {set chain 0} {$chain < 8} {incr chain} {
   lassign [walk_chain $block $chain] elements end inverted
   set length 0
+  set spares {}
   foreach element $elements {
     if {![latch $element]} {
+      if {[string match spare_* [$element getName]]} {
+        lappend spares $length
+      }
       incr length
     }
   }
@@ -25,5 +30,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     error "chain $chain ends at $end after $length flip-flops, with $inverted inverted links"
   }
   puts $plusargs "+length$chain=$length"
+
+  # Places of the spare flip-flops, counted from scan_in
+  puts $plusargs "+spares$chain=[llength $spares]"
+  for {set index 0} {$index < [llength $spares]} {incr index} {
+    puts $plusargs "+spare${chain}_$index=[lindex $spares $index]"
+  }
 }
 close $plusargs
