@@ -187,6 +187,59 @@ no hold check, because the two trees are not balanced against each other. Pulsin
 one capture cycle can therefore capture wrong data across a crossing. The pattern generator must
 be set up to pulse one clock per capture cycle.
 
+The spare flip-flops described below are in the chains like any other. Their clock gate opens
+with ``test_mode``, so in every capture cycle of ``clk`` they take their tied ``D`` of 0.
+
+
+Spare cells
+===========
+
+The base revision carries 44 clusters of spare cells for a later fix in metal. Each cluster
+holds two scan flip-flops behind their own clock gate, two NAND2, two NOR2, two inverters, a MUX2,
+an AOI21, an OAI21, an XOR2, a buffer of drive 4 and one of drive 8, and a tiehi and a tielo that
+hold all its inputs. The clusters are numbered by region and in each region row by row from the
+south-west. The table gives the cluster centres in the routed base, from the die's lower left
+corner. A cluster spans at most about 50 by 35 um, and every standard cell lies within 189 um of
+a cluster centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Region
+     - Clusters
+     - x, um
+     - y, um
+   * - West strip
+     - 00 to 13
+     - 145, 415
+     - 126, 361, 596, 832, 1067, 1303, 1538
+   * - East strip
+     - 14 to 23
+     - 2044, 2227
+     - 173, 502, 832, 1161, 1492
+   * - South channel
+     - 24 to 33
+     - 692, 972, 1252, 1532, 1813
+     - 320, 508
+   * - North channel
+     - 34 to 43
+     - 692, 972, 1252, 1532, 1813
+     - 1155, 1343
+
+A fix finds the spares by name. The instances are ``spare_<cluster>_<kind>``, with the kinds
+``dff_0``, ``dff_1``, ``gate``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+``inv_1``, ``mux2``, ``a21oi``, ``o21ai``, ``xor2``, ``buf_4``, ``buf_8``, ``tiehi`` and ``tielo``,
+and the cluster's nets are ``spare_<cluster>_high``, ``spare_<cluster>_low`` and
+``spare_<cluster>_gclk``. To use a logic spare, the fix moves its inputs from the tie nets to its
+own nets and gives its open output a net. The inputs that it leaves tied stay on the cluster's
+ties. A spare flip-flop stays in its scan chain (``SCD``, ``SCE`` and ``Q`` keep their nets), and
+its ``Q`` may drive the fix's logic as well. In function its gate is shut by ``test_mode``, so a
+fix that needs the flip-flop in function also moves the gate's ``GATE`` pin, to the cluster's
+``spare_<cluster>_high`` net for a free-running clock or to an enable of its own. ``RESET_B`` may
+move from the tie to a reset net. The clock tree reaches the gate, and in 9 clusters a buffer
+of the tree stands between the gate and its flip-flops.
+
 
 ECO revision
 ============

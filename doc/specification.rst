@@ -857,6 +857,181 @@ drop down to its TopMetal2 straps on top. Signals route on Metal1 to Metal5 only
      - 24.2 mW
      - 17.96 mW (28.54 mW in release 1.0, run 022), see `Power`_
 
+Spare cells
+-----------
+
+A functional change after the base layers are made is done in metal alone, so the base carries
+clusters of spare cells that such a change can wire up. A cluster holds the cells below, 312.08 um²
+in all by the kit's LEF. Every input is tied and every output is left open. Each instance is named
+``spare_<cluster>_<kind>`` (``spare_07_nand2_1``, ``spare_07_dff_0``, ``spare_07_gate``) and each
+net that the cluster adds ``spare_<cluster>_<use>`` (``spare_07_high``, ``spare_07_low``,
+``spare_07_gclk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 14 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Area, um²
+     - Inputs
+   * - ``dff_0``, ``dff_1``
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - 137.89
+     - ``D`` low, ``RESET_B`` high, ``SCD`` in a scan chain, ``SCE`` on ``scan_en``
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 30.84
+     - ``CLK`` on ``clk``, ``GATE`` on ``test_mode``, ``SCE`` on ``scan_en``
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+     - high
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+     - low
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - low
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - high
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - low
+   * - ``buf_4``, ``buf_8``
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 2
+     - 38.10
+     - low
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2
+     - 14.52
+     - the cluster's 9 high and 18 low inputs
+
+One tie cell of each kind holds all the inputs of its cluster (finding S2 of the design review). A
+tie for each of its 27 tied pins would add 181 um² to every cluster. The logic spares, the ties and
+the two tie nets are ``dont_touch``, so the tie repair of the clock-tree stage and the later repairs
+leave them as they are and buffer no tie net. The flip-flops and the gate stay free of
+``dont_touch``, because the tree builder stops at a ``dont_touch`` sink.
+
+The clusters stand on a grid that the placement stage derives after global placement, from the
+standard-cell regions that the core, the rows and the macros give. A region of w by h cut into nx
+by ny boxes keeps each cell within half a box diagonal of its box centre. We want every standard
+cell within 200 um of a cluster, and a cluster spreads a few microns around its grid point, so the
+half diagonal must stay within 200 um less half the side of a square of the cluster's area (8.8
+um), which is 191.2 um. The stage takes the smallest nx * ny for each region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 22 20
+
+   * - Region
+     - Size, um
+     - Grid
+     - Pitch, um
+     - Half diagonal, um
+   * - West strip
+     - 542.4 by 1,648.1
+     - 2 by 7
+     - 271.2 by 235.4
+     - 179.6
+   * - East strip
+     - 364.9 by 1,648.1
+     - 2 by 5
+     - 182.5 by 329.6
+     - 188.4
+   * - South channel
+     - 1,401.0 by 374.2
+     - 5 by 2
+     - 280.2 by 187.1
+     - 168.5
+   * - North channel
+     - 1,401.0 by 374.2
+     - 5 by 2
+     - 280.2 by 187.1
+     - 168.5
+
+In a channel, one row of points would need 21 columns, so two rows are cheaper. Each cell of a
+cluster is put in the free sites nearest its grid point, where the globally placed cells leave
+room, and held there. The placement stage saves ``3_1_spares`` and then stitches the chains, so
+the spare flip-flops join the chains by location like any other. The stage reports its figures
+and stops when a cell lies farther than 200 um from every cluster. ``make check-floorplan``
+measures the same on the placed and the routed layout, leaving out the cells in the gaps between
+macros (15 clock and repair cells in the routed base), and checks each cluster's contents, ties
+and gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Placement stage
+     - Routed base
+   * - Clusters
+     - 44
+     - 44
+   * - Spare cells
+     - 748, 13,731 um²
+     - 748, 13,731 um²
+   * - Share of the other standard cells' area
+     - 1.67% of 820,127 um²
+     - 1.56% of 879,881 um²
+   * - Farthest standard cell from its nearest cluster
+     - 188.5 um
+     - 188.2 um
+   * - Placed cells without and with spares (no fill)
+     - 41,782 and 42,530
+     - 46,337 and 47,085
+   * - Scan flip-flops in the chains
+     - 8,027 (88 spares)
+     - 8,027, chains of 1,003 or 1,004
+
+The figures come from the build of commit a44bbb9 (placement stage log and ``make
+check-floorplan`` on its routed layout). The plan's 40 clusters and 12,000 um² were an estimate,
+and the grid rule gives 44 clusters. The outline is still derived from the synthesized netlist at
+52%, as above, and the spare cells are placed inside it like clock and repair buffers (finding S1),
+so the die stays at 2,327.52 by 1,663.20 um, inside the slot. The routed utilization rises from
+54.8% to 55.2% (cell area 881,328 and 893,236 um², with the macros over the core).
+
+The gate's clock is ``clk``, so the tree is built through it, and its enable is ``test_mode``. In
+function ``test_mode`` and ``scan_en`` are low, the gate is shut and the spare flip-flops take no
+clock, so they cost no clock power on the workload. In shift ``scan_en`` opens the gate, and in
+capture ``test_mode`` does, so each spare flip-flop takes its tied 0 on every capture pulse like any
+scan flip-flop. That tests its ``D`` pin, the data leg of its scan multiplexer and the gate's enable
+on every base die, which are exactly what a later fix uses. An enable tied low would leave all three
+untested (finding S3). ``make scan-shift`` checks this with one capture pulse after the shift test
+(0 of 88 spare flip-flops wrong in the routed base), and ``make scan-capture-test`` sees that check
+fail on a copy of the netlist with the enables tied low.
+
+Because the gate is shut in function, the spare flip-flops' clock pins take no clock in the
+``func`` mode, and the scan links into and out of them are untimed there. The test modes time
+them. ``test_mode`` now reaches 44 gates across the die, so the stages that repair time shift with
+``test_mode`` free, as with ``scan_en``, and its net gets a buffer tree like any other.
+
 
 Timing budgets
 ==============
@@ -1183,16 +1358,19 @@ simulated with the kit's behavioural model. Model tests of the fit, the merge an
 are in ``tests/cases/``.
 
 The project's own checks cover what sign-off does not measure. ``make check-floorplan`` holds the
-placed design to the floorplan and scan targets, ``make scan-shift`` shifts a pattern through every
-chain of the netlist, ``make four-state`` runs the register test on the RTL and on the synthesized
-netlist and fails on any unknown control output after reset, ``make hold-area`` measures the
-hold-buffer area, and ``make clock-report`` reads the routed design with sign-off's extraction and
-reports insertion delay, skew and the early SRAM clock at both corners (run 017).
-``make equivalence`` proves the placed netlist equal to the RTL with the unknowns of the reference
-kept free, so that an unknown which the RTL leaves open cannot pass as a don't-care (run 013).
-``make power-sources-check`` generates the feed points of the static drop from the TopMetal1 straps
-of the layout and fails when they differ from the committed ones (run 018). ``make power-report``
-writes the power tables of a sign-off run, and ``make power-report-test`` sees it refuse a malformed
-power row. ``make eco-check-tests`` sees each check of the ECO revision refuse its bad case, the
-overflow check of the ECO's incremental global route among them. The findings of the
-design review, and the test or run that covers each, are in the design review document.
+placed design to the floorplan and scan targets and the spare clusters to their contents, ties,
+gates and reach, ``make scan-shift`` shifts a pattern through every chain of the netlist and then
+checks that every spare flip-flop captures its tied value, ``make four-state`` runs the register
+test on the RTL and on the synthesized netlist and fails on any unknown control output after reset,
+``make hold-area`` measures the hold-buffer area, and ``make clock-report`` reads the routed design
+with sign-off's extraction and reports insertion delay, skew and the early SRAM clock at both
+corners (run 017). ``make equivalence`` proves the placed netlist equal to the RTL with the unknowns
+of the reference kept free, so that an unknown which the RTL leaves open cannot pass as a don't-care
+(run 013). ``make power-sources-check`` generates the feed points of the static drop from the
+TopMetal1 straps of the layout and fails when they differ from the committed ones (run 018). ``make
+power-report`` writes the power tables of a sign-off run, and ``make power-report-test`` sees it
+refuse a malformed power row. ``make check-spares-test`` and ``make scan-capture-test`` see the
+spare checks fail on a layout with a broken cluster and on a netlist whose spare gates are held
+shut. ``make eco-check-tests`` sees each check of the ECO revision refuse its bad case, the overflow
+check of the ECO's incremental global route among them. The findings of the design review, and the
+test or run that covers each, are in the design review document.
