@@ -126,7 +126,8 @@ build_clock_trees 0.15 -sink_clustering_size 8
 # The SRAMs get their own tree, fed from the clock pin by a chain of buffers
 # that is made long enough for them to see the clock about 0.4 ns before the
 # registers around them. That pays part of the 1.03 ns hold on A_DIN and gives
-# the read path, which sets the clock, the same 0.4 ns. The root of their tree
+# the read path, which sets the clock, the same 0.4 ns. The routing stage sets
+# the chain again on global routes and once more on extracted wires. The root of their tree
 # stands west of the bank rows halfway between the two channels, so that the
 # long wire from the clock pin is common to both halves and they stay
 # balanced once routed. A strong driver at the pin takes that wire, which
