@@ -80,3 +80,48 @@ proc wiring_faults {} {
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Nets ahead of set or reset pins that the crosstalk estimate flags, each with
+# the share of the supply that switching neighbours could move it (RSZ-9971).
+# repair_design names only the worst such net, so within a trial that net's
+# driver is made larger and the repair runs again until no net is named, and
+# the trial is then taken back. The estimate needs the extraction's couplings
+# (extract_parasitics -for_timing -pairs). Where the larger driver does not
+# clear a net, the list ends there and FLW-0719 says so.
+proc noise_flagged_nets {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_16]
+  set flagged [dict create]
+  begin_trial
+  while {1} {
+    utl::redirectStringBegin
+    repair_design
+    set text [utl::redirectStringEnd]
+    if {![regexp {RSZ-9971\] Switching neighbours could flip [0-9]+ net\(s\) ahead of set or reset pins: (\S+) may move by ([0-9.]+) of the supply} \
+          $text -> name share]} {
+      break
+    }
+    set net [$block findNet $name]
+    if {[dict exists $flagged $name] || $net == "NULL" || [$net getFirstOutput] == "NULL"} {
+      utl::warn FLW 719 "the crosstalk estimate still names $name with a larger driver, so the list of flagged nets is cut short"
+      break
+    }
+    dict set flagged $name $share
+    set driver [[$net getFirstOutput] getInst]
+    $driver setDoNotTouch 0
+    $driver swapMaster $strong
+    $driver setDoNotTouch 1
+  }
+  end_trial -undo
+  return $flagged
+}
+
+# Coupled and total capacitance of a net in fF, from an extraction with
+# -pairs (report_net_couplings)
+proc net_coupling {name} {
+  with_output_to_variable text {report_net_couplings [get_nets [string map {[ \\[ ] \\]} $name]]}
+  if {![regexp {Net \S+: ([0-9.]+) fF, coupled ([0-9.]+)} $text -> total coupled]} {
+    utl::error FLW 721 "no couplings of $name in the extraction"
+  }
+  return [list $coupled $total]
+}
