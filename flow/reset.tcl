@@ -93,57 +93,177 @@ proc add_buffer {name master x y} {
   return $inst
 }
 
+# Regions
+# The bank rows leave a strip on each side and channels between them, and the
+# only ways across a row are the 30 um gap in its middle, with two vertical
+# layers full of read data and scan nets, and the narrow gap between the two
+# middle rows. Reset nets that crossed the rows there ran beside those nets
+# for hundreds of microns, and the router's crosstalk estimate put them at
+# up to 0.69 of the supply (release 1.1). The trees are therefore built region
+# by region, so that no cluster spans two regions and each buffer lands in
+# the region of its loads. A reset pin elsewhere, such as in the gap of a
+# row, counts to the region nearest to it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set rows_west [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set rows_east [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+set bank_rows {}
+foreach span [lsort -integer -index 0 [lmap box $macro_boxes {list [lindex $box 1] [lindex $box 3]}]] {
+  lassign $span low high
+  if {[llength $bank_rows] > 0 && $low <= [lindex $bank_rows end 1]} {
+    lset bank_rows end 1 [expr {max($high, [lindex $bank_rows end 1])}]
+  } else {
+    lappend bank_rows $span
+  }
+}
+set core [$block getCoreArea]
+set regions [dict create west [list [$core xMin] [$core yMin] $rows_west [$core yMax]] \
+  east [list $rows_east [$core yMin] [$core xMax] [$core yMax]]]
+set below [$core yMin]
+foreach span [concat $bank_rows [list [list [$core yMax] [$core yMax]]]] {
+  if {[lindex $span 0] > $below} {
+    dict set regions channel_[expr {[dict size $regions] - 2}] [list $rows_west $below $rows_east [lindex $span 0]]
+  }
+  set below [lindex $span 1]
+}
+utl::info FLW 308 "reset tree regions: [dict keys $regions]"
+
+proc region_of {x y} {
+  set nearest ""
+  dict for {name box} $::regions {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$nearest == "" || $distance < $least} {
+      set nearest $name
+      set least $distance
+    }
+  }
+  return $nearest
+}
+
 # Trees
 # The kit's Liberty allows a fanout of 8, so each buffer drives at most
-# eight loads: the reset pins are clustered by place, a buffer goes to the
-# centre of each cluster, and the buffers are clustered again until one is
-# left. A buffer beside the synchronizer drives that last one. Leaves get
-# sg13g2_buf_2, the level above sg13g2_buf_4 and the upper levels
-# sg13g2_buf_8.
+# eight loads: the reset pins of each region are clustered by place, a buffer
+# goes to the centre of each cluster, and the buffers are clustered again
+# until each region has one. Leaves get sg13g2_buf_2, the level above
+# sg13g2_buf_4 and the upper levels sg13g2_buf_8.
+#
+# The tree of each channel is fed by a buffer at its mouth in the strip of
+# the synchronizer, level with the channel's top buffer, so that its wire
+# runs along the channel. The far strip is fed along the channel whose top
+# buffer lies nearest its own in height, through a second buffer at that
+# channel's far mouth. The near strip's top buffer and the mouth buffers are
+# clustered within that strip until one is left, and a buffer beside the
+# synchronizer drives that last one.
 set fanout 8
 set level_master {1 sg13g2_buf_2 2 sg13g2_buf_4}
+set mouth_inset [expr {10 * [$block getDbUnitsPerMicron]}]
 set tree_cells {}
 set tree_nets {}
 set tree_index 0
-dict for {name pins} $roots {
-  set root [$block findNet $name]
-  set first [llength $tree_cells]
-  set nodes [lmap pin $pins {list $pin {*}[pin_location $pin]}]
-  set level 0
-  while {1} {
-    incr level
-    set master [expr {[dict exists $level_master $level] ? [dict get $level_master $level] : "sg13g2_buf_8"}]
+
+proc centre {cluster} {
+  list [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}] \
+       [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
+}
+
+proc drive_nodes {buffer nodes} {
+  set net [[$buffer findITerm X] getNet]
+  foreach item $nodes {
+    set load [lindex $item 0]
+    if {[$load getNet] != "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  lappend ::tree_cells $buffer
+  lappend ::tree_nets $net
+}
+
+# One level of clusters over the nodes of each region that has more than one
+proc cluster_level {tree level by_region} {
+  set master [expr {[dict exists $::level_master $level] ? [dict get $::level_master $level] : "sg13g2_buf_8"}]
+  set index 0
+  dict for {region nodes} $by_region {
+    if {[llength $nodes] == 1} {
+      continue
+    }
     set next {}
-    set index 0
-    foreach cluster [split_clusters $nodes $fanout] {
-      set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
-      set buffer [add_buffer reset_tree_${tree_index}_${level}_$index $master $x $y]
-      set net [[$buffer findITerm X] getNet]
-      foreach item $cluster {
-        set load [lindex $item 0]
-        if {[$load getNet] != "NULL"} {
-          $load disconnect
-        }
-        $load connect $net
-      }
-      lappend tree_cells $buffer
-      lappend tree_nets $net
+    foreach cluster [split_clusters $nodes $::fanout] {
+      lassign [centre $cluster] x y
+      set buffer [add_buffer reset_tree_${tree}_${level}_$index $master $x $y]
+      drive_nodes $buffer $cluster
       lappend next [list [$buffer findITerm A] $x $y]
       incr index
     }
-    set nodes $next
-    if {[llength $nodes] == 1} {
-      break
+    dict set by_region $region $next
+  }
+  return $by_region
+}
+
+dict for {name pins} $roots {
+  set root [$block findNet $name]
+  set first [llength $tree_cells]
+  set by_region [dict create]
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    dict lappend by_region [region_of $x $y] [list $pin $x $y]
+  }
+  set level 0
+  while {[tcl::mathfunc::max {*}[lmap nodes [dict values $by_region] {llength $nodes}]] > 1} {
+    set by_region [cluster_level $tree_index [incr level] $by_region]
+  }
+
+  # Mouths of the channels in the synchronizer's strip
+  lassign [pin_location [$root getFirstOutput]] root_x root_y
+  set near [expr {$root_x < ($rows_west + $rows_east) / 2 ? "west" : "east"}]
+  set far [expr {$near == "west" ? "east" : "west"}]
+  set mouth_x [expr {$near == "west" ? $rows_west - $mouth_inset : $rows_east + $mouth_inset}]
+  set far_x [expr {$near == "west" ? $rows_east + $mouth_inset : $rows_west - $mouth_inset}]
+  set channels [lsearch -all -inline -glob [dict keys $by_region] channel_*]
+  set corridor ""
+  if {[dict exists $by_region $far]} {
+    set far_y [lindex [dict get $by_region $far] 0 2]
+    foreach channel $channels {
+      set height [lindex [dict get $by_region $channel] 0 2]
+      if {$corridor == "" || abs($height - $far_y) < abs([lindex [dict get $by_region $corridor] 0 2] - $far_y)} {
+        set corridor $channel
+      }
     }
   }
-  lassign [pin_location [$root getFirstOutput]] x y
-  set head [add_buffer reset_tree_${tree_index}_root sg13g2_buf_8 $x $y]
-  [lindex $nodes 0 0] connect [[$head findITerm X] getNet]
+  set near_nodes [expr {[dict exists $by_region $near] ? [dict get $by_region $near] : {}}]
+  set index 0
+  foreach channel $channels {
+    set y [lindex [dict get $by_region $channel] 0 2]
+    set mouth [add_buffer reset_tree_${tree_index}_mouth_$index sg13g2_buf_8 $mouth_x $y]
+    set loads [dict get $by_region $channel]
+    if {$channel == $corridor} {
+      set far_mouth [add_buffer reset_tree_${tree_index}_far_mouth sg13g2_buf_8 $far_x $y]
+      drive_nodes $far_mouth [dict get $by_region $far]
+      lappend loads [list [$far_mouth findITerm A] $far_x $y]
+    }
+    drive_nodes $mouth $loads
+    lappend near_nodes [list [$mouth findITerm A] $mouth_x $y]
+    incr index
+  }
+  if {[dict exists $by_region $far] && $corridor == ""} {
+    lappend near_nodes {*}[dict get $by_region $far]
+  }
+
+  # The near strip up to one buffer
+  set nodes [dict create $near $near_nodes]
+  while {[llength [dict get $nodes $near]] > 1} {
+    set nodes [cluster_level $tree_index [incr level] $nodes]
+  }
+  set head [add_buffer reset_tree_${tree_index}_root sg13g2_buf_8 $root_x $root_y]
+  drive_nodes $head [dict get $nodes $near]
   [$head findITerm A] connect $root
-  lappend tree_cells $head
-  lappend tree_nets [[$head findITerm X] getNet]
-  utl::info FLW 302 "reset net $name: [llength $pins] reset pins, $level levels below the synchronizer's buffer, [expr {[llength $tree_cells] - $first}] buffers"
+  utl::info FLW 302 "reset net $name: [llength $pins] reset pins in [dict size $by_region] regions, $level levels below the synchronizer's buffer, [expr {[llength $tree_cells] - $first}] buffers"
   incr tree_index
 }
 

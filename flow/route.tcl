@@ -27,15 +27,21 @@ foreach inst [$block getInsts] {
 
 # Global routing
 # Metal2 keeps 30% of its tracks back for pin access. Metal3 carries most of
-# the horizontal wire and keeps 45% back, Metal4 and Metal5 10%, because
-# Metal4 is the only other vertical layer in the 30 um gaps of a bank row
-# and beside the macros. Earlier layouts routed clean in detail with more
-# than 100 edges over a reserve of 50% and 15% on these layers, so the
-# detailed router needs less than that.
+# the horizontal wire and keeps 45% back, Metal4 10%, because it is the only
+# other vertical layer in the 30 um gaps of a bank row and beside the macros,
+# and Metal5, which reaches no pin, 5%. Earlier layouts routed clean in
+# detail with more than 100 edges over a reserve of 50% and 15% on these
+# layers, so the detailed router needs less than that.
+#
+# The tightest gcells lie where the channels meet the east strip at the
+# corners of the bank rows, which the macros half cover. With 10% kept on
+# Metal5, the reset trees built region by region moved enough cells there that
+# the first route ended one track over at the north-east corner of bank 1.
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4-Metal5 0.10
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
 
@@ -407,6 +413,18 @@ dict for {corner band} $advance_band {
   }
 }
 report_scenes sram_clock
+
+# Crosstalk ahead of set and reset pins
+# The router's estimate names only the worst net that switching neighbours
+# could flip. Every such net is listed here with its coupling, for the
+# crosstalk table of make reset-crosstalk.
+extract_parasitics -ext_model_file $rules -for_timing -pairs
+set flagged [noise_flagged_nets]
+dict for {name share} $flagged {
+  lassign [net_coupling $name] coupled total
+  utl::info FLW 718 [format "crosstalk estimate: %s may move by %.2f of the supply, coupled %.1f of %.1f fF" $name $share $coupled $total]
+}
+utl::info FLW 720 "crosstalk estimate: [dict size $flagged] nets ahead of set or reset pins flagged"
 
 set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 utl::info FLW 704 "antenna check: $antennas violations"
