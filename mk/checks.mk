@@ -14,7 +14,7 @@ ROUTED_VIEWS = LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def NETLIST=$(BUILD)/final/$(
 FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: check-floorplan scan-shift four-state hold-area clock-report own-checks ci-checks
+.PHONY: check-floorplan scan-shift four-state hold-area clock-report reset-crosstalk reset-crosstalk-test own-checks ci-checks
 
 # Floorplan, pins, keep-outs, routing layers and scan chains
 check-floorplan:
@@ -87,10 +87,35 @@ clock-report: $(SLOW_SPEF) $(FAST_SPEF)
 	$(call clock_corner,fast,$(FAST_LIBS),$(FAST_SPEF),$(SRAM_ADVANCE_FAST),$(SRAM_ADVANCE_BAND_FAST)) || status=1; \
 	exit $$status
 
+# Crosstalk on the nets ahead of reset pins: each net that the router's
+# estimate flags at the end of routing, with that estimate, the routing
+# stage's share of coupling and sign-off's share at the slow corner.
+# CROSSTALK_NETS names further nets to give, such as those of an earlier
+# layout.
+ROUTE_LOG ?= $(LOGS)/5_route.log
+CROSSTALK_NETS ?=
+CROSSTALK_TABLE ?= $(CHECKS)/reset_crosstalk.txt
+
+reset-crosstalk: $(SLOW_SPEF)
+	@mkdir -p $(CHECKS)
+	@echo "reset-crosstalk: $(ROUTE_LOG) with $(SLOW_SPEF)"
+	@$(PYTHON_EXE) scripts/reset_crosstalk.py $(ROUTE_LOG) $(SLOW_SPEF) $(foreach net,$(CROSSTALK_NETS),--net $(net)) \
+	  -o $(CROSSTALK_TABLE)
+
+# The table must refuse a routing log that lists fewer flagged nets than it counts
+reset-crosstalk-test:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) scripts/reset_crosstalk.py tests/cases/reset_crosstalk_short_list.txt /dev/null \
+	  > $(CHECKS)/reset_crosstalk_test.log 2>&1 \
+	  && { echo "reset-crosstalk-test: the table took a short list of flagged nets"; exit 1; }; \
+	grep -q '3 nets flagged but 2 listed' $(CHECKS)/reset_crosstalk_test.log \
+	  || { cat $(CHECKS)/reset_crosstalk_test.log; echo "reset-crosstalk-test: refused for another reason"; exit 1; }
+	@echo "reset-crosstalk-test: refused $$(cat $(CHECKS)/reset_crosstalk_test.log)"
+
 # The checks that judge the routed design
 own-checks:
 	@status=0; \
-	for check in check-floorplan scan-shift hold-area clock-report; do \
+	for check in check-floorplan scan-shift hold-area clock-report reset-crosstalk; do \
 	  $(MAKE) --no-print-directory $$check $(ROUTED_VIEWS) || status=1; \
 	done; \
 	exit $$status
@@ -100,3 +125,4 @@ ci-checks: $(BUILD)/3_place.odb
 	@$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory power-report-test
+	@$(MAKE) --no-print-directory reset-crosstalk-test
