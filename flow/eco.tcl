@@ -21,25 +21,7 @@ foreach mode $modes {
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
-proc read_extraction {prefix {keep 1}} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $prefix.spef
-  set nominal [open $prefix.spef]
-  set text [read $nominal]
-  close $nominal
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open ${prefix}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $file
-    foreach mode $::modes {
-      read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
-    }
-  }
-  set ::extracted $prefix
-  if {!$keep} {
-    file delete $prefix.spef ${prefix}_slow.spef ${prefix}_fast.spef
-  }
-}
+source flow/extracted.tcl
 
 # Parasitics for a repair
 # The global routes give the source from which the repairs estimate the nets
@@ -69,27 +51,6 @@ proc limit_violations {stage} {
     incr total $count
   }
   return $total
-}
-
-# Worst setup slack of every endpoint at the slow corner, one line each
-proc write_setup_endpoints {file} {
-  set channel [open $file w]
-  puts $channel "# mode\tendpoint\tslack_ns"
-  foreach mode $::modes {
-    set slacks [dict create]
-    foreach path [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 10000000 -endpoint_path_count 1] {
-      set name [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
-        dict set slacks $name $slack
-      }
-    }
-    foreach name [lsort [dict keys $slacks]] {
-      puts $channel [format "%s\t%s\t%.4f" $mode $name [dict get $slacks $name]]
-    }
-    utl::info FLW 903 "$mode: [dict size $slacks] setup endpoints at the slow corner written to $file"
-  }
-  close $channel
 }
 
 # Timing of the base under the ECO limits

@@ -34,7 +34,7 @@ $(ECO_BUILD)/settings: FORCE
 	$(update_if_changed)
 
 ECO_INPUTS := $(ECO_BUILD)/settings $(ECO_KIT) \
-              $(call eco_stamp,$(BUILD)/6_final.odb $(ECO_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl)
+              $(call eco_stamp,$(BUILD)/6_final.odb $(ECO_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/extracted.tcl)
 ECO_VIEWS := $(ECO_FINAL)/$(ECO_DESIGN).def $(ECO_FINAL)/$(ECO_DESIGN).v \
              $(foreach mode,func shift capture,$(ECO_FINAL)/$(ECO_DESIGN)_$(mode).sdc) \
              $(ECO_REPORTS)/setup_base.tsv $(ECO_REPORTS)/setup_eco.tsv $(ECO_REPORTS)/eco_changes.rpt
