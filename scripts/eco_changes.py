@@ -7,6 +7,7 @@ from collections import Counter
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--limit-percent", type=float, required=True)
+parser.add_argument("--count-fill", action="store_true", help="fill cells count as standard cells")
 parser.add_argument("base_def")
 parser.add_argument("eco_def")
 arguments = parser.parse_args()
@@ -72,7 +73,7 @@ def kind(master):
     if cell_class.startswith("BLOCK"):
         return "macro"
     if cell_class in ("CORE SPACER", "CORE WELLTAP"):
-        return "fill"
+        return "standard" if arguments.count_fill else "fill"
     return "standard"
 
 
@@ -90,8 +91,8 @@ for name, (master, place) in base.items():
     if kind(master) == "macro" and eco.get(name) != (master, place):
         faults.append(f"macro {name} changed or moved")
 
-# Fill is laid again around the changes and is no logic, so it is left out.
-# Antenna diodes count as added cells.
+# Fill is laid again around the changes and is no logic, so it is left out,
+# unless a metal-only change counts it. Antenna diodes count as added cells.
 standard = {name: cell for name, cell in base.items() if kind(cell[0]) == "standard"}
 changes = {"added": Counter(), "resized": Counter(), "moved": Counter(), "removed": Counter()}
 for name, (master, place) in eco.items():

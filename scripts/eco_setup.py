@@ -1,4 +1,5 @@
 # Setup endpoints that pass at the slow corner in the base and fail in the ECO
+import argparse
 import sys
 from collections import defaultdict
 
@@ -24,9 +25,14 @@ def slacks(path):
     return table
 
 
-base_path, eco_path = sys.argv[1:3]
-base = slacks(base_path)
-eco = slacks(eco_path)
+parser = argparse.ArgumentParser()
+parser.add_argument("--threshold", type=float, default=0.0, help="slack in ns below which an endpoint fails")
+parser.add_argument("base")
+parser.add_argument("eco")
+arguments = parser.parse_args()
+threshold = arguments.threshold
+base = slacks(arguments.base)
+eco = slacks(arguments.eco)
 
 failed = 0
 for mode in MODES:
@@ -40,21 +46,21 @@ for mode in MODES:
         after = eco[mode][endpoint]
         if after < before:
             worse += 1
-        if before >= 0 and after < 0:
+        if before >= threshold and after < threshold:
             new_failures.append((after, endpoint, before))
     added = [endpoint for endpoint in eco[mode] if endpoint not in base[mode]]
-    failing_added = [endpoint for endpoint in added if eco[mode][endpoint] < 0]
+    failing_added = [endpoint for endpoint in added if eco[mode][endpoint] < threshold]
     print(f"{mode}: {len(base[mode])} endpoints, worst {min(base[mode].values()):.3f} ns in the base "
           f"and {min(eco[mode].values()):.3f} ns in the ECO, {worse} worse, "
-          f"{len(new_failures)} newly failing, {len(missing)} no longer timed, {len(added)} new")
+          f"{len(new_failures)} newly below {threshold:g} ns, {len(missing)} no longer timed, {len(added)} new")
     for after, endpoint, before in sorted(new_failures)[:20]:
         print(f"  {endpoint}: {before:.3f} ns in the base, {after:.3f} ns in the ECO")
     for endpoint in missing[:20]:
         print(f"  {endpoint}: timed in the base, not in the ECO")
     for endpoint in failing_added[:20]:
-        print(f"  {endpoint}: new in the ECO and failing at {eco[mode][endpoint]:.3f} ns")
+        print(f"  {endpoint}: new in the ECO and below {threshold:g} ns at {eco[mode][endpoint]:.3f} ns")
     failed += len(new_failures) + len(missing) + len(failing_added)
 
 if failed:
-    print(f"eco_setup: {failed} endpoints fail or are no longer timed")
+    print(f"eco_setup: {failed} endpoints below {threshold:g} ns or no longer timed")
     sys.exit(1)
