@@ -52,17 +52,18 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 	mv $@.tmp $@; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
-# Sign-off of both revisions, the project's own checks and the hand-off
-# views. The base and the ECO revision are judged side by side, each whatever
-# the other gives, and any failure fails the target. Sign-off writes to
-# build/signoff/$(DESIGN) and build/signoff/$(ECO_DESIGN). A release is
+# Sign-off of the three revisions, the project's own checks and the hand-off
+# views. The base, the ECO revision and the metal fix are judged side by side,
+# each whatever the others give, and any failure fails the target. Sign-off
+# writes to build/signoff/$(DESIGN), build/signoff/$(ECO_DESIGN) and
+# build/signoff/$(FIX_DESIGN). A release is
 # make signoff SIGNOFF_FLAGS=--release from a clean checkout.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory power-sources-check
-	@$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 

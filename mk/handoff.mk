@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 # Liberty is written one corner a session, each with that corner's parasitics
 # from sign-off's extraction, which runs on its own here into the hand-off
 # folder so that it leaves a full sign-off run alone. Every view names the
@@ -47,6 +47,7 @@ endef
 
 $(eval $(call handoff_views,$(DESIGN),$(HANDOFF),$(FINAL),$(BUILD)/6_final.odb,signoff/$(DESIGN).toml,$(SDC),$(LOGS)))
 $(eval $(call handoff_views,$(ECO_DESIGN),$(ECO_BUILD)/handoff,$(ECO_FINAL),$(ECO_BUILD)/7_eco.odb,signoff/$(ECO_DESIGN).toml -D base=$(BUILD) -D eco=$(ECO_BUILD),$(ECO_SDC),$(ECO_LOGS)))
+$(eval $(call handoff_views,$(FIX_DESIGN),$(FIX_BUILD)/handoff,$(FIX_FINAL),$(FIX_BUILD)/7_fix.odb,signoff/$(FIX_DESIGN).toml -D base=$(BUILD) -D fix=$(FIX_BUILD),$(FIX_SDC),$(FIX_LOGS)))
 
-.PHONY: handoff handoff-$(DESIGN) handoff-$(ECO_DESIGN)
-handoff: handoff-$(DESIGN) handoff-$(ECO_DESIGN)
+.PHONY: handoff handoff-$(DESIGN) handoff-$(ECO_DESIGN) handoff-$(FIX_DESIGN)
+handoff: handoff-$(DESIGN) handoff-$(ECO_DESIGN) handoff-$(FIX_DESIGN)
