@@ -504,7 +504,7 @@ to this section and are not the S rows of the second review above.
        are ORed into the read data at ``read_data_main``. The decode for the read-back comes from
        the read multiplexer, because the MERGE gate's enable includes the write flag and is low
        in every read.
-     - ``make fix-equivalence`` (fix netlist against the patched RTL), and equiv and rtl in
+     - ``make fix-layout-equivalence`` (fix netlist against the patched RTL), and equiv and rtl in
        sign-off of ``hcm_fix``
    * - S10
      - The plan gives SEED_KEEP the write rule of PATTERN, which lets a candidate in flight take

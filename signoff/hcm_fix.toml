@@ -10,6 +10,8 @@ fix = "build/hcm_fix"
 
 [files]
 synth = "$fix/1_synth.v"
+def = "$fix/final/hcm_fix.def"
+gds = "$fix/final/hcm_fix.gds"
 
 [[mode]]
 name = "func"
@@ -104,6 +106,27 @@ scheme = "other"
 from = ["rst_n", "sc_rst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets straight to the registers, and holds them through every capture pulse"
+
+# Metal-only change
+# The fix is made in Metal1 and above on the base's masks, so every cell of
+# the base keeps its master and place, fill included, and the clock tree,
+# pins and outline stay as in the base. The scan chains are compared by make
+# fix-scan.
+[frozen]
+start = "$base/final/hcm.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "hcm_fix is a metal change of the base's masks: the patch is mapped onto spare cells that the base already holds, and only Metal1 and above with their vias change"
+
+# No cell added, removed, resized or moved
+[[goal]]
+figure = "fix_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
+
+# Nets routed again, recorded: those that the fix connects anew and those
+# that lose a pin to it
+[[goal]]
+figure = "nets_rerouted"
 
 # Static drop
 # The revision keeps the base's outline and grid, so it takes the base's feed
