@@ -447,16 +447,12 @@ reconnect [$keep_gate findITerm GATE] $merge_enable
 reconnect [$keep findITerm D] [nearest_net [copies $write_data] [pin_location [$keep findITerm D]]]
 
 # Reset as the register file's flip-flops take it
-set resets {}
-foreach inst [$block getInsts] {
-  if {[string match regfile.* [$inst getName]] && [$inst findITerm RESET_B] != "NULL"} {
-    set net [[$inst findITerm RESET_B] getNet]
-    if {[tie_level $net] == ""} {
-      lappend resets $net
-    }
-  }
+# The base puts every spare flip-flop's reset pin on the clk reset tree, so
+# SEED_KEEP keeps its place on it and no reset leaf takes a new load.
+set keep_reset [[$keep findITerm RESET_B] getNet]
+if {$keep_reset == "NULL" || [tie_level $keep_reset] != ""} {
+  utl::error FLW 1040 "[$keep getName]/RESET_B is not on the clk reset tree in the base"
 }
-reconnect [$keep findITerm RESET_B] [nearest_net [lsort -unique $resets] [pin_location [$keep findITerm RESET_B]]]
 set seed_keep [output_net [$keep findITerm Q] seed_keep]
 
 # Seed drop

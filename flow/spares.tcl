@@ -3,10 +3,12 @@
 # Cluster contents
 # Each cell of a cluster by kind: its master and the level of each input.
 # Every input is tied, outputs are left open. The scan data pins of the
-# flip-flops stay open for the chains.
+# flip-flops stay open for the chains, and their reset pins go on the clk
+# reset, so that a fix that takes a spare flip-flop as a register of the
+# register file needs no reset wire and no free load on a full reset leaf.
 set spare_cells {
-  dff_0   {sg13g2_sdfrbp_1 {D low RESET_B high}}
-  dff_1   {sg13g2_sdfrbp_1 {D low RESET_B high}}
+  dff_0   {sg13g2_sdfrbp_1 {D low}}
+  dff_1   {sg13g2_sdfrbp_1 {D low}}
   gate    {sg13g2_slgcp_1  {}}
   nand2_0 {sg13g2_nand2_1  {A high B high}}
   nand2_1 {sg13g2_nand2_1  {A high B high}}
@@ -20,10 +22,31 @@ set spare_cells {
   xor2    {sg13g2_xor2_1   {A low B low}}
   buf_4   {sg13g2_buf_4    {A low}}
   buf_8   {sg13g2_buf_8    {A low}}
-  tiehi   {sg13g2_tiehi    {}}
-  tielo   {sg13g2_tielo    {}}
 }
 set spare_flops {dff_0 dff_1}
+
+# Tie cells
+# The kit's Liberty gives every output a fanout limit of 8, tie cells too, so
+# each level gets as many tie cells as its pins need at eight pins a tie:
+# tiehi_0 holds the 7 high inputs, tielo_0 to tielo_2 the 18 low ones.
+set spare_tie_fanout 8
+set spare_tie_pins [dict create high {} low {}]
+foreach {kind cell} $spare_cells {
+  foreach {pin level} [lindex $cell 1] {
+    dict lappend spare_tie_pins $level [list $kind $pin]
+  }
+}
+set spare_ties {}
+foreach {level master output} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
+  set pins [dict get $spare_tie_pins $level]
+  set count [expr {([llength $pins] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  for {set tie 0} {$tie < $count} {incr tie} {
+    set kind [string map {sg13g2_ {}} $master]_$tie
+    lappend spare_cells $kind [list $master {}]
+    lappend spare_ties $kind $level $output \
+      [lrange $pins [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]]
+  }
+}
 
 # Every standard cell must have a cluster within this distance.
 set spare_reach 200.0
@@ -227,6 +250,28 @@ set scan_net [[$block findBTerm scan_en] getNet]
 if {$clock_net == "NULL" || $test_net == "NULL" || $scan_net == "NULL"} {
   utl::error FLW 433 "clk, test_mode or scan_en has no net"
 }
+
+# The clk reset: the net that the MERGE register's reset pin is on, traced
+# back through buffers to the reset synchronizer of the clk domain. The
+# reset stage then builds it into the reset tree with every other pin.
+# The layout database keeps the netlist's brackets escaped.
+set merge_net [$block findNet {regfile.merge_reg\[0\]}]
+if {$merge_net == "NULL"} {
+  set merge_net [$block findNet {regfile.merge_reg[0]}]
+}
+if {$merge_net == "NULL" || [$merge_net getFirstOutput] == "NULL"} {
+  utl::error FLW 440 "no driver of regfile.merge_reg\[0\] for the clk reset"
+}
+set spare_reset [[[[$merge_net getFirstOutput] getInst] findITerm RESET_B] getNet]
+while {[set driver [$spare_reset getFirstOutput]] != "NULL"
+       && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+  set spare_reset [[[$driver getInst] findITerm A] getNet]
+}
+if {$driver == "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+  utl::error FLW 441 "the clk reset [$spare_reset getName] has no logic driver"
+}
+utl::info FLW 442 "spare flip-flops reset by [$spare_reset getName], driven by [[$driver getInst] getName]"
+
 set search_rows 12
 set spare_insts {}
 set centres {}
@@ -234,8 +279,6 @@ set cluster 0
 foreach point $points {
   lassign $point point_x point_y
   set prefix [format "spare_%02d" $cluster]
-  set high [odb::dbNet_create $block ${prefix}_high]
-  set low [odb::dbNet_create $block ${prefix}_low]
   set gated [odb::dbNet_create $block ${prefix}_gclk]
   set sum_x 0.0
   set sum_y 0.0
@@ -274,9 +317,6 @@ foreach point $points {
     set sum_x [expr {$sum_x + $x + $width / 2.0}]
     set sum_y [expr {$sum_y + $y + $row_height / 2.0}]
 
-    foreach {pin level} $ties {
-      [$inst findITerm $pin] connect [expr {$level eq "high" ? $high : $low}]
-    }
     lappend spare_insts $inst
   }
 
@@ -284,8 +324,18 @@ foreach point $points {
   # The gate's enable is test_mode, so the spares hold their clock in
   # function and capture in every capture pulse. The tree is built through
   # the gate.
-  [[$block findInst ${prefix}_tiehi] findITerm L_HI] connect $high
-  [[$block findInst ${prefix}_tielo] findITerm L_LO] connect $low
+  # Each tie cell drives its own net of at most eight pins:
+  # spare_<cluster>_high_<n> and spare_<cluster>_low_<n>.
+  set tie_nets {}
+  foreach {kind level output pins} $spare_ties {
+    set net [odb::dbNet_create $block ${prefix}_${level}_[lindex [split $kind _] end]]
+    [[$block findInst ${prefix}_$kind] findITerm $output] connect $net
+    foreach pin $pins {
+      lassign $pin load_kind load_pin
+      [[$block findInst ${prefix}_$load_kind] findITerm $load_pin] connect $net
+    }
+    lappend tie_nets $net
+  }
   set gate [$block findInst ${prefix}_gate]
   [$gate findITerm CLK] connect $clock_net
   [$gate findITerm GATE] connect $test_net
@@ -295,6 +345,7 @@ foreach point $points {
     set flop [$block findInst ${prefix}_$kind]
     [$flop findITerm CLK] connect $gated
     [$flop findITerm SCE] connect $scan_net
+    [$flop findITerm RESET_B] connect $spare_reset
   }
 
   # The repairs leave the logic spares and the ties as they are, and buffer
@@ -305,8 +356,9 @@ foreach point $points {
       [$block findInst ${prefix}_$kind] setDoNotTouch 1
     }
   }
-  $high setDoNotTouch 1
-  $low setDoNotTouch 1
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
 
   set cells [expr {[llength $spare_cells] / 2}]
   lappend centres [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]

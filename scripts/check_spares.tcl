@@ -79,41 +79,67 @@ foreach inst [$block getInsts] {
 set incomplete {}
 set tie_faults {}
 set gate_faults {}
+set tie_fanout 8
+set tie_levels {}
+foreach {kind cell} $spare_cells {
+  foreach {pin level} [lindex $cell 1] {
+    dict incr tie_levels $level
+  }
+}
 dict for {cluster cells} $clusters {
-  # Contents
+  # Contents: the logic cells of the table, and tie cells of each level at
+  # eight pins a tie
   foreach {kind cell} $spare_cells {
     if {![dict exists $cells $kind] || [[[dict get $cells $kind] getMaster] getName] ne [lindex $cell 0]} {
       lappend incomplete spare_${cluster}_$kind
     }
   }
-  if {[dict size $cells] != [llength $spare_cells] / 2} {
+  set ties 0
+  foreach {level master} {high sg13g2_tiehi low sg13g2_tielo} {
+    set want [expr {([dict get $tie_levels $level] + $tie_fanout - 1) / $tie_fanout}]
+    for {set tie 0} {$tie < $want} {incr tie} {
+      set kind [string map {sg13g2_ {}} $master]_$tie
+      if {![dict exists $cells $kind] || [[[dict get $cells $kind] getMaster] getName] ne $master} {
+        lappend incomplete spare_${cluster}_$kind
+      }
+    }
+    incr ties $want
+  }
+  if {[dict size $cells] != [llength $spare_cells] / 2 + $ties} {
     lappend incomplete "spare_$cluster ([dict size $cells] cells)"
   }
 
-  # Ties: every tied input on its own cluster's tie cell, and nothing else
-  # on the two tie nets
-  set high [expr {[dict exists $cells tiehi] ? [[[dict get $cells tiehi] findITerm L_HI] getNet] : "NULL"}]
-  set low [expr {[dict exists $cells tielo] ? [[[dict get $cells tielo] findITerm L_LO] getNet] : "NULL"}]
+  # Ties: every tied input on a tie cell of its own cluster at its level,
+  # no tie net reaching outside the cluster or more than eight pins
+  set tie_nets [dict create]
   foreach {kind cell} $spare_cells {
     if {![dict exists $cells $kind]} {
       continue
     }
     foreach {pin level} [lindex $cell 1] {
       set net [[[dict get $cells $kind] findITerm $pin] getNet]
-      if {$net eq "NULL" || $net ne [expr {$level eq "high" ? $high : $low}]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      set master [expr {$level eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $master
+          || ![string match spare_${cluster}_* [[$driver getInst] getName]]} {
         lappend tie_faults spare_${cluster}_$kind/$pin
+      } else {
+        dict set tie_nets [$net getName] $net
       }
     }
   }
-  foreach net [list $high $low] {
-    if {$net eq "NULL"} {
-      lappend tie_faults "spare_$cluster without its tie"
-      continue
-    }
+  dict for {name net} $tie_nets {
+    set loads 0
     foreach iterm [$net getITerms] {
       if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
-        lappend tie_faults "[$net getName] reaches [[$iterm getInst] getName]"
+        lappend tie_faults "$name reaches [[$iterm getInst] getName]"
       }
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $tie_fanout} {
+      lappend tie_faults "$name drives $loads pins, over $tie_fanout"
     }
   }
 
@@ -140,6 +166,11 @@ dict for {cluster cells} $clusters {
     if {[port_of [source_net [$flop findITerm SCE]]] ne "scan_en"} {
       lappend gate_faults "spare_${cluster}_$kind/SCE not on scan_en"
     }
+    set reset [source_net [$flop findITerm RESET_B]]
+    if {$reset eq "NULL" || [$reset getFirstOutput] eq "NULL"
+        || [string match sg13g2_tie* [[[[$reset getFirstOutput] getInst] getMaster] getName]]} {
+      lappend gate_faults "spare_${cluster}_$kind/RESET_B not on a reset tree"
+    }
   }
 }
 
@@ -149,10 +180,10 @@ result "spare clusters" [expr {$cluster_count > 0 && [llength $incomplete] == 0}
     [expr {[llength $incomplete] ? ", not as the flow builds them: [lrange $incomplete 0 4]" : ""}]]
 result "spare ties" [expr {$cluster_count > 0 && [llength $tie_faults] == 0}] \
   [expr {[llength $tie_faults] ? "[llength $tie_faults] faults: [lrange $tie_faults 0 4]" \
-                               : "one tiehi and one tielo per cluster, holding its inputs alone"}]
+                               : "each tied input on a tie cell of its cluster, at most $tie_fanout pins a tie"}]
 result "spare gates" [expr {$cluster_count > 0 && [llength $gate_faults] == 0}] \
   [expr {[llength $gate_faults] ? "[llength $gate_faults] faults: [lrange $gate_faults 0 4]" \
-                                : "clk, test_mode and scan_en at every gate, its two flip-flops behind it"}]
+                                : "clk, test_mode and scan_en at every gate, its two flip-flops behind it, on scan_en and a reset tree"}]
 
 # Reach: every other standard cell from the centre of the nearest cluster.
 # Cells in the gaps between macros (the SRAM clock root at the crossing of

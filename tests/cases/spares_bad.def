@@ -20,7 +20,7 @@ COMPONENTS 19 ;
     - spare_00_xor2 sg13g2_xor2_1 + PLACED ( 124480 103780 ) FS ;
     - spare_00_buf_4 sg13g2_buf_4 + PLACED ( 128800 103780 ) FS ;
     - spare_00_buf_8 sg13g2_buf_8 + PLACED ( 133120 103780 ) FS ;
-    - spare_00_tiehi sg13g2_tiehi + PLACED ( 140000 103780 ) FS ;
+    - spare_00_tiehi_0 sg13g2_tiehi + PLACED ( 140000 103780 ) FS ;
     - shared_tie sg13g2_tielo + PLACED ( 142400 103780 ) FS ;
     - far_logic sg13g2_nand2_1 + PLACED ( 900000 300000 ) N ;
     - clock_buffer sg13g2_buf_4 + PLACED ( 150000 100000 ) N ;
@@ -36,7 +36,7 @@ NETS 7 ;
     - test_mode ( PIN test_mode ) ( far_logic A ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( spare_00_gate SCE ) ( spare_00_dff_0 SCE ) ( spare_00_dff_1 SCE ) + USE SIGNAL ;
     - spare_00_gclk ( spare_00_gate GCLK ) ( spare_00_dff_0 CLK ) ( spare_00_dff_1 CLK ) + USE SIGNAL ;
-    - spare_00_high ( spare_00_tiehi L_HI ) ( spare_00_dff_0 RESET_B ) ( spare_00_dff_1 RESET_B )
+    - spare_00_high ( spare_00_tiehi_0 L_HI ) ( spare_00_dff_0 RESET_B ) ( spare_00_dff_1 RESET_B )
       ( spare_00_nand2_0 A ) ( spare_00_nand2_0 B ) ( spare_00_nand2_1 A ) ( spare_00_nand2_1 B )
       ( spare_00_o21ai A1 ) ( spare_00_o21ai A2 ) ( spare_00_o21ai B1 ) + USE SIGNAL ;
     - shared_low ( shared_tie L_LO ) ( spare_00_gate GATE ) ( far_logic B )
