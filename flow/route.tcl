@@ -91,11 +91,13 @@ open_wire_rings
 
 # Repair on extracted parasitics
 # The kit's rules are nominal, and sign-off reads 12% more capacitance at the
-# slow corner and 12% less at the fast one, which the margins cover. Setup
-# keeps the margin of the clock-tree stage.
+# slow corner and 12% less at the fast one, which the margins cover. With the
+# clock-tree stage's 0.85 ns here, the base with its spare cells came out at
+# +0.866 ns on nominal wires and +0.803 ns in sign-off, so setup keeps 0.1 ns
+# more for the 12%.
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-repair_on_extraction 0.85 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
+repair_on_extraction 0.95 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
 report_scenes routed
 set left [open_wire_rings]
 utl::info FLW 706 "after repair on extracted parasitics: $left violations or rings of wire"
