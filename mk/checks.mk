@@ -14,7 +14,7 @@ ROUTED_VIEWS = LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def NETLIST=$(BUILD)/final/$(
 FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: check-floorplan check-spares-test scan-shift scan-capture-test four-state hold-area clock-report reset-crosstalk reset-crosstalk-test own-checks ci-checks
+.PHONY: check-floorplan check-spares-test scan-shift scan-capture-test four-state hold-area clock-report reset-crosstalk reset-crosstalk-list reset-crosstalk-test own-checks ci-checks
 
 # Floorplan, pins, keep-outs, routing layers and scan chains
 check-floorplan:
@@ -129,6 +129,18 @@ reset-crosstalk: $(SLOW_SPEF)
 	  -o $(CROSSTALK_TABLE)
 
 # The table must refuse a routing log that lists fewer flagged nets than it counts
+# The same list on another routed layout, such as that of an earlier
+# release: make reset-crosstalk-list CROSSTALK_DB=FOLDER/5_route.odb, then
+# make reset-crosstalk ROUTE_LOG=$(CHECKS)/crosstalk_list.log SLOW_SPEF=...
+CROSSTALK_DB ?= $(BUILD)/5_route.odb
+
+reset-crosstalk-list:
+	@mkdir -p $(CHECKS)
+	@echo "reset-crosstalk-list: $(CROSSTALK_DB)"
+	@STAGE_IN=$(CROSSTALK_DB) $(PNR_RUN) flow/crosstalk.tcl > $(CHECKS)/crosstalk_list.log 2>&1 \
+	  || { tail -25 $(CHECKS)/crosstalk_list.log; exit 1; }
+	@grep -E 'FLW-07(18|19|20)' $(CHECKS)/crosstalk_list.log
+
 reset-crosstalk-test:
 	@mkdir -p $(CHECKS)
 	@$(PYTHON_EXE) scripts/reset_crosstalk.py tests/cases/reset_crosstalk_short_list.txt /dev/null \
