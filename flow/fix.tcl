@@ -79,7 +79,7 @@ proc tie_level {net} {
 
 # Spare cells
 # A spare is free while the fix has not taken it and every input but the
-# clock, scan and gate enable pins is still on a tie cell.
+# clock, reset, scan and gate enable pins is still on a tie cell.
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -122,7 +122,7 @@ proc free_spare {masters point} {
     }
     set free 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK GATE SCD SCE} &&
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK GATE RESET_B SCD SCE} &&
           [tie_level [$iterm getNet]] == ""} {
         set free 0
       }
