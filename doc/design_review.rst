@@ -504,7 +504,7 @@ to this section and are not the S rows of the second review above.
        are ORed into the read data at ``read_data_main``. The decode for the read-back comes from
        the read multiplexer, because the MERGE gate's enable includes the write flag and is low
        in every read.
-     - ``make fix-layout-equivalence`` (fix netlist against the patched RTL), and equiv and rtl in
+     - equiv (fix netlist against the patched synthesis) and rtl (against the patched RTL) in
        sign-off of ``hcm_fix``
    * - S10
      - The plan gives SEED_KEEP the write rule of PATTERN, which lets a candidate in flight take
@@ -601,4 +601,4 @@ The frozen table of ``hcm_fix`` (ports, pins, pin order, outline, clock tree, ba
 any change of connections and wires outside the clock tree, the spare gate's enable and a spare
 flip-flop's D among them. It rejects a new clock-tree sink and any cell that is added, removed,
 resized or moved, fill included. It compares neither the chains nor the function, which
-``make fix-checks`` and the two equivalence checks cover.
+``make fix-checks`` and sign-off's equiv and rtl checks cover.

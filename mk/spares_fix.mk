@@ -38,7 +38,7 @@ FIX_VIEWS := $(FIX_FINAL)/$(FIX_DESIGN).def $(FIX_FINAL)/$(FIX_DESIGN).v \
              $(foreach mode,func shift capture,$(FIX_FINAL)/$(FIX_DESIGN)_$(mode).sdc) \
              $(FIX_REPORTS)/setup_fix.tsv $(FIX_REPORTS)/fix_nets.rpt
 
-.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-route fix-layout-equivalence fix-signoff fix-check-tests
+.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-route fix-signoff fix-check-tests
 
 fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 
@@ -153,25 +153,12 @@ fix-check-tests: $(BUILD)/6_final.odb
 	test $$status = 0 && echo "fix-check-tests: every check refused its bad case"; \
 	exit $$status
 
-# Equivalence of the fix's netlist with the patched RTL, with the hints of
-# the patched synthesis
-FIX_NETLIST ?= $(FIX_FINAL)/$(FIX_DESIGN).v
-
-fix-layout-equivalence: $(FIX_BUILD)/1_synth.v
-	@mkdir -p $(FIX_LOGS) $(FIX_BUILD)/layout_equivalence
-	@echo "fix-layout-equivalence: $(FIX_NETLIST) against the patched RTL"
-	@start=$$(date +%s); \
-	NETLIST=$(FIX_NETLIST) STAGES=$(FIX_BUILD)/synth_stages WORK=$(FIX_BUILD)/layout_equivalence RTL_FILES="$(FIX_RTL_FILES)" \
-	  $(EQUIVALENCE_RUN) > $(FIX_LOGS)/layout_equivalence.log 2>&1 \
-	  || { tail -25 $(FIX_LOGS)/layout_equivalence.log; exit 1; }; \
-	echo "layout equivalence $$(( $$(date +%s) - start )) s" >> $(FIX_LOGS)/times.txt
-	@echo "fix-layout-equivalence: proved"
-
-# Sign-off of the fix, its own checks and its equivalence
+# Sign-off of the fix and its own checks
+# Sign-off proves the fix's netlist against the patched synthesis (equiv)
+# and against the patched RTL (rtl), so no proof of its own is run here.
 fix-signoff: $(FIX_FINAL)/$(FIX_DESIGN).gds $(FIX_BUILD)/1_synth.v
 	@rm -f $(FIX_BUILD)/signoff.failed
 	@signoff run signoff/$(FIX_DESIGN).toml $(SIGNOFF_FLAGS) -D base=$(BUILD) -D fix=$(FIX_BUILD) --out $(FIX_SIGNOFF_OUT) \
 	  -j $(THREADS) || touch $(FIX_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory fix-checks || touch $(FIX_BUILD)/signoff.failed
-	@$(MAKE) --no-print-directory fix-layout-equivalence || touch $(FIX_BUILD)/signoff.failed
 	@test ! -e $(FIX_BUILD)/signoff.failed
