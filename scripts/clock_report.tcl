@@ -91,12 +91,20 @@ set register_clock {}
 set clock_sinks {}
 puts ""
 puts [format "%-8s %6s %8s %8s %8s %8s %8s" clock sinks "min ns" "mean ns" "max ns" "skew ns" "limit ns"]
+# The spare flip-flops' gate is held shut by test_mode in func, so they take
+# no clock here and are left out.
+set spares_shut 0
 foreach clock [all_clocks] {
   set arrivals {}
   set sink_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] eq $::env(SRAM)} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string match spare_* [get_full_name $cell]] && (![string is double -strict $late] || abs($late) > 1e3)} {
+      incr spares_shut
       continue
     }
     dict set register_clock [get_full_name $cell] $pin
@@ -121,6 +129,9 @@ foreach clock [all_clocks] {
   puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f %s  %s" [get_name $clock] [llength $arrivals] \
     $earliest [mean $arrivals] $latest $skew $limit_text $verdict]
   dict set clock_sinks [get_name $clock] $sink_pins
+}
+if {$spares_shut > 0} {
+  puts "$spares_shut spare flip-flops behind their shut gate left out"
 }
 
 # Gated and free branches
