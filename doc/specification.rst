@@ -862,11 +862,11 @@ Spare cells
 -----------
 
 A functional change after the base layers are made is done in metal alone, so the base carries
-clusters of spare cells that such a change can wire up. A cluster holds the cells below, 312.08 um²
-in all by the kit's LEF. Every input is tied and every output is left open. Each instance is named
-``spare_<cluster>_<kind>`` (``spare_07_nand2_1``, ``spare_07_dff_0``, ``spare_07_gate``) and each
-net that the cluster adds ``spare_<cluster>_<use>`` (``spare_07_high``, ``spare_07_low``,
-``spare_07_gclk``).
+clusters of spare cells that such a change can wire up. A cluster holds the cells below, 326.59 um²
+in all by the kit's LEF. Every logic input is tied and every output is left open. Each instance is
+named ``spare_<cluster>_<kind>`` (``spare_07_nand2_1``, ``spare_07_dff_0``, ``spare_07_tielo_2``)
+and each net that the cluster adds ``spare_<cluster>_<use>`` (``spare_07_high_0``,
+``spare_07_low_2``, ``spare_07_gclk``).
 
 .. list-table::
    :header-rows: 1
@@ -881,7 +881,8 @@ net that the cluster adds ``spare_<cluster>_<use>`` (``spare_07_high``, ``spare_
      - ``sg13g2_sdfrbp_1``
      - 2
      - 137.89
-     - ``D`` low, ``RESET_B`` high, ``SCD`` in a scan chain, ``SCE`` on ``scan_en``
+     - ``D`` low, ``RESET_B`` on the ``clk`` reset tree, ``SCD`` in a scan chain, ``SCE`` on
+       ``scan_en``
    * - ``gate``
      - ``sg13g2_slgcp_1``
      - 1
@@ -927,17 +928,26 @@ net that the cluster adds ``spare_<cluster>_<use>`` (``spare_07_high``, ``spare_
      - 2
      - 38.10
      - low
-   * - ``tiehi``, ``tielo``
+   * - ``tiehi_0``, ``tielo_0`` to ``tielo_2``
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 2
-     - 14.52
-     - the cluster's 9 high and 18 low inputs
+     - 4
+     - 29.04
+     - the cluster's 7 high and 18 low inputs, at most eight on a tie
 
-One tie cell of each kind holds all the inputs of its cluster (finding S2 of the design review). A
-tie for each of its 27 tied pins would add 181 um² to every cluster. The logic spares, the ties and
-the two tie nets are ``dont_touch``, so the tie repair of the clock-tree stage and the later repairs
-leave them as they are and buffer no tie net. The flip-flops and the gate stay free of
-``dont_touch``, because the tree builder stops at a ``dont_touch`` sink.
+The cluster's tie cells hold all its tied inputs (finding S2 of the design review). A tie for each
+of its 25 tied pins would add 152 um² to every cluster. The kit's Liberty gives every output a
+fanout limit of 8, tie cells included, so the 18 low inputs take three ``sg13g2_tielo`` and the 7
+high ones a ``sg13g2_tiehi`` (finding S6). The logic spares, the ties and the tie nets are
+``dont_touch``, so the tie repair of the clock-tree stage and the later repairs leave them as they
+are and buffer no tie net. The flip-flops and the gate stay free of ``dont_touch``, because the tree
+builder stops at a ``dont_touch`` sink.
+
+The spare flip-flops' reset pins are on the ``clk`` reset, the net of the MERGE register's reset
+pin, so the reset stage builds them into the reset tree with the register file's flip-flops (finding
+S5). A fix that makes a spare flip-flop a register of the register file then keeps its reset wire
+and adds no load to a reset leaf, most of which drive eight pins. The spares take no part in the
+``sc_clk`` reset. In function and in capture ``rst_n`` is high and the reset pins have no effect
+on the tied data.
 
 The clusters stand on a grid that the placement stage derives after global placement, from the
 standard-cell regions that the core, the rows and the macros give. A region of w by h cut into nx
