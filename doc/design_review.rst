@@ -448,7 +448,8 @@ to this section and are not the S rows of the second review above.
        reset stage clusters with the other pins (about ten more leaves). The spares then leave
        ``rst_n`` at 0 on every die, and the fix needs no reset wire. No spare takes the ``sc_clk``
        side's reset.
-     - Sign-off of ``hcm_fix`` (fanout, and the resets item of equiv and rtl), and the patched
+     - ``make check-floorplan`` (spare gates: every spare flip-flop's reset on a reset tree),
+       sign-off of ``hcm_fix`` (fanout, and the resets item of equiv and rtl), and the patched
        testbench run ``+test=seed_keep`` with each reset alone and both together while the bit
        is set
    * - S6
@@ -460,12 +461,13 @@ to this section and are not the S rows of the second review above.
        buffered tie net a tie cell of its own. That undoes S2 and puts tie cells into the
        clusters that are not named ``spare_*``.
      - medium
-     - At most eight pins on each tie, which takes three tie cells a cluster (7.3 um² more, about
-       305 um² a cluster), and every spare cell and spare tie net marked do-not-touch by the
-       spare-cell stage, so that no repair, tie step or later ECO changes them.
-     - The spare-cell stage report of the base layout flow, read again on the final layout for
-       the ``spare_*`` cells and the loads of each spare tie, a reading that no check listed for
-       this release makes yet; the fanout check in sign-off of ``hcm``
+     - At most eight pins on each tie. With the reset pins on the reset tree (S5) a cluster has
+       7 high and 18 low inputs, which take one tiehi and three tielo (326.59 um² a cluster), and
+       every spare cell and spare tie net is marked do-not-touch by the spare-cell stage, so that
+       no repair, tie step or later ECO changes them.
+     - ``make check-floorplan`` (spare ties: every tied input on a tie of its own cluster, at most
+       eight pins a tie) on the placed and the routed layout, and the fanout check in sign-off of
+       ``hcm``
    * - S7
      - The configuration of ``hcm_eco`` takes the base's design file. If that of ``hcm_fix`` does
        the same, sign-off runs the base testbench and model on the fix netlist and compares it
@@ -532,7 +534,9 @@ to this section and are not the S rows of the second review above.
        pulses ``clk`` alone with ``scan_en`` low, and expects zeros there, leaving the other
        positions unjudged. A stuck-at-0 on a spare D pin stays untested on the base die, and the
        wires that the fix adds are covered by the checks of ``hcm_fix``.
-     - ``make scan-shift`` with its capture case
+     - ``make scan-shift`` with its capture case, which loads ones and expects zeros at every
+       spare. Its testbench still pulses ``clk`` and ``sc_clk`` together, so the case with
+       ``clk`` alone is open.
    * - S12
      - The timing ECO's stage removes and places the fill again, repairs with added and resized
        cells, and inserts antenna diodes when the antenna check fails. Any of these in the
@@ -552,8 +556,8 @@ to this section and are not the S rows of the second review above.
      - low
      - None needed against 24.2 mW (17.96 mW in release 1.1). The spares' share is recorded from
        sign-off's instance power by the ``spare_*`` names.
-     - The power figure in sign-off of ``hcm``, broken down by ``make power-report``, which is not
-       among the checks listed for this release
+     - The power figure in sign-off of ``hcm``. Its instance power gives the spare cells
+       0.088 mW, the gates 0.079 mW of it, 0.49% of 17.98 mW (run 031)
    * - S14
      - Sign-off's structure check fails on an allowance that matches no finding, as on a finding
        without one. Allowances for the spares written before a run, for kinds that the spares do

@@ -1006,37 +1006,42 @@ and gate.
      - 44
      - 44
    * - Spare cells
-     - 748, 13,731 um²
-     - 748, 13,731 um²
+     - 836, 14,370 um²
+     - 836, 14,370 um²
    * - Share of the other standard cells' area
-     - 1.67% of 820,127 um²
-     - 1.56% of 879,881 um²
+     - 1.75% of 820,127 um²
+     - 1.64% of 877,295 um²
    * - Farthest standard cell from its nearest cluster
-     - 188.5 um
-     - 188.2 um
+     - 189.7 um
+     - 188.8 um
    * - Placed cells without and with spares (no fill)
-     - 41,782 and 42,530
-     - 46,337 and 47,085
+     - 41,782 and 42,618
+     - 45,996 and 46,832
    * - Scan flip-flops in the chains
      - 8,027 (88 spares)
      - 8,027, chains of 1,003 or 1,004
 
-The figures come from the build of commit a44bbb9 (placement stage log and ``make
-check-floorplan`` on its routed layout). The plan's 40 clusters and 12,000 um² were an estimate,
-and the grid rule gives 44 clusters. The outline is still derived from the synthesized netlist at
-52%, as above, and the spare cells are placed inside it like clock and repair buffers (finding S1),
-so the die stays at 2,327.52 by 1,663.20 um, inside the slot. The routed utilization rises from
-54.8% to 55.2% (cell area 881,328 and 893,236 um², with the macros over the core).
+The figures come from the build of the release 1.2 record run (run 031): the placement stage's log
+and ``make check-floorplan`` on its routed layout. The plan's 40 clusters and 12,000 um² were an
+estimate, and the grid rule gives 44 clusters. The outline is still derived from the synthesized
+netlist at 52%, as above, and the spare cells are placed inside it like clock and repair buffers
+(finding S1), so the die stays at 2,327.52 by 1,663.20 um, inside the slot. The routed cell area rises from
+881,328 to 891,665 um² (run 031).
 
 The gate's clock is ``clk``, so the tree is built through it, and its enable is ``test_mode``. In
 function ``test_mode`` and ``scan_en`` are low, the gate is shut and the spare flip-flops take no
-clock, so they cost no clock power on the workload. In shift ``scan_en`` opens the gate, and in
+clock. The gates' own clock pins still switch every cycle (finding S13). Sign-off's instance power
+gives the 44 gates 0.079 mW on the workload and the spare cells 0.088 mW in all, 0.49% of the
+block's 17.98 mW (run 031), besides the clock wire that reaches the gates. In shift ``scan_en`` opens the gate, and in
 capture ``test_mode`` does, so each spare flip-flop takes its tied 0 on every capture pulse like any
 scan flip-flop. That tests its ``D`` pin, the data leg of its scan multiplexer and the gate's enable
 on every base die, which are exactly what a later fix uses. An enable tied low would leave all three
-untested (finding S3). ``make scan-shift`` checks this with one capture pulse after the shift test
-(0 of 88 spare flip-flops wrong in the routed base), and ``make scan-capture-test`` sees that check
-fail on a copy of the netlist with the enables tied low.
+untested (finding S3). ``make scan-shift`` checks this with one capture pulse after the shift test:
+every flip-flop is loaded with 1, and each spare must unload 0 (0 of 88 wrong in the routed base,
+run 031). ``make scan-capture-test`` sees that check fail on a copy of the netlist with the enables
+tied low. The testbench drives ``clk`` and ``sc_clk`` from one signal, so its capture pulse clocks
+both domains, where finding S11 asks for ``clk`` alone. Each spare still has to take its tied 0,
+and a capture case with ``clk`` alone is listed as open in the README.
 
 Because the gate is shut in function, the spare flip-flops' clock pins take no clock in the
 ``func`` mode, and the scan links into and out of them are untimed there. The test modes time
