@@ -2,7 +2,7 @@
 
 # BUILD is the base, whose 6_final.odb the fix starts from. The patched
 # sources and their synthesis come from the fix-source and fix-synth targets
-# of mk/patch.mk, which also gives FIX_DESIGN, FIX_BUILD, FIX_SRC,
+# of mk/fix_patch.mk, which also gives FIX_DESIGN, FIX_BUILD, FIX_SRC,
 # FIX_RTL_FILES, FIX_LOGS and the content stamps (fix_stamp); this file is
 # read after it.
 FIX_FINAL := $(FIX_BUILD)/final
