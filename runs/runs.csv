@@ -26,3 +26,7 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 025-clock-gates,2026-12-24,70a06f2,2,sign-off,0.865,0.000,0.062,0,0,882628,"196 clock gates at the centroid of their registers: clk skew 0.234 to 0.172 ns slow, gated and free means 12 ps apart, clock power 7.01 to 6.77 mW; SIGNOFF FAIL on the power goal and the record only"
 026-clock-gating,2026-12-24,fb27235,2,sign-off of both revisions (--record),0.920,0.000,0.059,0,0,881328,"clock gating and reads of present neighbours: 28.54 to 17.96 mW; SIGNOFF PASS hcm (29) and hcm_eco (30), own checks pass; ECO 29 cells changed"
 027-release-1.1,2026-12-24,61cd303,2,release sign-off from a clean checkout,0.920,0.000,0.049,0,0,881328,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30) and hcm_eco (31), own checks and hand-off views of both, 19 minutes; 17.96 mW"
+028-spare-cells,2026-12-24,bfb76ef,2,placement and floorplan check,,,,,,,"44 spare clusters of 19 cells (836 cells, 14,370 um2, 1.64%), farthest cell 188.8 um; flip-flop resets on the clk reset tree and one tiehi and three tielo a cluster, at most 8 pins a tie"
+029-setup-margin,2026-12-24,3026ede,2,sign-off timing,0.921,0.000,0.057,0,0,891665,"with spares the routed repair at 0.85 ns left +0.803 ns in sign-off (+0.691 ns final stage); at 0.95 ns +0.921 ns"
+030-sram-advance-reset-crosstalk,2026-12-24,5c68d52,2,final stage and clock report,0.921,0.000,0.057,0,0,891665,"SRAM advance 0.41 to 0.52 ns slow and 0.18 to 0.25 ns fast; crosstalk estimate flags 0 reset nets, 2 at 0.63 on release 1.1 rebuilt from 61cd303"
+031-fix-and-record,2026-12-24,742eda4,2,sign-off of three revisions (--record),0.921,0.000,0.037,0,0,891665,"hcm_fix on 7 spares and 4 spare buffers, 0 cells changed, 37 nets routed again; SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30); own fix proof undecided"
