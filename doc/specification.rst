@@ -1440,6 +1440,20 @@ is never placed, because the layout of ``hcm_fix`` starts from the base's signed
 every cell in its place. ``make fix-function`` runs the patched testbench, its coverage and its
 mutants under ``signoff/hcm_fix.toml``.
 
+``make fix`` makes the layout. The metal fix stage reads the base's final database and maps the
+patch onto the nearest free spares, found by their names: a spare flip-flop holds SEED_KEEP, with
+its data from a copy of ``request_wdata[8]`` and its spare gate's enable moved to the MERGE gate's
+enable, so it takes the same write and keeps its place in its chain and on the ``clk`` reset tree.
+A spare MUX2 with a tied-low leg gives ``seed_line[11] & ~SEED_KEEP`` to the two loads of the seed
+check, and two more multiplexers pass SEED_KEEP and a constant 1 into ``read_data_main[8]`` and
+``[24]`` where two spare NOR2 decode the addresses 0x02 and 0x01 from the read multiplexer's own
+decode nets. A new net whose slew is over half the limit gets a spare buffer beside its driver.
+Only the changed nets are routed, with every other wire kept, and the stage stops when the
+incremental global route overflows or the detailed route leaves a fault it cannot clear by taking
+another spare. Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks of ``hcm_fix`` then show that no
+cell changed and that the netlist matches the patched synthesis and RTL, and ``make fix-checks``
+compares the scan chains and the slow-corner setup of every endpoint with the base's.
+
 
 Verification
 ============
