@@ -953,8 +953,8 @@ The clusters stand on a grid that the placement stage derives after global place
 standard-cell regions that the core, the rows and the macros give. A region of w by h cut into nx
 by ny boxes keeps each cell within half a box diagonal of its box centre. We want every standard
 cell within 200 um of a cluster, and a cluster spreads a few microns around its grid point, so the
-half diagonal must stay within 200 um less half the side of a square of the cluster's area (8.8
-um), which is 191.2 um. The stage takes the smallest nx * ny for each region:
+half diagonal must stay within 200 um less half the side of a square of the cluster's area (9.0
+um), which is 191.0 um. The stage takes the smallest nx * ny for each region:
 
 .. list-table::
    :header-rows: 1
