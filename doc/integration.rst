@@ -12,12 +12,19 @@ per event, which the specification's limits ask for at two lanes. The accumulato
 every second cycle and 24 per event. Candidates beyond the block's rate are dropped and counted
 (``drop_close`` and ``drop_full``), so the accumulator should keep to that rate.
 
-Two revisions are delivered, the base revision and the timing ECO revision, with the same pins,
-outline, clock tree and logic. These notes describe release 1.1, whose sign-off runs and release
-state the README gives. Release 1.1 recovers power by clock gating: the block draws 17.96 mW on
-the workload instead of the 28.54 mW of release 1.0, with the same pins, port timing and
-behaviour at the ports, cycle by cycle. The outline is 2,327.52 by 1,663.20 um, inside release
-1.0's slot of 2,330.88 by 1,666.98 um, with the pins in the same order on the same edges.
+Three revisions are delivered: the base revision ``hcm``, the timing ECO revision ``hcm_eco``
+and the functional revision ``hcm_fix``, all with the same pins, outline and clock tree. These
+notes describe release 1.2, whose sign-off runs and release state the README gives. Releases are
+named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``,
+and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
+SIGNOFF_FLAGS=--release``.
+
+Release 1.2 adds 44 clusters of spare cells to the base, so that a functional change can be made
+in metal alone, and ``hcm_fix`` is the first such change. The base and ``hcm_eco`` behave at the
+ports as in release 1.1, cycle by cycle. Release 1.1 recovered power by clock gating: 17.96 mW on
+the workload instead of the 28.54 mW of release 1.0. The outline is 2,327.52 by 1,663.20 um in
+releases 1.1 and 1.2, inside release 1.0's slot of 2,330.88 by 1,666.98 um, with the pins in the
+same order on the same edges.
 
 
 Placement of the two blocks
@@ -79,13 +86,14 @@ none of it. The SRAM supplies (``VDD!`` and ``VDDARRAY!``) are both tied to the 
 The static IR drop was analysed with feed points where the chip's TopMetal2 straps would cross the
 TopMetal1 straps. The analysis assumes chip straps that alternate VDD and VSS every 50 um, the first
 VDD strap 50 um above the block's south edge, so that each rail is fed every 100 um along each of
-its straps (680 VDD and 649 VSS points, generated from the routed layout). The drop came to 0.040%
-(0.48 mV) on the worst rail in both revisions (run 026; 0.050% in release 1.0). The chip's straps must have that pitch or less over
+its straps (680 VDD and 649 VSS points, generated from the routed layout). The drop came to 0.047%
+(0.56 mV) on the worst rail in all three revisions (run 032; 0.040% in release 1.1). The chip's straps must have that pitch or less over
 the block. The specification's limit of 2% per rail is the block's own share of the drop, and the
 drop from the chip's supply pads down to the TopMetal2 crossings must be budgeted at the chip level
-on top of it. The block draws 17.96 mW on the workload of the testbench at the typical corner
-(run 026): 5.31 mW in the clock network, 6.96 mW in the flip-flops, 5.02 mW in the logic and 0.67
-mW in the SRAMs. Release 1.0 drew 28.54 mW (7.01, 13.33, 5.68 and 2.52 mW). The current follows the
+on top of it. The block draws 17.98 mW on the workload of the testbench at the typical corner
+(run 032): 5.36 mW in the clock network, 6.92 mW in the flip-flops, 5.02 mW in the logic and 0.67
+mW in the SRAMs, of which the spare cells take 0.088 mW. Release 1.1 drew 17.96 mW and release
+1.0 28.54 mW (7.01, 13.33, 5.68 and 2.52 mW). The current follows the
 traffic more closely than before, because most registers take the clock only when they load.
 
 
@@ -110,7 +118,7 @@ Both clocks have their own trees inside the block, and the Liberty views give ti
 clock at the pin. The table gives the insertion delay on sign-off's extraction, as the mean over
 the registers with the earliest and latest, and the SRAM clock advance, which is how much earlier
 the macros see ``clk`` than the registers that read them and drive their inputs. The figures are
-the same in both revisions, because the ECO does not touch the clock tree.
+the same in all three revisions, because neither the ECO nor the fix touches the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +129,25 @@ the same in both revisions, because the ECO does not touch the clock tree.
      - Typical corner
      - Fast corner
    * - ``clk`` insertion delay
-     - 1.988 (1.913 to 2.070)
-     - 1.265 (1.219 to 1.313)
-     - 0.851 (0.820 to 0.885)
+     - 2.044 (1.917 to 2.144)
+     - 1.308
+     - 0.884 (0.827 to 0.942)
    * - ``sc_clk`` insertion delay
-     - 0.556 (0.498 to 0.566)
-     - 0.351 (0.316 to 0.357)
-     - 0.232 (0.209 to 0.237)
+     - 0.558 (0.536 to 0.564)
+     - 0.351
+     - 0.233 (0.226 to 0.237)
    * - SRAM clock advance, per macro pin
-     - 0.31 to 0.37
-     - 0.19 to 0.22
-     - 0.11 to 0.13
+     - 0.41 to 0.52
+     - not reported
+     - 0.18 to 0.25
 
-The figures come from the clock report on sign-off's extraction of run 026. Release 1.0's
-insertion delay of ``clk`` was 0.22 ns shorter at the slow corner (1.765 ns), because the tree now
-runs through 254 clock gates, most of them placed at the centre of their registers. The registers at
+The figures come from the clock report on sign-off's extraction of run 031, and the typical
+means from sign-off's own clock arrivals. The 88 spare flip-flops take no clock in function and
+are left out. Release 1.1's insertion delay of ``clk`` was 1.988 ns at the slow corner and release
+1.0's 1.765 ns; the tree runs through 254 clock gates and, since release 1.2, the 44 spare gates. The registers at
 the ports sit near the mean arrival, so a chip that balances its own clock to the mean insertion
-delay sees the port budgets as specified. The clock skew inside the block is 0.157 ns at the slow
-corner (0.234 ns in release 1.0) and is part of the block's own timing. The SRAM clock advance is
+delay sees the port budgets as specified. The clock skew inside the block is 0.226 ns at the slow
+corner (0.157 ns in release 1.1) and is part of the block's own timing. The SRAM clock advance is
 measured against the registers that drive the SRAM inputs.
 
 
@@ -164,8 +173,8 @@ the clocks. ``rst_n`` resets the whole block and its registers, the ``sc_clk`` s
 port included, and ``sc_rst_n`` only that side. Either may be released first. The port drops
 ``reg_ack`` at once when either reset asserts and takes no request until both are released. After
 ``rst_n`` the block waits for the next frame from the accumulator, so the accumulator may start at
-any time after the release. A reset reaches the registers through a buffered tree, with 4.47 ns of
-recovery slack at the slow corner (run 026).
+any time after the release. A reset reaches the registers through a buffered tree, with 4.60 ns of
+recovery slack at the slow corner (run 031). The spare flip-flops are on the ``rst_n`` tree.
 
 
 Test
@@ -174,7 +183,8 @@ Test
 ``test_mode`` is high for the whole scan test and low in functional use. It bypasses the two reset
 synchronizers so that the tester controls the resets directly. ``scan_en`` selects the scan path and
 enables every clock gate. Full scan has eight chains, from ``scan_in[n]`` to ``scan_out[n]``,
-balanced to within 2%. They hold 992 or 993 flip-flops each (996 or 997 in release 1.0). In a
+balanced to within 2%. They hold 1,003 or 1,004 flip-flops each, the 88 spare flip-flops
+included (992 or 993 in release 1.1). In a
 capture cycle ``scan_en`` is low, so a flip-flop behind a clock gate captures only when its own
 load enable is high. Release 1.1 gates most registers, so the test patterns must set those
 enables, which all come from scan flip-flops or the ``cand_valid`` pin. A lockup latch sits wherever a chain
@@ -196,10 +206,11 @@ Spare cells
 
 The base revision carries 44 clusters of spare cells for a later fix in metal. Each cluster
 holds two scan flip-flops behind their own clock gate, two NAND2, two NOR2, two inverters, a MUX2,
-an AOI21, an OAI21, an XOR2, a buffer of drive 4 and one of drive 8, and a tiehi and a tielo that
-hold all its inputs. The clusters are numbered by region and in each region row by row from the
-south-west. The table gives the cluster centres in the routed base, from the die's lower left
-corner. A cluster spans at most about 50 by 35 um, and every standard cell lies within 189 um of
+an AOI21, an OAI21, an XOR2, a buffer of drive 4 and one of drive 8, and the tie cells that hold
+its inputs: one tiehi for its 7 high inputs and three tielo for its 18 low ones, at most eight pins
+a tie. The clusters are numbered by region and in each region row by row from the south-west.
+The table gives the cluster centres in the routed base of release 1.2, from the die's lower left
+corner. A cluster spans at most about 42 by 34 um, and every standard cell lies within 189 um of
 a cluster centre.
 
 .. list-table::
@@ -212,33 +223,97 @@ a cluster centre.
      - y, um
    * - West strip
      - 00 to 13
-     - 145, 415
-     - 126, 361, 596, 832, 1067, 1303, 1538
+     - 142, 414
+     - 124, 358, 595, 831, 1065, 1301, 1536
    * - East strip
      - 14 to 23
-     - 2044, 2227
-     - 173, 502, 832, 1161, 1492
+     - 2042, 2226
+     - 172, 501, 830, 1160, 1490
    * - South channel
      - 24 to 33
-     - 692, 972, 1252, 1532, 1813
-     - 320, 508
+     - 690, 971, 1251, 1530, 1812
+     - 320, 507
    * - North channel
      - 34 to 43
-     - 692, 972, 1252, 1532, 1813
-     - 1155, 1343
+     - 690, 971, 1251, 1530, 1812
+     - 1154, 1341
 
 A fix finds the spares by name. The instances are ``spare_<cluster>_<kind>``, with the kinds
 ``dff_0``, ``dff_1``, ``gate``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
-``inv_1``, ``mux2``, ``a21oi``, ``o21ai``, ``xor2``, ``buf_4``, ``buf_8``, ``tiehi`` and ``tielo``,
-and the cluster's nets are ``spare_<cluster>_high``, ``spare_<cluster>_low`` and
-``spare_<cluster>_gclk``. To use a logic spare, the fix moves its inputs from the tie nets to its
-own nets and gives its open output a net. The inputs that it leaves tied stay on the cluster's
-ties. A spare flip-flop stays in its scan chain (``SCD``, ``SCE`` and ``Q`` keep their nets), and
-its ``Q`` may drive the fix's logic as well. In function its gate is shut by ``test_mode``, so a
-fix that needs the flip-flop in function also moves the gate's ``GATE`` pin, to the cluster's
-``spare_<cluster>_high`` net for a free-running clock or to an enable of its own. ``RESET_B`` may
-move from the tie to a reset net. The clock tree reaches the gate, and in 9 clusters a buffer
-of the tree stands between the gate and its flip-flops.
+``inv_1``, ``mux2``, ``a21oi``, ``o21ai``, ``xor2``, ``buf_4``, ``buf_8``, ``tiehi_0`` and
+``tielo_0`` to ``tielo_2``, and the cluster's nets are ``spare_<cluster>_high_0``,
+``spare_<cluster>_low_0`` to ``spare_<cluster>_low_2`` and ``spare_<cluster>_gclk``. To use a
+logic spare, the fix moves its inputs from the tie nets to its own nets and gives its open output
+a net. The inputs that it leaves tied stay on the cluster's ties. A spare flip-flop stays in its
+scan chain (``SCD``, ``SCE`` and ``Q`` keep their nets), and its ``Q`` may drive the fix's logic
+as well. Its ``RESET_B`` is already on the ``clk`` reset tree, the reset of the register file. In
+function its gate is shut by ``test_mode``, so a fix that needs the flip-flop in function also
+moves the gate's ``GATE`` pin, to the cluster's ``spare_<cluster>_high_0`` net for a free-running
+clock or to an enable of its own. Both flip-flops of a cluster share the gate. The clock tree
+reaches the gate, and no new clock-tree sink is needed.
+
+``hcm_fix`` below is such a fix, and ``flow/fix.tcl`` shows the steps: it picks the free spares
+nearest to where each is wanted, reconnects their pins, puts a spare buffer on a new net whose
+slew is over half the limit, routes only the changed nets with every other wire kept, and sets a
+spare aside and maps again where the router cannot reach it clean.
+
+
+Functional revision hcm_fix
+===========================
+
+``hcm_fix`` is the base revision with SEED_KEEP (MERGE[8]) and the revision field (CONFIG[31:24])
+added, made in Metal1 and above on the base's masks. The interface document gives the fields and
+the write window of SEED_KEEP. Every cell of the base keeps its master and place, fill included,
+and the pins, outline, clock tree and scan chains are those of the base, so ``hcm_fix`` goes into
+the same slot with the same LEF abstract and pin timing. SEED_KEEP is ``spare_29_dff_1``, whose
+gate ``spare_29_gate`` takes the MERGE write enable. Three MUX2 (clusters 00, 05 and 24) mask the
+seed check and carry MERGE[8] and CONFIG[24] into the read data, two NOR2 (clusters 03 and 05)
+decode the two register addresses, and four spare buffers (clusters 03, 05 and 29) drive the long
+new nets. The stage routes 37 nets again, 8 of them neighbours of the changed ones (run 031).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - What changes
+     - Base, ``hcm`` and ``hcm_eco``
+     - ``hcm_fix``
+   * - MERGE[8], SEED_KEEP
+     - reads 0, writes ignored
+     - read-write, reset 0 by ``rst_n``
+   * - CONFIG[31:24], revision
+     - 0 (0x00031002)
+     - 1 (0x01031002)
+   * - Candidate more than one cell from its seed cell
+     - dropped and counted in ``drop_seed``
+     - kept and stored while SEED_KEEP is 1, not counted
+   * - Ports, pins, timing views
+     - as specified
+     - the same
+
+A combined revision with both the fix and the timing ECO is not built. ``hcm_eco`` carries no
+SEED_KEEP, and ``hcm_fix`` carries the base's 40 ps hold uncertainty and 1.0 ns transition limit,
+not the ECO's.
+
+
+Masks
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Revision
+     - Masks
+   * - ``hcm``
+     - First silicon, every layer.
+   * - ``hcm_fix``
+     - A metal change of the base's masks: the base layers up to contact are those of ``hcm``,
+       and only Metal1 and above with their vias change.
+   * - ``hcm_eco``
+     - The next stepping, with a mask set of its own. In release 1.2 the ECO changed no cell and
+       routed 12 nets again, so its layers differ from the base's in metal only, but a timing ECO
+       may add and resize cells in general.
 
 
 ECO revision
@@ -247,19 +322,19 @@ ECO revision
 The ECO revision is the base revision's routed database, repaired by a script under the
 specification's ECO figures: 60 ps of hold uncertainty instead of 40 ps and a transition limit of
 0.75 ns instead of 1.0 ns on every net. Macros, pins, clock tree, scan chains and logic are frozen.
-In release 1.1 the ECO added 24 cells and resized 5 (0.06% of the base's 46,230 cells, run 026),
-mostly hold buffers for the extra 20 ps, and routed the nets near the transition limit again on
-Metal4 and Metal5. Its worst transition is 0.665 ns at the slow corner and its hold slack 49 ps at
-the fast corner with 60 ps of uncertainty. In release 1.0 it changed no cell (run 021). Setup slack,
-power and the IR drop are those of the base. Its pins, outline, LEF abstract, clock insertion delays and scan chains are those of the
-base revision, so either can be placed in the same slot.
+In release 1.2 the base already meets both, so the ECO changed no cell of the 46,832 and routed 12
+nets near the transition limit again on Metal4 and Metal5 (run 032). Its worst transition is
+0.747 ns at the slow corner and its hold slack 37 ps at the fast corner with 60 ps of uncertainty.
+In release 1.1 it added 24 cells and resized 5 (run 026). Setup slack, power and the IR drop are
+those of the base. Its pins, outline, LEF abstract, clock insertion delays and scan chains are
+those of the base revision, so any of the three can be placed in the same slot.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds these views of each revision from its final routed database, under
-``build/hcm/handoff/`` and ``build/hcm_eco/handoff/``. None of them is kept in the repository.
+``build/hcm/handoff/``, ``build/hcm_eco/handoff/`` and ``build/hcm_fix/handoff/``. None of them is kept in the repository.
 Every view names the block ``hcm``.
 
 .. list-table::
@@ -285,7 +360,8 @@ Every view names the block ``hcm``.
        final database so that they source no other file. The ECO revision's carry its 60 ps of hold
        uncertainty and its 0.75 ns transition limit.
 
-The views of both revisions come from the layouts of run 026, and the README names the release run
-that built them again from a clean checkout. The two sets differ only in the wiring of the nets that the ECO routed again, and
-in the SDC's hold uncertainty and transition limit. The Liberty views of the ECO revision are written
+The views of release 1.2 come from the release run from a clean checkout (run 032). The base's
+and the ECO's differ only in the wiring of the 12 nets that the ECO routed again and in the SDC's
+hold uncertainty and transition limit. The fix's differ from the base's in the wiring of its 37
+nets and in the timing of the paths through them. The Liberty views of each revision are written
 from its own constraints.
