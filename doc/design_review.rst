@@ -432,7 +432,8 @@ to this section and are not the S rows of the second review above.
        the clock gates to their registers and before stitching, and each spare gate takes its
        clock from ``clk``. The spare flip-flops are then stitched by location into the ``clk``
        part of their chains, which needs no lockup latch, and their tied D pins keep them from
-       ending a chain. The chains hold 1,002 or 1,003 flip-flops.
+       ending a chain. The plan's 80 spares give chains of 1,002 or 1,003 flip-flops; the 88 of
+       the 44 clusters built give 1,003 or 1,004 (run 032).
      - The floorplan and scan check in CI (``make ci-checks``), ``make scan-shift``
    * - S5
      - SEED_KEEP needs a reset on ``rst_n``, and a spare flip-flop's reset pin is tied. The reset
@@ -516,10 +517,11 @@ to this section and are not the S rows of the second review above.
      - low
      - The interface gives SEED_KEEP its own window. The bit is read in the cycle that forms
        ``fit_valid``, 12 cycles after the pins, and the access ends 50 to 100 ns (6 to 12 cycles)
-       before ``reg_ack`` rises. A candidate at the pins 24 or more cycles before ``reg_ack`` rises
-       is judged with the old value, and one at the pins 17 or fewer cycles before it, or later,
-       with the new one. Each candidate is either stored and not counted, or dropped and counted
-       once. The base ignores the bit, reads MERGE[8] as 0 and CONFIG as 0x00031002, and drops
+       before ``reg_ack`` rises. A candidate at the pins 25 or more cycles before ``reg_ack`` rises
+       is judged with the old value, and one at the pins 16 or fewer cycles before it, or later,
+       with the new one. The review first worked 24 and 17; the register port's worst case misses
+       24 by about 0.2 ns, and the interface keeps one cycle inside the other edge. Each
+       candidate is either stored and not counted, or dropped and counted once. The base ignores the bit, reads MERGE[8] as 0 and CONFIG as 0x00031002, and drops
        such candidates whatever was written.
      - The patched testbench run ``+test=seed_keep``, with writes at both edges of the window and
        survivors and ``drop_seed`` checked together
