@@ -115,3 +115,16 @@ pins written ahead of the signal pins.
 Release 1.1 was rebuilt to GDS from a fresh clone of ``61cd303`` for run
 030 (final stage at +0.828 ns of setup, its routed layout the same as
 before). It was not built again here.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of ``c5af6ab`` (this record's commit, which
+changes documents only after ``37b3b8c``), with an empty ``HOME``, ended with
+exit 0 in 6 min 43 s on the idle machine: the model tests of the base and
+the patched model (9 passed), the sign-off command's lock, design, bench,
+coverage and mutants checks of ``hcm`` and of ``hcm_fix`` (the patched
+bench), its constraint checks on the placed base, the flow through placement
+with its equivalence check, the floorplan, scan and spare-cell targets and the
+bad cases of the own checks.
+
