@@ -119,7 +119,7 @@ before). It was not built again here.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of ``c5af6ab`` (this record's commit, which
+``.ci/run`` on a fresh clone of ``c5af6ab`` (the README of release 1.2, which
 changes documents only after ``37b3b8c``), with an empty ``HOME``, ended with
 exit 0 in 6 min 43 s on the idle machine: the model tests of the base and
 the patched model (9 passed), the sign-off command's lock, design, bench,
