@@ -39,7 +39,7 @@ ECO_VIEWS := $(ECO_FINAL)/$(ECO_DESIGN).def $(ECO_FINAL)/$(ECO_DESIGN).v \
              $(foreach mode,func shift capture,$(ECO_FINAL)/$(ECO_DESIGN)_$(mode).sdc) \
              $(ECO_REPORTS)/setup_base.tsv $(ECO_REPORTS)/setup_eco.tsv $(ECO_REPORTS)/eco_changes.rpt
 
-.PHONY: eco eco-checks eco-changes eco-setup eco-hold-area eco-scan eco-limits eco-equivalence eco-signoff eco-check-tests
+.PHONY: eco eco-checks eco-changes eco-setup eco-hold-area eco-scan eco-equivalence eco-signoff eco-check-tests
 
 eco: $(ECO_FINAL)/$(ECO_DESIGN).gds
 
@@ -71,10 +71,7 @@ ECO_BASE_DEF ?= $(BUILD)/final/$(DESIGN).def
 ECO_DEF ?= $(ECO_FINAL)/$(ECO_DESIGN).def
 ECO_SETUP_BASE ?= $(ECO_REPORTS)/setup_base.tsv
 ECO_SETUP ?= $(ECO_REPORTS)/setup_eco.tsv
-ECO_SDC_VIEWS ?= $(foreach mode,func shift capture,$(ECO_FINAL)/$(ECO_DESIGN)_$(mode).sdc)
 ECO_CHANGE_LIMIT := 5
-ECO_HOLD_UNCERTAINTY := 0.06
-ECO_MAX_TRANSITION := 0.75
 
 # Cells added, resized, moved and removed, at most 5% of the base's standard cells
 eco-changes:
@@ -106,17 +103,9 @@ eco-scan:
 	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(ECO_CHECKS)/chains_base.txt $(ECO_CHECKS)/chains_eco.txt \
 	  2>&1 | tee $(ECO_CHECKS)/scan.log
 
-# The ECO's hold uncertainty and transition limit in the constraints of every
-# mode. Sign-off holds them only to the base's limits, which bind first.
-eco-limits:
-	@mkdir -p $(ECO_CHECKS)
-	@echo "eco-limits: $(ECO_SDC_VIEWS)"
-	@$(PYTHON_EXE) scripts/eco_limits.py --hold-uncertainty $(ECO_HOLD_UNCERTAINTY) --max-transition $(ECO_MAX_TRANSITION) \
-	  $(ECO_SDC_VIEWS) 2>&1 | tee $(ECO_CHECKS)/limits.log
-
 eco-checks:
 	@status=0; \
-	for check in eco-changes eco-setup eco-hold-area eco-scan eco-limits; do \
+	for check in eco-changes eco-setup eco-hold-area eco-scan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -135,9 +124,6 @@ eco-check-tests: $(BUILD)/6_final.odb
 	  && { echo "eco-hold-area passed hold buffers over 8%"; status=1; }; \
 	$(PYTHON_EXE) scripts/eco_scan_compare.py tests/cases/eco_chains_base.txt tests/cases/eco_chains_swapped.txt \
 	  > /dev/null 2>&1 && { echo "eco-scan passed two swapped flip-flops"; status=1; }; \
-	$(MAKE) --no-print-directory eco-limits ECO_SDC_VIEWS=tests/cases/eco_limits_loose.sdc \
-	  ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
-	  && { echo "eco-limits passed 40 ps of hold uncertainty and a 1.0 ns limit"; status=1; }; \
 	mkdir -p $(ECO_BUILD)/check_tests; \
 	STAGE_IN=$(BUILD)/6_final.odb REPORT=$(ECO_BUILD)/check_tests/congestion.rpt \
 	  $(PNR_RUN) tests/cases/eco_route_overflow.tcl > $(ECO_BUILD)/check_tests/route_overflow.log 2>&1; \

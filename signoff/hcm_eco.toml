@@ -1,5 +1,5 @@
 # Krefeld-HCM ECO revision: the timing ECO on the base revision's routed database
-include = ["signoff/hcm.limits.toml", "signoff/hcm_power.toml"]
+include = ["signoff/hcm_eco.limits.toml", "signoff/hcm_power.toml"]
 name = "hcm_eco"
 design = "design.json"
 
@@ -108,11 +108,8 @@ modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets straight to the registers, and holds them through every capture pulse"
 
 # ECO targets
-# The ECO constraints set 60 ps of hold uncertainty and a 0.75 ns transition
-# limit. The locked limits' clock entries bind first, so a clock entry here
-# would not hold the SDC to 60 ps, and max_slew_ns is set there already. The
-# electrical check takes the 0.75 ns from the SDC, and make eco-limits holds
-# the constraints of every mode to both figures.
+# The locked ECO limits hold every mode to 60 ps of hold uncertainty and the
+# design to a 0.75 ns transition limit, and the ECO constraints set both.
 
 # Macros, pins, the clock tree and the logic stay as in the base's routed
 # layout. The scan chains are compared by make eco-scan, and the share of
@@ -127,6 +124,12 @@ reason = "the timing ECO only sizes cells, adds buffers and routes nets again, a
 figure = "eco_changed_cells_percent"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 5
+
+# Setup at the slow corner keeps the margin that the specification holds back
+# for the driver slowing that the ECO answers
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.83
 
 # Static drop
 # The ECO keeps the base's outline and grid, so it takes the base's feed
