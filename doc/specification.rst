@@ -717,12 +717,8 @@ synchronizer.
 Floorplan
 =========
 
-The RTL of release 1.0 was frozen at commit d252d4c, which derives the entry count of the arrival
-lists, kill vectors and emit buffers from ``LANES`` (finding C4 of the design review), after a first
-freeze at commit 923cb1c. Release 1.1 changed the RTL for power alone, with the power report and
-the design review of its clock-gating plan as the reason (findings P1 to P7), and the outline below
-is derived again from its synthesized netlist. A later change to the RTL needs a reason from a
-report, a review or a failing test.
+The outline is derived from the synthesized netlist of release 1.1's RTL, which no later release
+changes (see `RTL freeze`_).
 
 The outline follows from the area at 52% starting utilization and a 1.4:1 rectangle with the long
 side east-west. The eight macros are 685.49 by 219.77 um each, 1.205 mm² together. The floorplan
@@ -1041,7 +1037,7 @@ every flip-flop is loaded with 1, and each spare must unload 0 (0 of 88 wrong in
 run 031). ``make scan-capture-test`` sees that check fail on a copy of the netlist with the enables
 tied low. The testbench drives ``clk`` and ``sc_clk`` from one signal, so its capture pulse clocks
 both domains, where finding S11 asks for ``clk`` alone. Each spare still has to take its tied 0,
-and a capture case with ``clk`` alone is listed as open in the README.
+and a capture case with ``clk`` alone is listed as open under `Known limitations`_.
 
 Because the gate is shut in function, the spare flip-flops' clock pins take no clock in the
 ``func`` mode, and the scan links into and out of them are untimed there. The test modes time
@@ -1353,8 +1349,8 @@ clock gate on its load enable (see `Clocks and test`_). The largest single items
   0.888 to 0.021 mW.
 
 The fit's stages stay busy, because at 2 lanes a full event occupies each stage in 48 of its 54
-cycles, so the filter is now about half of the block's power. The figures leave out glitch power,
-since the activity comes from a simulation without cell delays.
+cycles, so the filter is now about half of the block's power. The figures leave out glitch power
+(see `Known limitations`_).
 
 
 Functional revision hcm_fix
@@ -1455,6 +1451,59 @@ cell changed and that the netlist matches the patched synthesis and RTL, and ``m
 compares the scan chains and the slow-corner setup of every endpoint with the base's.
 
 
+Revisions and RTL freeze
+========================
+
+The block is delivered in four revisions, all with the pins, outline, clock tree and scan chains of
+the base, so any of them goes into the same slot. ``hcm`` is first silicon (A0), and ``hcm_fix`` is
+a metal change of its masks (A1). The next stepping (B0) is ``hcm_fix_eco``, which carries both
+SEED_KEEP and the ECO figures. ``hcm_eco`` stays as the ECO revision on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Revision
+     - Built from
+     - Limits
+   * - ``hcm``
+     - The RTL, by the flow from synthesis to GDS, with the spare cells
+     - the base's
+   * - ``hcm_eco``
+     - The ECO stage on the routed database of ``hcm``, with the logic frozen
+     - the ECO's
+   * - ``hcm_fix``
+     - The metal fix stage on the routed database of ``hcm``, with the patched copy of the RTL (see
+       `Functional revision hcm_fix`_)
+     - the base's
+   * - ``hcm_fix_eco``
+     - The ECO stage of ``hcm_eco`` on the routed database of ``hcm_fix``, with SEED_KEEP
+     - the ECO's
+
+The base's limits are in ``signoff/hcm.limits.toml``. The ECO's are in
+``signoff/hcm_eco.limits.toml``, which holds the base's limits with 60 ps of hold uncertainty in
+every mode and a 0.75 ns transition limit, so sign-off judges each revision at its own figures.
+Both files are locked. A released commit keeps its own copies of the limits that it was signed
+off with. A0 and A1 are taped out, so no later change may alter ``hcm`` or ``hcm_fix``, and when
+they are rebuilt at a later commit both must equal the DEFs of release 1.2 cell by cell and wire
+by wire.
+
+
+RTL freeze
+----------
+
+The RTL of release 1.0 was frozen at commit d252d4c, which derives the entry count of the arrival
+lists, kill vectors and emit buffers from ``LANES`` (finding C4 of the design review, run 015),
+after a first freeze at commit 923cb1c. Release 1.1 changed the RTL for power alone, with the power
+report and the design review of its clock-gating plan as the reason (findings P1 to P7, run 026),
+and the ports behave as before, cycle by cycle. Release 1.2 leaves the RTL, the testbench and the
+model as they are. Its functional change is the three patches in ``eco/``, which make applies to a
+copy under ``build/hcm_fix/src`` (design review, section "Release 1.2", findings S1 to S15).
+Release 1.3 changes no RTL. ``hcm`` and ``hcm_eco`` are built from the same RTL, and
+``hcm_fix`` and ``hcm_fix_eco`` from the patched copy. A later change to the RTL needs a reason
+from a report, a review or a failing test.
+
+
 Verification
 ============
 
@@ -1485,6 +1534,110 @@ TopMetal1 straps of the layout and fails when they differ from the committed one
 power-report`` writes the power tables of a sign-off run, and ``make power-report-test`` sees it
 refuse a malformed power row. ``make check-spares-test`` and ``make scan-capture-test`` see the
 spare checks fail on a layout with a broken cluster and on a netlist whose spare gates are held
-shut. ``make eco-check-tests`` sees each check of the ECO revision refuse its bad case, the overflow
-check of the ECO's incremental global route among them. The findings of the design review, and the
-test or run that covers each, are in the design review document.
+shut. The findings of the design review, and the test or run that covers each, are in the design
+review document.
+
+``make signoff`` runs sign-off and then the own checks on every revision. The base gets the
+floorplan, scan and spare-cell targets, scan shift and capture through every chain of the routed
+netlist, the four-state run, the hold-buffer area, the clock report and the reset crosstalk table.
+The ECO revision gets the change count, the setup comparison with the base, the scan chains, the
+hold-buffer area and the proof of the ECO netlist against the RTL. ``hcm_fix`` gets the check that
+no cell changed (fill counted), that no setup endpoint fell newly below 0.83 ns, that the scan
+chains are those of the base and that the incremental route is clean. The ECO and fix stages stop
+when their incremental global route leaves a gcell edge over the adjusted capacity.
+``make eco-check-tests`` and ``make fix-check-tests`` see each of these checks refuse its bad case.
+
+
+Known limitations
+=================
+
+These are the limits of the design and of its checks that we know of, with the run that shows
+each. Unless an item says otherwise, no check fails on it.
+
+
+Layout and timing
+-----------------
+
+- Every layout stage reads the via resistance of the technology LEF, where the platform gives a
+  tenth of it (run 023). The final stage reads its extraction with 12% more capacitance at the
+  slow corner, as sign-off does, and still reads setup lower than sign-off (+0.808 against +0.921
+  ns, run 031). The last setup repair of the routing stage works on nominal wires, so it aims at
+  0.95 ns (run 029). The repairs before routing aim at 0.85 ns.
+- Setup at the slow corner is +0.921 ns, 91 ps above the 0.83 ns held back for the ECO stepping
+  (run 032). The worst paths are the fit's sums and the SRAM reads.
+- The SRAM clock advance is set on extracted wires after routing (run 030). It reads 0.41 to
+  0.52 ns at the slow corner and 0.18 to 0.25 ns at the fast one per macro pin (run 032), inside
+  its bands (see `SRAM read path`_). Hold into the SRAMs is met by 117 ps at the fast corner (run
+  030).
+- The reset trees are planned from the placed registers, region by region so that no reset net
+  crosses a bank row, at most twelve buffers deep, and recovery is met by 4.60 ns (run 030). The
+  router's crosstalk estimate flags no net ahead of a reset pin (run 032). On release 1.1's layout
+  it flagged two at 0.63 of the supply (run 030), with about half of their capacitance coupled in
+  the router's extraction and 0 to 3% in sign-off's. The two extractions disagree on coupling, and
+  neither sign-off nor any check of ours analyses noise.
+- The clock skew is reported without a limit, because no requirement sets one (run 017). The SRAM
+  clock advance is checked against its band.
+
+
+Checks and sign-off
+-------------------
+
+- The power figures leave out glitch power, because sign-off's activity comes from a simulation
+  without cell delays. A fit of sign-off's instance power over the scan flip-flops gives about 39
+  fJ per transition of the ``D`` pin (runs 026 and 027), while the kit's Liberty lists about 20 fJ
+  in each of two entries, so sign-off may count both. That would read idle flip-flops with a busy
+  ``D`` pin high (see `Power`_). We did not check it further, and the limit is met either way.
+- Sign-off's DRC runs without the density rules (runs 020 and 032). Its RTL check rests 193 of
+  26,414 compare points (193 of 26,417 in ``hcm_fix``), the fit's negated residuals, on random
+  cycles (run 032). Run 031 left 225 there, so the count varies between runs.
+- One mutant survives, and it is equivalent to the design (runs 015, 026 and 031, in ``hcm_fix``
+  too): bit 3 of ``current_count`` in ``current_count >= 16`` of the input stage, which no input
+  can reach.
+- The reference writer of the equivalence check turns four if/else-if chains whose conditions
+  exclude each other (``since`` in the input stage, ``oldest_backward`` and ``next_backward`` in
+  the merge sequencer, ``position`` in the emitter) into multiplexers with an unknown default arm
+  that is never selected. No RTL line leaves a value open (run 013). The check keeps those
+  unknowns free, so the netlist is proved whatever they hold. Sign-off's own checks cover the
+  rest: ``equiv`` compares the final netlist with the synthesis netlist register by register, and
+  ``rtl`` compares it with the RTL, taking an X of the RTL as either value. The tool notes in
+  ``tools/`` give the details.
+- The scan capture case pulses ``clk`` and ``sc_clk`` together, because the scan testbench drives
+  both from one signal. Finding S11 of the design review asks for a capture pulse of ``clk``
+  alone, which is not written.
+- In capture mode a gated flip-flop captures only when its load enable is high, so test patterns
+  must set the enables (integration notes, section "Test").
+
+
+Revisions, testbench and model
+------------------------------
+
+- The metal fix stage's first detailed route leaves a short between a new address net and a base
+  net at a pin of the spare NOR that it picked first. The stage then sets those spares aside and
+  maps again, and the second attempt routes clean (run 031). The same happens on every build.
+- The fix's netlist is proved against the patched synthesis and the patched RTL by sign-off
+  (``equiv`` and ``rtl``). An own proof with the equivalence tool, guided by the patched synthesis
+  or by the base's synthesis stages with the patch written in, stayed undecided at its 900 s
+  budget, so none is run (run 031).
+- ``hcm_fix`` keeps the base's figures (40 ps of hold uncertainty, 1.0 ns transition limit),
+  because it is a metal change of first silicon. The next stepping ``hcm_fix_eco`` carries both
+  the fix and the ECO figures (release 1.3).
+- The interface gives the write window of PATTERN and THRESHOLD as 24 or more cycles before
+  ``reg_ack`` for the old value. The register port's timing, worked through under `Functional
+  revision hcm_fix`_, gives 25 in the worst case, about 0.2 ns short at 24, and 16 or fewer after
+  the write is looser than needed. SEED_KEEP's window uses 25 and 16 (finding S10 of the design
+  review). The frozen interface of the base was left as it is.
+- The testbench and model are frozen with the base. Reading them for ``hcm_fix`` found the limits
+  below. None of them hides a fault that the patched runs showed, and no run record covers the
+  reading.
+
+  - The model counts write windows from the bench's notice of ``reg_ack``, about three cycles
+    late.
+  - No run writes PATTERN at the edges of its window.
+  - The base model cannot hold a new SEED_KEEP before ``reg_ack``, so the patch marks the
+    candidates in the window uncertain and the checks skip them.
+  - The random runs set SEED_KEEP on ``hcm_fix`` about half the time, so they cover both values,
+    but not by design.
+  - STATUS bit 1 is never checked.
+  - An ``$error`` ends a run at its first fault.
+  - A reset asserted on a clock edge races the bench's sampling.
+  - CONFIG is compared with the model only, not with a constant.
