@@ -140,6 +140,40 @@ foreach net [$block getNets] {
 }
 utl::info FLW 905 "$registers registers keep their size, $scan_nets scan nets kept"
 
+# Spare cells left for a later fix in metal
+# A spare whose inputs, but for its clock, reset, scan and gate pins, all sit
+# on tie cells keeps its size, place and ties. The base marks them so at
+# placement, and a database read back from DEF, as the metal fix's is, has
+# lost the marks.
+set free_spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set free 1
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK GATE RESET_B SCD SCE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net == "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver == "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      set free 0
+    }
+    lappend ties $net
+  }
+  if {!$free} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach net $ties {
+    $net setDoNotTouch 1
+  }
+  incr free_spares
+}
+utl::info FLW 917 "$free_spares spare cells kept as they are, with their ties"
+
 # Standard cells of the base, by name: master, place and orientation
 set base_cells [dict create]
 foreach inst [$block getInsts] {
@@ -244,11 +278,74 @@ proc slow_nets {share} {
   return [lsort -unique $nets]
 }
 
+# Complete global route
+# The repair rounds route their changes incrementally, over the global routes
+# of every other net. A database whose last routing stage worked from DEF,
+# as the metal fix's does, keeps guides only for the nets that it routed, and
+# the rounds would then count the rest of the die as free. Such a stage is
+# given the guides of the database that it started from (ECO_GUIDES), which
+# its other nets still follow wire for wire, and each net without a guide
+# takes them from there. A fresh global route of every net would not do: it
+# ignores the wires, and on the fix's database it left one Metal2 edge a
+# track over the capacity where the wires themselves are clean.
+proc unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL" && [llength [$net getGuides]] == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set unguided [unguided_nets]
+utl::info FLW 916 "[llength $unguided] routed nets have no global route"
+if {[llength $unguided] > 0} {
+  if {![info exists ::env(ECO_GUIDES)]} {
+    utl::error FLW 919 "[llength $unguided] routed nets have no global route and no guides are given"
+  }
+  set wanted [dict create]
+  foreach net $unguided {
+    dict set wanted [$net getName] 1
+  }
+  # Reading guides replaces those of every net, so the nets that have their
+  # own are written out first and read back with the rest.
+  write_guides $eco/own.guide
+  set own [open $eco/start.guide w]
+  set channel [open $eco/own.guide]
+  puts -nonewline $own [read $channel]
+  close $channel
+  set guides [open $::env(ECO_GUIDES)]
+  set copy 0
+  set taken 0
+  while {[gets $guides line] >= 0} {
+    if {$line ni {( )} && [llength $line] == 1} {
+      set copy [dict exists $wanted $line]
+      incr taken $copy
+    }
+    if {$copy} {
+      puts $own $line
+    }
+  }
+  close $guides
+  close $own
+  read_guides $eco/start.guide
+  set left [unguided_nets]
+  utl::info FLW 918 "$taken nets take their guides from $::env(ECO_GUIDES), [llength $left] are left without"
+  if {[llength $left] > 0} {
+    utl::error FLW 919 "[llength $left] routed nets have no global route, such as [[lindex $left 0] getName]"
+  }
+}
+
 # Routing settings of the base
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# The global routes as read, before any repair, within the capacity
+global_route -start_incremental
+check_global_route $reports/eco_congestion_start.rpt "every net, before the repair" -end_incremental
 
 # Repair rounds
 # Each round repairs what the extracted timing of the last one shows, with
@@ -266,7 +363,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # makes are estimated from global routes until they are extracted. Hold is
 # repaired to the SRAM margin only: at a margin of 0 or more the repair also
 # pads ends that meet hold narrowly, and the ECO's 60 ps of uncertainty
-# already is the margin. Setup is repaired only where it fails.
+# already is the margin. Setup is repaired below the margin of 0.83 ns that
+# the specification keeps for the driver slowing, with 50 ps in hand.
+set setup_margin 0.83
 remove_fillers
 set_sram_hold_margin
 set promoted {}
@@ -289,14 +388,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } else {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  set setup_failing 0
+  set setup_short 0
   foreach mode $modes {
-    if {[worst_slack -max -scene ${mode}_slow] < 0} {
-      set setup_failing 1
+    if {[worst_slack -max -scene ${mode}_slow] < $setup_margin} {
+      set setup_short 1
     }
   }
-  if {$setup_failing} {
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  if {$setup_short} {
+    repair_timing -setup -setup_margin [expr {$setup_margin + 0.05}] -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal
   }
   repair_timing -hold -hold_margin -0.0001 -skip_pin_swap -skip_gate_cloning
   route_changes $round $rerouted
@@ -314,6 +414,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_extraction $eco/round
   report_scenes round_$round
   set violations [limit_violations round_$round]
+  foreach mode $modes {
+    set worst [worst_slack -max -scene ${mode}_slow]
+    if {$worst < $setup_margin} {
+      utl::warn FLW 920 [format "round %d leaves %s at %.3f ns of setup, under the %.2f ns margin on this extraction" \
+        $round ${mode}_slow $worst $setup_margin]
+    }
+  }
   set failing 0
   foreach scene [get_scenes] {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
@@ -333,6 +440,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # next to routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+
+# A database read back from DEF, as the metal fix's is, has lost the supply
+# rules of the grid stage, so they are given again.
+if {[llength [$block getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+}
 global_connect
 check_supplies
 set opens [wiring_faults]

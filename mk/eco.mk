@@ -72,6 +72,7 @@ ECO_DEF ?= $(ECO_FINAL)/$(ECO_DESIGN).def
 ECO_SETUP_BASE ?= $(ECO_REPORTS)/setup_base.tsv
 ECO_SETUP ?= $(ECO_REPORTS)/setup_eco.tsv
 ECO_CHANGE_LIMIT := 5
+ECO_SETUP_MARGIN := 0.83
 
 # Cells added, resized, moved and removed, at most 5% of the base's standard cells
 eco-changes:
@@ -80,11 +81,13 @@ eco-changes:
 	@$(PYTHON_EXE) scripts/eco_changes.py --limit-percent $(ECO_CHANGE_LIMIT) $(ECO_BASE_DEF) $(ECO_DEF) \
 	  2>&1 | tee $(ECO_CHECKS)/changes.log
 
-# No setup endpoint that passes at the slow corner in the base fails in the ECO
+# No setup endpoint newly below the specification's margin at the slow corner,
+# and none below it worse than in the base
 eco-setup:
 	@mkdir -p $(ECO_CHECKS)
-	@echo "eco-setup: $(ECO_SETUP) against $(ECO_SETUP_BASE)"
-	@$(PYTHON_EXE) scripts/eco_setup.py $(ECO_SETUP_BASE) $(ECO_SETUP) 2>&1 | tee $(ECO_CHECKS)/setup.log
+	@echo "eco-setup: $(ECO_SETUP) against $(ECO_SETUP_BASE), margin $(ECO_SETUP_MARGIN) ns"
+	@$(PYTHON_EXE) scripts/eco_setup.py --threshold $(ECO_SETUP_MARGIN) $(ECO_SETUP_BASE) $(ECO_SETUP) \
+	  2>&1 | tee $(ECO_CHECKS)/setup.log
 
 # Hold-buffer area, limit 8% of the standard-cell area
 eco-hold-area:

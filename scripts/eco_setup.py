@@ -1,4 +1,4 @@
-# Setup endpoints that pass at the slow corner in the base and fail in the ECO
+# Setup endpoints that newly fall below the margin at the slow corner, or that were below it and get worse
 import argparse
 import sys
 from collections import defaultdict
@@ -37,6 +37,7 @@ eco = slacks(arguments.eco)
 failed = 0
 for mode in MODES:
     new_failures = []
+    worse_below = []
     missing = []
     worse = 0
     for endpoint, before in base[mode].items():
@@ -48,19 +49,24 @@ for mode in MODES:
             worse += 1
         if before >= threshold and after < threshold:
             new_failures.append((after, endpoint, before))
+        elif before < threshold and after < before:
+            worse_below.append((after, endpoint, before))
     added = [endpoint for endpoint in eco[mode] if endpoint not in base[mode]]
     failing_added = [endpoint for endpoint in added if eco[mode][endpoint] < threshold]
     print(f"{mode}: {len(base[mode])} endpoints, worst {min(base[mode].values()):.3f} ns in the base "
           f"and {min(eco[mode].values()):.3f} ns in the ECO, {worse} worse, "
-          f"{len(new_failures)} newly below {threshold:g} ns, {len(missing)} no longer timed, {len(added)} new")
+          f"{len(new_failures)} newly below {threshold:g} ns, {len(worse_below)} below it and worse, "
+          f"{len(missing)} no longer timed, {len(added)} new")
     for after, endpoint, before in sorted(new_failures)[:20]:
-        print(f"  {endpoint}: {before:.3f} ns in the base, {after:.3f} ns in the ECO")
+        print(f"  {endpoint}: {before:.4f} ns in the base, {after:.4f} ns in the ECO")
+    for after, endpoint, before in sorted(worse_below)[:20]:
+        print(f"  {endpoint}: below {threshold:g} ns and worse, {before:.4f} ns in the base, {after:.4f} ns in the ECO")
     for endpoint in missing[:20]:
         print(f"  {endpoint}: timed in the base, not in the ECO")
     for endpoint in failing_added[:20]:
         print(f"  {endpoint}: new in the ECO and below {threshold:g} ns at {eco[mode][endpoint]:.3f} ns")
-    failed += len(new_failures) + len(missing) + len(failing_added)
+    failed += len(new_failures) + len(worse_below) + len(missing) + len(failing_added)
 
 if failed:
-    print(f"eco_setup: {failed} endpoints below {threshold:g} ns or no longer timed")
+    print(f"eco_setup: {failed} endpoints newly below {threshold:g} ns, below it and worse, or no longer timed")
     sys.exit(1)
