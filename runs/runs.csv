@@ -31,3 +31,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 030-sram-advance-reset-crosstalk,2026-12-24,5c68d52,2,final stage and clock report,0.921,0.000,0.057,0,0,891665,"SRAM advance 0.41 to 0.52 ns slow and 0.18 to 0.25 ns fast; crosstalk estimate flags 0 reset nets, 2 at 0.63 on release 1.1 rebuilt from 61cd303"
 031-fix-and-record,2026-12-24,742eda4,2,sign-off of three revisions (--record),0.921,0.000,0.037,0,0,891665,"hcm_fix on 7 spares and 4 spare buffers, 0 cells changed, 37 nets routed again; SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30); own fix proof undecided"
 032-release-1.2,2026-12-24,37b3b8c,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30), hcm_eco (31) and hcm_fix (31), own checks and hand-off views of all three, 29 minutes; 17.98 mW"
+035-netlist-proof,2026-12-24,b466a8a,2,netlist proof of routed netlists,,,,,,,"hcm_eco against hcm and hcm_fix against itself proved in 1.4 and 1.5 s (43,646 points, under 260 MB, 4 threads); one NAND2 made a NOR2 fails with a counterexample in 2.8 s; 1,985 ECO-style edits proved in 1.2 s"
