@@ -280,62 +280,10 @@ proc slow_nets {share} {
 
 # Complete global route
 # The repair rounds route their changes incrementally, over the global routes
-# of every other net. A database whose last routing stage worked from DEF,
-# as the metal fix's does, keeps guides only for the nets that it routed, and
-# the rounds would then count the rest of the die as free. Such a stage is
-# given the guides of the database that it started from (ECO_GUIDES), which
-# its other nets still follow wire for wire, and each net without a guide
-# takes them from there. A fresh global route of every net would not do: it
-# ignores the wires, and on the fix's database it left one Metal2 edge a
-# track over the capacity where the wires themselves are clean.
-proc unguided_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL" && [llength [$net getGuides]] == 0} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-set unguided [unguided_nets]
-utl::info FLW 916 "[llength $unguided] routed nets have no global route"
-if {[llength $unguided] > 0} {
-  if {![info exists ::env(ECO_GUIDES)]} {
-    utl::error FLW 919 "[llength $unguided] routed nets have no global route and no guides are given"
-  }
-  set wanted [dict create]
-  foreach net $unguided {
-    dict set wanted [$net getName] 1
-  }
-  # Reading guides replaces those of every net, so the nets that have their
-  # own are written out first and read back with the rest.
-  write_guides $eco/own.guide
-  set own [open $eco/start.guide w]
-  set channel [open $eco/own.guide]
-  puts -nonewline $own [read $channel]
-  close $channel
-  set guides [open $::env(ECO_GUIDES)]
-  set copy 0
-  set taken 0
-  while {[gets $guides line] >= 0} {
-    if {$line ni {( )} && [llength $line] == 1} {
-      set copy [dict exists $wanted $line]
-      incr taken $copy
-    }
-    if {$copy} {
-      puts $own $line
-    }
-  }
-  close $guides
-  close $own
-  read_guides $eco/start.guide
-  set left [unguided_nets]
-  utl::info FLW 918 "$taken nets take their guides from $::env(ECO_GUIDES), [llength $left] are left without"
-  if {[llength $left] > 0} {
-    utl::error FLW 919 "[llength $left] routed nets have no global route, such as [[lindex $left 0] getName]"
-  }
-}
+# of every other net, so a database without them gets the guides of the one
+# that it started from (flow/eco_guides.tcl).
+source flow/eco_guides.tcl
+complete_guides $eco
 
 # Routing settings of the base
 set_global_routing_layer_adjustment Metal1 0.3

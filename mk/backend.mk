@@ -52,20 +52,32 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 	mv $@.tmp $@; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
-# Sign-off of the three revisions, the project's own checks and the hand-off
-# views. The base, the ECO revision and the metal fix are judged side by side,
-# each whatever the others give, and any failure fails the target. Sign-off
-# writes to build/signoff/$(DESIGN), build/signoff/$(ECO_DESIGN) and
-# build/signoff/$(FIX_DESIGN). A release is
-# make signoff SIGNOFF_FLAGS=--release from a clean checkout.
+# Sign-off of the four revisions, the project's own checks and the hand-off
+# views. The base, the ECO revision, the metal fix and the stepping with the
+# fix and the ECO figures are judged side by side, each whatever the others
+# give, and any failure fails the target. Sign-off writes to
+# build/signoff/NAME of each. The released layouts of hcm and hcm_fix are
+# compared with their release first, and every own check is then seen to
+# refuse its bad case. A release is make signoff SIGNOFF_FLAGS=--release
+# from a clean checkout.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base
+.PHONY: signoff-base check-tests
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory power-sources-check
-	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory fix stepping
+	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory -k -j4 signoff-base eco-signoff fix-signoff stepping-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory check-tests || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
+
+check-tests:
+	@status=0; \
+	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 signoff-base: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff-base.failed

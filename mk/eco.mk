@@ -122,6 +122,9 @@ eco-check-tests: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory eco-setup ECO_SETUP_BASE=tests/cases/eco_setup_base.tsv \
 	  ECO_SETUP=tests/cases/eco_setup_new_failure.tsv ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
 	  && { echo "eco-setup passed a new setup failure"; status=1; }; \
+	$(MAKE) --no-print-directory eco-setup ECO_SETUP_BASE=tests/cases/eco_setup_base.tsv \
+	  ECO_SETUP=tests/cases/eco_setup_worse_below.tsv ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
+	  && { echo "eco-setup passed an endpoint below the margin that got worse"; status=1; }; \
 	$(MAKE) --no-print-directory eco-hold-area ECO_DEF=tests/cases/hold_area_over.def \
 	  ECO_CHECKS=$(ECO_BUILD)/check_tests > /dev/null 2>&1 \
 	  && { echo "eco-hold-area passed hold buffers over 8%"; status=1; }; \

@@ -1,4 +1,4 @@
-# Hand-off views of the three revisions
+# Hand-off views of the revisions; the stepping's are in mk/stepping.mk
 # Liberty is written one corner a session, each with that corner's parasitics
 # from sign-off's extraction, which runs on its own here into the hand-off
 # folder so that it leaves a full sign-off run alone. Every view names the

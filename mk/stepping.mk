@@ -35,13 +35,13 @@ $(STEP_BUILD)/settings: FORCE
 	$(update_if_changed)
 
 STEP_INPUTS := $(STEP_BUILD)/settings $(STEP_KIT) \
-               $(call step_stamp,$(STEP_START) $(STEP_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/extracted.tcl)
+               $(call step_stamp,$(STEP_START) $(STEP_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/eco_guides.tcl flow/extracted.tcl)
 STEP_VIEWS := $(STEP_FINAL)/$(STEP_DESIGN).def $(STEP_FINAL)/$(STEP_DESIGN).v \
               $(foreach mode,func shift capture,$(STEP_FINAL)/$(STEP_DESIGN)_$(mode).sdc) \
               $(STEP_REPORTS)/setup_base.tsv $(STEP_REPORTS)/setup_eco.tsv $(STEP_REPORTS)/eco_changes.rpt
 
 .PHONY: stepping stepping-checks stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-spares \
-        stepping-route stepping-signoff stepping-check-tests
+        stepping-route stepping-equivalence stepping-signoff stepping-check-tests
 
 stepping: $(STEP_FINAL)/$(STEP_DESIGN).gds
 
@@ -130,30 +130,44 @@ stepping-route:
 	@grep -q 'FLW-0701\] global route, ECO round 1: 0 gcell edges over' $(STEP_LOG)
 	@! grep -q 'FLW-0702' $(STEP_LOG)
 
+# The stepping's routed netlist against the fix's, which differ by sizing and
+# buffers alone
+stepping-equivalence:
+	@$(MAKE) --no-print-directory netlist-equivalence REFERENCE=$(FIX_FINAL)/$(FIX_DESIGN).v \
+	  NETLIST=$(STEP_FINAL)/$(STEP_DESIGN).v NETLIST_PROOF_WORK=$(STEP_BUILD)/equivalence
+
 stepping-checks:
 	@status=0; \
-	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-spares stepping-route; do \
+	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-spares stepping-route \
+	  stepping-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # Each check against an input that it must refuse, and the route check on an
 # overloaded incremental route of the fix's database
-stepping-check-tests: $(STEP_START)
+stepping-check-tests: $(STEP_START) $(STEP_BUILD)/base.guide $(STEP_FINAL)/$(STEP_DESIGN).v
 	@status=0; \
+	$(MAKE) --no-print-directory stepping-setup STEP_SETUP_BASE=tests/cases/eco_setup_base.tsv \
+	  STEP_SETUP=tests/cases/eco_setup_worse_below.tsv STEP_CHECKS=$(STEP_BUILD)/check_tests > /dev/null 2>&1 \
+	  && { echo "stepping-setup passed an endpoint below the margin that got worse"; status=1; }; \
 	$(PYTHON_EXE) scripts/free_spares.py tests/cases/free_spares_base.def tests/cases/free_spares_moved.def \
 	  > /dev/null 2>&1 && { echo "stepping-spares passed a moved and an untied spare"; status=1; }; \
 	$(MAKE) --no-print-directory stepping-route STEP_LOG=tests/cases/stepping_route_partial.log \
 	  STEP_CHECKS=$(STEP_BUILD)/check_tests > /dev/null 2>&1 \
 	  && { echo "stepping-route passed a log without the complete global route"; status=1; }; \
 	mkdir -p $(STEP_BUILD)/check_tests; \
-	STAGE_IN=$(STEP_START) REPORT=$(STEP_BUILD)/check_tests/congestion.rpt \
+	STAGE_IN=$(STEP_START) ECO_GUIDES=$(STEP_BUILD)/base.guide REPORT=$(STEP_BUILD)/check_tests/congestion.rpt \
 	  $(PNR_RUN) tests/cases/eco_route_overflow_fix.tcl > $(STEP_BUILD)/check_tests/route_overflow.log 2>&1; \
 	grep -q 'FLW-0702' $(STEP_BUILD)/check_tests/route_overflow.log \
 	  || { echo "the route check passed an incremental route over the capacity on the fix's database"; status=1; }; \
 	grep -q 'FLW-0701\] global route, every net, before the overload: 0 gcell edges over' \
 	  $(STEP_BUILD)/check_tests/route_overflow.log \
 	  || { echo "the fix's database was not routed globally in full before the overload"; status=1; }; \
+	$(MAKE) --no-print-directory netlist-equivalence-test NETLIST_TEST_REFERENCE=$(FIX_FINAL)/$(FIX_DESIGN).v \
+	  NETLIST_TEST_SOURCE=$(STEP_FINAL)/$(STEP_DESIGN).v NETLIST_TEST=$(STEP_BUILD)/check_tests/netlist \
+	  > $(STEP_BUILD)/check_tests/netlist.log 2>&1 \
+	  || { echo "the netlist proof against the fix passed a changed gate or failed on ECO edits"; status=1; }; \
 	test $$status = 0 && echo "stepping-check-tests: every check refused its bad case"; \
 	exit $$status
 
@@ -164,3 +178,9 @@ stepping-signoff: $(STEP_FINAL)/$(STEP_DESIGN).gds $(FIX_BUILD)/1_synth.v
 	  --out $(STEP_SIGNOFF_OUT) -j $(THREADS) || touch $(STEP_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory stepping-checks || touch $(STEP_BUILD)/signoff.failed
 	@test ! -e $(STEP_BUILD)/signoff.failed
+
+# Hand-off views of the stepping, written from its own constraints
+$(eval $(call handoff_views,$(STEP_DESIGN),$(STEP_BUILD)/handoff,$(STEP_FINAL),$(STEP_BUILD)/7_eco.odb,signoff/$(STEP_DESIGN).toml -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD),$(STEP_SDC),$(STEP_LOGS)))
+
+.PHONY: handoff-$(STEP_DESIGN)
+handoff: handoff-$(STEP_DESIGN)

@@ -61,25 +61,18 @@ def cluster(name):
 
 
 def free_spares(components, pins):
-    """Spare cells left free: every input but the network pins on a tie cell, and no load outside the
-    cluster but a scan or clock pin. The flip-flops of a cluster share its gate, so where one is used, both and the gate are."""
+    """Spare cells left free: every input but the network pins on a tie cell. The flip-flops of a
+    cluster share its gate, so where one is used, both and the gate are."""
     tie_nets = set()
-    loads = defaultdict(set)
     for name, (master, place) in components.items():
         if master.startswith("sg13g2_tie"):
             tie_nets.update(pins[name].values())
-        for pin, net in pins[name].items():
-            if pin not in OUTPUT_PINS | NETWORK_PINS:
-                loads[net].add(name)
     used = set()
     for name in components:
         if not name.startswith("spare_"):
             continue
         inputs = [net for pin, net in pins[name].items() if pin not in NETWORK_PINS | OUTPUT_PINS]
-        outputs = [net for pin, net in pins[name].items() if pin in OUTPUT_PINS]
-        outside = [load for net in outputs for load in loads[net]
-                   if not (load.startswith("spare_") and cluster(load) == cluster(name))]
-        if any(net not in tie_nets for net in inputs) or outside:
+        if any(net not in tie_nets for net in inputs):
             used.add(name)
     for name in list(used):
         if "_dff_" in name:
