@@ -35,30 +35,51 @@ check-spares-test:
 	  test $$status -ne 0 && test $$(grep -c '^MISS  spare' $(CHECKS)/spares_test.log) -eq 4
 
 # Scan shift at 40 ns through every chain, each as long as the netlist says,
-# then one capture pulse that every spare flip-flop must answer with its
-# tied 0
+# then three captures of one pattern: clk and sc_clk together, clk alone and
+# sc_clk alone. Free spare flip-flops must load their tied value, used ones
+# hold, and a flip-flop whose own clock pulses alone must load what it loaded
+# with both.
 scan-shift:
 	@mkdir -p $(CHECKS)
 	@echo "scan-shift: $(NETLIST)"
 	@NETLIST=$(NETLIST) PLUSARGS=$(CHECKS)/scan_chains.f \
-	  $(CHECK_RUN) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_chains.log | $(SHOW)
+	  $(CHECK_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 \
+	  || { $(SHOW) $(CHECKS)/scan_chains.log | tail -20; exit 1; }
+	@grep '^scan chains:\|^scan places:\|^spare flip-flops:\|^spare_[0-9]*_dff' $(CHECKS)/scan_chains.log
 	@$(SIM_RUN) scan_shift_tb -- $(NETLIST) tests/scan_shift_tb.sv -f $(CHECKS)/scan_chains.f \
 	  > $(CHECKS)/scan_shift.log 2>&1 || { tail -20 $(CHECKS)/scan_shift.log; exit 1; }
-	@grep '^chain\|^scan shift:\|^scan capture:' $(CHECKS)/scan_shift.log
+	@grep '^chain\|^scan shift:\|^scan capture' $(CHECKS)/scan_shift.log
 	@grep -q '^scan shift: 0 of 8 chains wrong' $(CHECKS)/scan_shift.log
-	@grep -q '^scan capture: 0 of [1-9][0-9]* spare' $(CHECKS)/scan_shift.log
+	@awk '/^scan capture/ { cases++; if ($$4 != 0 || $$6 == 0 || $$9 != 0 || $$11 == 0 || $$17 != 0) bad++ } \
+	  END { exit !(cases == 3 && bad == 0) }' $(CHECKS)/scan_shift.log
 
-# The same on a copy of the netlist whose spare gates are held shut: every
-# spare flip-flop must be found wrong.
+# The capture cases on copies of the netlist that they must refuse. Each
+# case may find only spare flip-flops wrong, and exactly as many as the word
+# given for it: free or used (the counts of the copy's chain query) or 0.
+SCAN_TESTS := $(CHECKS)/scan_tests
+
+define scan_refused
+	@rm -f $(SCAN_TESTS)/$(1)/scan_chains.log $(SCAN_TESTS)/$(1)/scan_shift.log
+	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(SCAN_TESTS)/$(1)/$(DESIGN).v CHECKS=$(SCAN_TESTS)/$(1) \
+	  > $(SCAN_TESTS)/$(1)/make.log 2>&1
+	@grep '^scan shift:\|^scan capture' $(SCAN_TESTS)/$(1)/scan_shift.log | sed 's/^/$(1): /'
+	@grep -q '^scan shift: 0 of 8 chains wrong' $(SCAN_TESTS)/$(1)/scan_shift.log
+	@awk -v want="$(2)" 'FNR == NR { if (/^spare flip-flops:/) { count["free"] = $$4; count["used"] = $$6 } next } \
+	  /^scan capture/ { cases++; split(want, words, " "); word = words[cases]; \
+	    target = (word in count) ? count[word] : word; \
+	    if ($$4 != target || $$9 != target || (word != "0" && target == 0)) bad++ } \
+	  END { exit !(cases == 3 && bad == 0) }' $(SCAN_TESTS)/$(1)/scan_chains.log $(SCAN_TESTS)/$(1)/scan_shift.log
+endef
+
+# Spare gates with their enable tied low fail the two cases that pulse clk,
+# and spare gates on sc_clk the two that pulse one clock alone.
 scan-capture-test:
-	@mkdir -p $(CHECKS)/capture_test
-	@echo "scan-capture-test: $(NETLIST) with the spare gates' enable tied low"
-	@awk -f tests/cases/spare_gate_shut.awk $(NETLIST) > $(CHECKS)/capture_test/$(DESIGN).v
-	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(CHECKS)/capture_test/$(DESIGN).v CHECKS=$(CHECKS)/capture_test \
-	  > $(CHECKS)/capture_test/make.log 2>&1
-	@grep '^scan shift:\|^scan capture:' $(CHECKS)/capture_test/scan_shift.log
-	@grep -q '^scan shift: 0 of 8 chains wrong' $(CHECKS)/capture_test/scan_shift.log
-	@awk '/^scan capture:/ { exit !($$3 > 0 && $$3 == $$5) }' $(CHECKS)/capture_test/scan_shift.log
+	@mkdir -p $(SCAN_TESTS)/gate_low $(SCAN_TESTS)/gate_sc_clk
+	@echo "scan-capture-test: $(NETLIST) with the spare gates' enable tied low, then on sc_clk"
+	@awk -f tests/cases/spare_gate_tied_low.awk $(NETLIST) > $(SCAN_TESTS)/gate_low/$(DESIGN).v
+	$(call scan_refused,gate_low,free free 0)
+	@awk -f tests/cases/spare_gate_sc_clk.awk $(NETLIST) > $(SCAN_TESTS)/gate_sc_clk/$(DESIGN).v
+	$(call scan_refused,gate_sc_clk,0 free free)
 
 # Control outputs known after reset, in the testbench's register run on the
 # RTL and on the synthesized netlist
