@@ -14,7 +14,7 @@ ROUTED_VIEWS = LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def NETLIST=$(BUILD)/final/$(
 FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: check-floorplan check-spares-test scan-shift scan-capture-test four-state hold-area clock-report reset-crosstalk reset-crosstalk-list reset-crosstalk-test own-checks ci-checks
+.PHONY: check-floorplan check-spares-test scan-shift scan-capture-test scan-used-test four-state hold-area clock-report reset-crosstalk reset-crosstalk-list reset-crosstalk-test own-checks ci-checks
 
 # Floorplan, pins, keep-outs, routing layers and scan chains
 check-floorplan:
@@ -80,6 +80,20 @@ scan-capture-test:
 	$(call scan_refused,gate_low,free free 0)
 	@awk -f tests/cases/spare_gate_sc_clk.awk $(NETLIST) > $(SCAN_TESTS)/gate_sc_clk/$(DESIGN).v
 	$(call scan_refused,gate_sc_clk,0 free free)
+
+# The used spares' gates, as the chain query finds them, opened by an
+# inverted enable: their flip-flops load in the two cases that pulse clk.
+scan-used-test:
+	@mkdir -p $(SCAN_TESTS)/used_open
+	@echo "scan-used-test: $(NETLIST) with the used spares' gates opened"
+	@NETLIST=$(NETLIST) PLUSARGS=$(SCAN_TESTS)/used_open/query.f \
+	  $(CHECK_RUN) scripts/scan_chains.tcl > $(SCAN_TESTS)/used_open/query.log 2>&1 \
+	  || { $(SHOW) $(SCAN_TESTS)/used_open/query.log | tail -20; exit 1; }
+	@gates=$$(sed -n 's/^spare_[0-9]*_dff_[0-9]*: used, held by \([^ ]*\) .*/\1/p' $(SCAN_TESTS)/used_open/query.log | sort -u); \
+	test -n "$$gates" || { echo "scan-used-test: no used spare gate in $(NETLIST)"; exit 1; }; \
+	echo "scan-used-test: inverting the enable of" $$gates; \
+	awk -v gates="$$(echo $$gates)" -f tests/cases/spare_enable_inverted.awk $(NETLIST) > $(SCAN_TESTS)/used_open/$(DESIGN).v
+	$(call scan_refused,used_open,used used 0)
 
 # Control outputs known after reset, in the testbench's register run on the
 # RTL and on the synthesized netlist
