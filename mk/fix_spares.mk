@@ -38,7 +38,7 @@ FIX_VIEWS := $(FIX_FINAL)/$(FIX_DESIGN).def $(FIX_FINAL)/$(FIX_DESIGN).v \
              $(foreach mode,func shift capture,$(FIX_FINAL)/$(FIX_DESIGN)_$(mode).sdc) \
              $(FIX_REPORTS)/setup_fix.tsv $(FIX_REPORTS)/fix_nets.rpt
 
-.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-route fix-signoff fix-check-tests
+.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-scan-shift fix-route fix-signoff fix-check-tests
 
 fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 
@@ -116,6 +116,13 @@ fix-scan:
 	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(FIX_CHECKS)/chains_base.txt $(FIX_CHECKS)/chains_fix.txt \
 	  2>&1 | tee $(FIX_CHECKS)/scan.log
 
+# Scan shift and capture on the fix's routed netlist, whose used spares must
+# hold while the free ones load their tied value
+FIX_NETLIST ?= $(FIX_FINAL)/$(FIX_DESIGN).v
+
+fix-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift NETLIST=$(FIX_NETLIST) CHECKS=$(FIX_CHECKS)/scan_shift
+
 # The incremental global route of the changed nets ended within the capacity
 fix-route:
 	@mkdir -p $(FIX_CHECKS)
@@ -126,7 +133,7 @@ fix-route:
 
 fix-checks:
 	@status=0; \
-	for check in fix-changes fix-setup fix-scan fix-route; do \
+	for check in fix-changes fix-setup fix-scan fix-scan-shift fix-route; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -146,6 +153,9 @@ fix-check-tests: $(BUILD)/6_final.odb
 	  FIX_CHECKS=$(FIX_BUILD)/check_tests > /dev/null 2>&1 \
 	  && { echo "fix-route passed a log of a route over the capacity"; status=1; }; \
 	mkdir -p $(FIX_BUILD)/check_tests; \
+	$(MAKE) --no-print-directory scan-used-test NETLIST=$(FIX_NETLIST) CHECKS=$(FIX_BUILD)/check_tests \
+	  > $(FIX_BUILD)/check_tests/scan_used.log 2>&1 \
+	  || { echo "fix-scan-shift passed a used spare whose gate opens in capture"; status=1; }; \
 	STAGE_IN=$(BUILD)/6_final.odb REPORT=$(FIX_BUILD)/check_tests/congestion.rpt \
 	  $(PNR_RUN) tests/cases/eco_route_overflow.tcl > $(FIX_BUILD)/check_tests/route_overflow.log 2>&1; \
 	grep -q 'FLW-0702' $(FIX_BUILD)/check_tests/route_overflow.log \
