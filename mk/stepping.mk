@@ -41,7 +41,7 @@ STEP_VIEWS := $(STEP_FINAL)/$(STEP_DESIGN).def $(STEP_FINAL)/$(STEP_DESIGN).v \
               $(STEP_REPORTS)/setup_base.tsv $(STEP_REPORTS)/setup_eco.tsv $(STEP_REPORTS)/eco_changes.rpt
 
 .PHONY: stepping stepping-checks stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-spares \
-        stepping-route stepping-equivalence stepping-signoff stepping-check-tests
+        stepping-scan-shift stepping-route stepping-equivalence stepping-signoff stepping-check-tests
 
 stepping: $(STEP_FINAL)/$(STEP_DESIGN).gds
 
@@ -130,6 +130,11 @@ stepping-route:
 	@grep -q 'FLW-0701\] global route, ECO round 1: 0 gcell edges over' $(STEP_LOG)
 	@! grep -q 'FLW-0702' $(STEP_LOG)
 
+# Scan shift and the three captures on the stepping's routed netlist, with
+# cluster 29 found used behind the MERGE word's enable as in the fix
+stepping-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift NETLIST=$(STEP_FINAL)/$(STEP_DESIGN).v CHECKS=$(STEP_CHECKS)/scan_shift
+
 # The stepping's routed netlist against the fix's, which differ by sizing and
 # buffers alone
 stepping-equivalence:
@@ -138,8 +143,8 @@ stepping-equivalence:
 
 stepping-checks:
 	@status=0; \
-	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-spares stepping-route \
-	  stepping-equivalence; do \
+	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-scan-shift stepping-spares \
+	  stepping-route stepping-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -168,6 +173,9 @@ stepping-check-tests: $(STEP_START) $(STEP_BUILD)/base.guide $(STEP_FINAL)/$(STE
 	  NETLIST_TEST_SOURCE=$(STEP_FINAL)/$(STEP_DESIGN).v NETLIST_TEST=$(STEP_BUILD)/check_tests/netlist \
 	  > $(STEP_BUILD)/check_tests/netlist.log 2>&1 \
 	  || { echo "the netlist proof against the fix passed a changed gate or failed on ECO edits"; status=1; }; \
+	$(MAKE) --no-print-directory scan-used-test NETLIST=$(STEP_FINAL)/$(STEP_DESIGN).v \
+	  SCAN_TESTS=$(STEP_BUILD)/check_tests/scan > $(STEP_BUILD)/check_tests/scan.log 2>&1 \
+	  || { echo "the scan capture passed the used spare gate with its enable inverted"; status=1; }; \
 	test $$status = 0 && echo "stepping-check-tests: every check refused its bad case"; \
 	exit $$status
 
