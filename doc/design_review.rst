@@ -536,9 +536,13 @@ to this section and are not the S rows of the second review above.
        pulses ``clk`` alone with ``scan_en`` low, and expects zeros there, leaving the other
        positions unjudged. A stuck-at-0 on a spare D pin stays untested on the base die, and the
        wires that the fix adds are covered by the checks of ``hcm_fix``.
-     - ``make scan-shift`` with its capture case, which loads ones and expects zeros at every
-       spare. Its testbench still pulses ``clk`` and ``sc_clk`` together, so the case with
-       ``clk`` alone is open.
+     - ``make scan-shift`` with three captures after the same shifted pattern: both clocks, ``clk``
+       alone and ``sc_clk`` alone. Free spares, shifted in as 1, must unload 0 on every ``clk``
+       pulse, and every other flip-flop must hold while its clock rests and load the same as with
+       both clocks while its own clock pulses alone. ``make scan-capture-test`` in CI sees the
+       ``clk`` cases fail on a copy with the spare gates' enable tied low and the single-clock
+       cases fail on a copy with the spare gates on ``sc_clk`` (run 033). Release 1.2 pulsed both
+       clocks together only.
    * - S12
      - The timing ECO's stage removes and places the fill again, repairs with added and resized
        cells, and inserts antenna diodes when the antenna check fails. Any of these in the
@@ -608,3 +612,143 @@ any change of connections and wires outside the clock tree, the spare gate's ena
 flip-flop's D among them. It rejects a new clock-tree sink and any cell that is added, removed,
 resized or moved, fill included. It compares neither the chains nor the function, which
 ``make fix-checks`` and sign-off's equiv and rtl checks cover.
+
+
+Release 1.3: the next stepping with the fix
+===========================================
+
+Before the fourth revision was built, the plan of release 1.3 was reviewed from the requirements,
+the plan, the integration notes, the sign-off configurations of ``hcm_eco`` and ``hcm_fix``, the
+ECO stage with its make file and both locked limits files. Rows T1 to T5 came from that review.
+A second reviewer, given the requirements, the specification and the planned change, found T8 to
+T11, and T6 and T7 were found while the stepping was first built (run 037). In this section A0 is
+``hcm``, A1 ``hcm_fix`` and B0 ``hcm_fix_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The ECO's own proof compares its netlist with the base RTL under the base's synthesis
+       hints. On B0 it fails at SEED_KEEP and the revision field, and pointed at the patched RTL
+       it is the proof that stayed undecided at 900 s for ``hcm_fix`` (run 031).
+     - high
+     - B0 is proved by sign-off's ``equiv`` against the patched synthesis and ``rtl`` against the
+       patched RTL, and by an own proof of B0's routed netlist against A1's, which differ by
+       sizing and buffers alone (every register and clock gate paired by name, scan included).
+     - Sign-off of ``hcm_fix_eco`` (equiv, rtl, frozen). ``make stepping-equivalence``, and in
+       ``make stepping-check-tests`` the same proof on a copy of B0 with one NAND2 made a NOR2,
+       which must end with a counterexample (runs 035 and 037).
+   * - T2
+     - The ECO's rounds start with an incremental global route. A1's routing stage reads the
+       layout from DEF and keeps guides only for the nets that it routes, so on A1 46,797 of
+       46,833 routed nets have none. The incremental route then counts their capacity as free,
+       and the overflow check passes by construction in the 30 um gaps between the macros.
+     - high
+     - Each routed net without a guide takes the guide of A0, whose wires it still follows
+       exactly, and the nets of the fix keep their own. The stage stops if a routed net is left
+       without a guide, and checks the complete global route before any repair.
+     - ``make stepping-route`` on B0's log (no net left without a guide, the complete route and
+       each round within the capacity), its bad case of a log without the complete route, and
+       the overflow bad case on A1's database in ``make stepping-check-tests`` (run 037).
+   * - T3
+     - The ECO's setup table is read on the flow's extraction, about 0.11 ns under sign-off
+       (+0.808 against +0.921 ns), and the comparison flagged only endpoints that were at or
+       above the threshold before. With a 0.83 ns threshold, every endpoint between 0.808 and
+       0.83 ns in the flow is exempt, and those are the most critical. Sign-off itself asks only
+       for 0 ns.
+     - high
+     - A goal of 0.83 ns on sign-off's slow-corner setup slack in ``hcm_fix_eco`` and in
+       ``hcm_eco``. The comparison refuses an endpoint already under the margin that gets worse
+       by any amount, and the ECO's setup repair starts under 0.83 ns on the flow's figure and
+       aims at 0.88 ns.
+     - Sign-off of both ECO revisions with the setup goal. ``make stepping-setup`` and
+       ``make eco-setup`` with the bad case ``eco_setup_worse_below.tsv`` (an endpoint at
+       0.012 ns going to 0.011 ns). On B0 the repair took the flow's worst from 0.808 to
+       0.898 ns with one buffer resized (run 037).
+   * - T4
+     - A0 and A1 are taped out, but release 1.3 changes the fix stage's neighbourhood and the
+       ECO stage. A change that reached A1's stage would give ``hcm_fix`` other metal and other
+       free spares than its masks, and B0 would start from a database that matches no mask set.
+       The new locked file also makes the released commits fail the lock check against the
+       current lock.
+     - high
+     - ``hcm`` and ``hcm_fix`` rebuilt at release 1.3 must equal the release 1.2 DEFs cell by
+       cell and wire by wire. Every change of release 1.3 goes into stages that they do not run.
+       A released commit is re-proved from a clone of its own, where no lock lies beside it and
+       the lock check does not apply.
+     - ``make masks-check`` before every sign-off, against the checksums in
+       ``signoff/masks.txt``, with ``make masks-check-test`` (one wire moved by 0.48 um must
+       fail). Release 1.2 rebuilt from a clone of ``37b3b8c`` gave both checksums (run 036).
+   * - T5
+     - SEED_KEEP is ``spare_29_dff_1``, and the fix moved ``spare_29_gate``'s enable to the MERGE
+       write enable, so ``spare_29_dff_0`` is clocked only on MERGE writes and is no free spare.
+       The scan capture check expected every spare flip-flop to load its tied 0 and reported 2 of
+       88 wrong on A1.
+     - medium
+     - Cluster 29's two flip-flops and its gate count as used: 86 free spare flip-flops and 43
+       free gates. The scan test finds free and used spares from the netlist. Its capture loads
+       the register-port flip-flops behind the MERGE enable with 0, so no write is pending, and
+       requires both cluster-29 flip-flops to hold their shifted bit.
+     - ``make stepping-scan-shift`` on B0's routed netlist and ``make fix-scan-shift`` on A1's
+       (0 wrong), and ``make scan-used-test`` in the check tests, which must find exactly the used
+       spares wrong with their gate's enable inverted (runs 033 and 037).
+   * - T6
+     - A full global route of a routed database routes none of the nets that already have wires.
+       The first version of the stage routed A1 globally before its rounds, found 0 nets to route
+       and zero demand on every layer, and its overflow check passed. A fresh global route with
+       the wires set aside for the route left one Metal2 edge a track over the capacity in the
+       west strip, where the wires themselves are clean, and would stop every round.
+     - high
+     - The guides of A0 (T2), which the wires follow. The stage counts the routed nets without a
+       guide after reading them and stops if any is left.
+     - ``make stepping-route``, which requires the log line of the complete route and no net left
+       without a guide (run 037).
+   * - T7
+     - A1's database is read back from DEF, so it has lost the grid stage's supply rules and every
+       do-not-touch mark: 0 cells and nets against 1,234 and 687 in A0 (spare cells, reset-tree
+       buffers, SRAM clock cells, the reset and tie nets). The stage's fill placement stopped at
+       an unconnected filler supply pin, and a repair could have taken a free spare's tie net.
+     - medium
+     - The stage gives the supply rules again when the database has none, and marks every spare
+       whose inputs all sit on ties, with its tie nets. Registers, clock networks and scan nets
+       were marked by the stage already. The reset trees stay unmarked, since no repair reaches
+       them (worst reset slew 0.326 ns against the 0.675 ns at which a net is moved up).
+     - ``make stepping-spares``, which finds every spare that A1 left free unchanged in B0
+       (master, place and every pin's net), with its bad case of a moved spare and an untied
+       input, and sign-off's grid check of ``hcm_fix_eco`` (run 037).
+   * - T8
+     - The record check fails where ``runs/signoff.csv`` has no row for a configuration, and the
+       release run cannot write one (``--record`` and ``--release`` exclude each other). A figure
+       recorded as 0, such as ``hcm_eco``'s changed-cell share, also fails once the ECO changes
+       one cell.
+     - medium
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the release candidate, and the release from a
+       fresh clone of the commit that holds those rows.
+     - The record run (run 038) and the record check of all four revisions in the release run.
+   * - T9
+     - The hand-off views are written for three revisions. A call for B0 in the hand-off make file
+       would see B0's folders empty, since that file is read before the stepping's, as run 031
+       found for ``hcm_fix``.
+     - medium
+     - B0's views are declared in the stepping's make file, from its own constraints (60 ps,
+       0.75 ns), and ``make handoff`` takes them.
+     - The release run, which writes all eleven views of each revision.
+   * - T10
+     - The repair rounds stop when no slack is negative, so a round that leaves the flow's setup
+       between 0 and 0.83 ns ends the stage without a word.
+     - low
+     - Each round warns where a mode's slow-corner setup stays under the margin. More rounds are
+       not forced, since the flow's figure is the pessimistic one.
+     - The stage's log (no warning on B0 or ``hcm_eco``, run 037).
+   * - T11
+     - The checksums of A0 and A1 come from builds at four threads, and nothing showed that the
+       layout tools give the same DEF at another thread count, while the default is eight.
+     - low
+     - Releases are built with ``THREADS=4``, as release 1.2 was.
+     - The release command in the README and the run records of the rebuilds (runs 036 and 039).
