@@ -12,19 +12,21 @@ per event, which the specification's limits ask for at two lanes. The accumulato
 every second cycle and 24 per event. Candidates beyond the block's rate are dropped and counted
 (``drop_close`` and ``drop_full``), so the accumulator should keep to that rate.
 
-Three revisions are delivered: the base revision ``hcm``, the timing ECO revision ``hcm_eco``
-and the functional revision ``hcm_fix``, all with the same pins, outline and clock tree. These
-notes describe release 1.2, whose sign-off runs and release state the README gives. Releases are
-named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``,
-and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
-SIGNOFF_FLAGS=--release``.
+Four revisions are delivered, all with the same pins, outline and clock tree: the base revision
+``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
+``hcm_fix_eco``, which carries both the fix and the ECO figures. These notes describe release 1.3,
+whose sign-off runs and release state the README gives. Releases are named by commit: release 1.0
+is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, and a release is rebuilt
+from a fresh clone with ``git checkout <commit>`` and ``make signoff SIGNOFF_FLAGS=--release
+THREADS=4``.
 
-Release 1.2 adds 44 clusters of spare cells to the base, so that a functional change can be made
-in metal alone, and ``hcm_fix`` is the first such change. The base and ``hcm_eco`` behave at the
-ports as in release 1.1, cycle by cycle. Release 1.1 recovered power by clock gating: 17.96 mW on
-the workload instead of the 28.54 mW of release 1.0. The outline is 2,327.52 by 1,663.20 um in
-releases 1.1 and 1.2, inside release 1.0's slot of 2,330.88 by 1,666.98 um, with the pins in the
-same order on the same edges.
+Release 1.2 added 44 clusters of spare cells to the base, so that a functional change can be made
+in metal alone, and ``hcm_fix`` is the first such change. Release 1.3 leaves ``hcm`` and ``hcm_fix``
+as released, wire for wire, and adds ``hcm_fix_eco``. The base and ``hcm_eco`` behave at the ports
+as in release 1.1, cycle by cycle. Release 1.1 recovered power by clock gating: 17.96 mW on the
+workload instead of the 28.54 mW of release 1.0. The outline is 2,327.52 by 1,663.20 um from
+release 1.1 on, inside release 1.0's slot of 2,330.88 by 1,666.98 um, with the pins in the same
+order on the same edges.
 
 
 Placement of the two blocks
@@ -198,7 +200,10 @@ one capture cycle can therefore capture wrong data across a crossing. The patter
 be set up to pulse one clock per capture cycle.
 
 The spare flip-flops described below are in the chains like any other. Their clock gate opens
-with ``test_mode``, so in every capture cycle of ``clk`` they take their tied ``D`` of 0.
+with ``test_mode``, so in every capture cycle of ``clk`` the free ones take their tied ``D`` of 0.
+In ``hcm_fix`` and ``hcm_fix_eco`` the gate of cluster 29 opens with the MERGE word's write enable
+instead, so its two flip-flops capture only in a cycle that writes MERGE. A pattern that leaves the
+register port's request idle sees them hold their shifted value.
 
 
 Spare cells
@@ -252,6 +257,30 @@ moves the gate's ``GATE`` pin, to the cluster's ``spare_<cluster>_high_0`` net f
 clock or to an enable of its own. Both flip-flops of a cluster share the gate. The clock tree
 reaches the gate, and no new clock-tree sink is needed.
 
+``hcm_fix`` and ``hcm_fix_eco`` use 12 spare cells, listed in the table. The other 824 are free
+in both, 86 flip-flops and 43 gates among them, with their inputs on the cluster's ties. Cluster
+29's second flip-flop is not used by the fix, but it shares the gate of SEED_KEEP and counts as
+used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare cells
+     - Use in ``hcm_fix`` and ``hcm_fix_eco``
+   * - ``spare_29_dff_1``, ``spare_29_gate``
+     - SEED_KEEP and its gate, opened by the MERGE write enable
+   * - ``spare_29_dff_0``
+     - unused, but clocked only on MERGE writes
+   * - ``spare_05_mux2``
+     - seed check masked while SEED_KEEP is 1
+   * - ``spare_24_mux2``, ``spare_00_mux2``
+     - MERGE[8] and CONFIG[24] into the read data
+   * - ``spare_03_nor2_1``, ``spare_05_nor2_1``
+     - decodes of register addresses 0x02 and 0x01
+   * - ``spare_03_buf_4``, ``spare_03_buf_8``, ``spare_05_buf_4``, ``spare_29_buf_4``
+     - repeaters on the long new nets
+
 ``hcm_fix`` below is such a fix, and ``flow/fix.tcl`` shows the steps: it picks the free spares
 nearest to where each is wanted, reconnects their pins, puts a spare buffer on a new net whose
 slew is over half the limit, routes only the changed nets with every other wire kept, and sets a
@@ -291,29 +320,83 @@ new nets. The stage routes 37 nets again, 8 of them neighbours of the changed on
      - as specified
      - the same
 
-A combined revision with both the fix and the timing ECO is not built. ``hcm_eco`` carries no
-SEED_KEEP, and ``hcm_fix`` carries the base's 40 ps hold uncertainty and 1.0 ns transition limit,
-not the ECO's.
+``hcm_eco`` carries no SEED_KEEP, and ``hcm_fix`` carries the base's 40 ps hold uncertainty and
+1.0 ns transition limit. The stepping below carries both the fix and the ECO figures.
+
+
+Steppings
+=========
+
+First silicon is ``hcm`` (A0). ``hcm_fix`` (A1) is a metal change of A0's masks and the first
+fix in use. The next stepping is ``hcm_fix_eco`` (B0): the timing ECO stage of ``hcm_eco`` run on
+A1's routed database as released, under 60 ps of hold uncertainty and a 0.75 ns transition limit,
+with the fix's constraints. ``hcm_eco`` stays the timing ECO of A0 on the unchanged RTL, for a
+stepping without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 24 46
+
+   * - Stepping
+     - Revision
+     - Starts from
+     - Function and limits
+   * - A0
+     - ``hcm``
+     - the RTL
+     - base function, 40 ps hold uncertainty, 1.0 ns transition
+   * - A1
+     - ``hcm_fix``
+     - A0's routed database
+     - SEED_KEEP and the revision field, A0's limits, Metal1 and above only
+   * - B0
+     - ``hcm_fix_eco``
+     - A1's routed database
+     - as A1, with 60 ps hold uncertainty and a 0.75 ns transition limit
+   * - (none)
+     - ``hcm_eco``
+     - A0's routed database
+     - base function, with 60 ps and 0.75 ns
+
+B0 keeps A1's macros, pins, pin order, outline, clock tree, scan chains and function. Against A1
+it resizes one buffer on the chi-square sum's path (``rebuffer22271``, ``sg13g2_buf_1`` to
+``sg13g2_buf_2``) to bring the flow's worst setup from +0.808 to +0.898 ns, routes the nets of
+that buffer and four nets near the transition limit again on Metal4 and Metal5, and adds, moves
+or removes no cell (run 037). Every spare cell that A1 left free is unchanged in B0, so a later
+fix of B0 can be made in metal as A1 was made on A0. B0 reads CONFIG[31:24] as 1, like A1,
+because the revision field names the function, not the stepping.
 
 
 Masks
 =====
 
+``hcm`` and ``hcm_fix`` are taped out, and every later release rebuilds them cell by cell and wire
+by wire. ``make masks-check`` compares each rebuilt routed DEF, with any DATE line left out, with
+the checksum of its release in ``signoff/masks.txt`` before every sign-off. The checksums are those
+of the release 1.2 procedure, built from commit ``37b3b8c`` in runs 032 and 036.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 40 46
 
    * - Revision
      - Masks
+     - Routed DEF, md5 without DATE
    * - ``hcm``
-     - First silicon, every layer.
+     - First silicon (A0), every layer.
+     - ``8842eaf9e8a8ce82711724dd57d72838``
    * - ``hcm_fix``
-     - A metal change of the base's masks: the base layers up to contact are those of ``hcm``,
-       and only Metal1 and above with their vias change.
+     - A metal change of A0's masks (A1): the base layers up to contact are those of ``hcm``, and
+       only Metal1 and above with their vias change.
+     - ``2b1b8d4cc608ebd5be3edf60f0072067``
+   * - ``hcm_fix_eco``
+     - The next stepping (B0), with a mask set of its own. It resizes one cell of A1, so its base
+       layers differ from A1's at that cell only, but a timing ECO may add and resize cells in
+       general.
+     - not released
    * - ``hcm_eco``
-     - The next stepping, with a mask set of its own. In release 1.2 the ECO changed no cell and
-       routed 12 nets again, so its layers differ from the base's in metal only, but a timing ECO
-       may add and resize cells in general.
+     - The ECO of A0 without the fix, with a mask set of its own if it is ever built.
+     - not released
 
 
 ECO revision
@@ -334,7 +417,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds these views of each revision from its final routed database, under
-``build/hcm/handoff/``, ``build/hcm_eco/handoff/`` and ``build/hcm_fix/handoff/``. None of them is kept in the repository.
+``build/hcm/handoff/``, ``build/hcm_eco/handoff/``, ``build/hcm_fix/handoff/`` and
+``build/hcm_fix_eco/handoff/``. None of them is kept in the repository.
 Every view names the block ``hcm``.
 
 .. list-table::
@@ -357,8 +441,8 @@ Every view names the block ``hcm``.
      - Sign-off's extraction of the routed block at each corner
    * - SDC
      - The block's constraints for the ``func``, ``shift`` and ``capture`` modes, written from the
-       final database so that they source no other file. The ECO revision's carry its 60 ps of hold
-       uncertainty and its 0.75 ns transition limit.
+       final database so that they source no other file. Those of ``hcm_eco`` and ``hcm_fix_eco``
+       carry their 60 ps of hold uncertainty and their 0.75 ns transition limit.
 
 The views of release 1.2 come from the release run from a clean checkout (run 032). The base's
 and the ECO's differ only in the wiring of the 12 nets that the ECO routed again and in the SDC's

@@ -1032,12 +1032,14 @@ block's 17.98 mW (run 031), besides the clock wire that reaches the gates. In sh
 capture ``test_mode`` does, so each spare flip-flop takes its tied 0 on every capture pulse like any
 scan flip-flop. That tests its ``D`` pin, the data leg of its scan multiplexer and the gate's enable
 on every base die, which are exactly what a later fix uses. An enable tied low would leave all three
-untested (finding S3). ``make scan-shift`` checks this with one capture pulse after the shift test:
-every flip-flop is loaded with 1, and each spare must unload 0 (0 of 88 wrong in the routed base,
-run 031). ``make scan-capture-test`` sees that check fail on a copy of the netlist with the enables
-tied low. The testbench drives ``clk`` and ``sc_clk`` from one signal, so its capture pulse clocks
-both domains, where finding S11 asks for ``clk`` alone. Each spare still has to take its tied 0,
-and a capture case with ``clk`` alone is listed as open under `Known limitations`_.
+untested (finding S3). ``make scan-shift`` checks this after the shift test. It shifts one pattern
+in, with every spare loaded with 1, and captures it three times: with both clocks, with ``clk``
+alone and with ``sc_clk`` alone. Each free spare must unload 0 after every ``clk`` pulse and hold
+its 1 when only ``sc_clk`` pulses, and every other flip-flop must hold while its own clock rests
+(0 wrong in the routed base and in ``hcm_fix``, run 033). ``make scan-capture-test`` sees the check
+fail on a copy of the netlist whose spare gates have their enable tied low, and on one whose spare
+gates are clocked by ``sc_clk``. The spares that a fix has used are found from the netlist and
+judged as the fix wired them (findings S11 and T5).
 
 Because the gate is shut in function, the spare flip-flops' clock pins take no clock in the
 ``func`` mode, and the scan links into and out of them are untimed there. The test modes time
@@ -1601,9 +1603,13 @@ Checks and sign-off
   rest: ``equiv`` compares the final netlist with the synthesis netlist register by register, and
   ``rtl`` compares it with the RTL, taking an X of the RTL as either value. The tool notes in
   ``tools/`` give the details.
-- The scan capture case pulses ``clk`` and ``sc_clk`` together, because the scan testbench drives
-  both from one signal. Finding S11 of the design review asks for a capture pulse of ``clk``
-  alone, which is not written.
+- The scan test captures with both clocks, with ``clk`` alone and with ``sc_clk`` alone (run
+  033). With both clocks only the spare flip-flops are judged, because there is no model of the
+  logic, and the single-clock cases are compared with that capture. The 248 SRAM read registers
+  are judged only while they hold, since 35 of them load differently with ``clk`` alone. A
+  stuck-at-0 on a spare's ``D`` pin looks like its tied 0 and stays untested. A used spare whose
+  gate enable stays on a tie or on ``test_mode`` is judged like any ``clk`` flip-flop, so a gate
+  held shut there would be missed.
 - In capture mode a gated flip-flop captures only when its load enable is high, so test patterns
   must set the enables (integration notes, section "Test").
 
