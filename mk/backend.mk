@@ -58,7 +58,8 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 # give, and any failure fails the target. Sign-off writes to
 # build/signoff/NAME of each. The released layouts of hcm and hcm_fix are
 # compared with their release first, and every own check is then seen to
-# refuse its bad case. A release is make signoff SIGNOFF_FLAGS=--release
+# refuse its bad case. Three sign-off runs go side by side, since four of
+# them at once can run out of memory on a 48 GB machine. A release is make signoff SIGNOFF_FLAGS=--release
 # from a clean checkout.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base check-tests
@@ -67,7 +68,7 @@ signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@$(MAKE) --no-print-directory power-sources-check
 	@$(MAKE) --no-print-directory fix stepping
 	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
-	@$(MAKE) --no-print-directory -k -j4 signoff-base eco-signoff fix-signoff stepping-signoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory check-tests || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
