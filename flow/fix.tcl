@@ -101,6 +101,133 @@ if {[info exists ::env(FIX_AVOID)] && [file exists $::env(FIX_AVOID)]} {
   utl::info FLW 1017 "spares passed over: [join $avoid]"
 }
 
+# Pin access of the spares
+# The router reaches a spare's pin from a Metal2 track above it. Where the
+# base's Metal2 wires cover every such track, it leaves the pin sideways in
+# Metal1, and two pins of one cell can meet on the same via, which no freed
+# neighbour cures (spare_03_nor2_0 of the base, run 034). With FIX_PIN_ACCESS
+# set, a spare is passed over when two of the pins that the fix may connect
+# (tied inputs and open outputs) have no free track. One such pin is left to
+# the route stage, which frees the neighbour that the router names. hcm_fix
+# is mapped without it, since its masks are released.
+if {[info exists ::env(FIX_PIN_ACCESS)] && $::env(FIX_PIN_ACCESS) == 1} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set track_xs [[$block findTrackGrid $metal2] getGridX]
+  set first_track [lindex $track_xs 0]
+  set pitch [expr {[lindex $track_xs 1] - $first_track}]
+  set grid 10000
+  # A track counts as taken by another net's Metal2 within 0.2 um of it,
+  # over the pin or just beyond its ends.
+  set reach 200
+  set windows [dict create]
+  set pin_tracks [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$name in {CLK GATE RESET_B SCD SCE} || [tie_level [$iterm getNet]] == ""} {
+          continue
+        }
+      } elseif {![$iterm isOutputSignal] || [$iterm getNet] != "NULL" || $name ni {X Y}} {
+        continue
+      }
+      set pin "[$inst getName]/$name"
+      dict set pin_tracks $pin {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] != "Metal1"} {
+            continue
+          }
+          set box [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+          $transform apply $box
+          set x [expr {$first_track + $pitch * int(ceil(double([$box xMin] - $first_track) / $pitch))}]
+          for {} {$x <= [$box xMax]} {incr x $pitch} {
+            dict set pin_tracks $pin $x ""
+            set area [list [expr {$x - $reach}] [expr {[$box yMin] - $reach}] [expr {$x + $reach}] [expr {[$box yMax] + $reach}]]
+            for {set column [expr {[lindex $area 0] / $grid}]} {$column <= [lindex $area 2] / $grid} {incr column} {
+              for {set row [expr {[lindex $area 1] / $grid}]} {$row <= [lindex $area 3] / $grid} {incr row} {
+                dict lappend windows $column,$row [list $inst $pin $x {*}$area]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # Metal2 wires and the vias that touch Metal2, of every net but the
+  # spare's own
+  proc take_tracks {net llx lly urx ury} {
+    for {set column [expr {$llx / $::grid}]} {$column <= $urx / $::grid} {incr column} {
+      for {set row [expr {$lly / $::grid}]} {$row <= $ury / $::grid} {incr row} {
+        if {![dict exists $::windows $column,$row]} {
+          continue
+        }
+        foreach window [dict get $::windows $column,$row] {
+          lassign $window inst pin x left bottom right top
+          if {$llx < $right && $left < $urx && $lly < $top && $bottom < $ury &&
+              [lsearch -exact [lmap iterm [$inst getITerms] {$iterm getNet}] $net] < 0} {
+            dict set ::pin_tracks $pin $x [$net getName]
+          }
+        }
+      }
+    }
+  }
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[set wire [$net getWire]] != "NULL"} {
+      set walker [odb::dbWireShapeItr]
+      $walker begin $wire
+      while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set metal2_shape [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
+        } else {
+          set metal2_shape [expr {[[$shape getTechLayer] getName] == "Metal2"}]
+        }
+        if {$metal2_shape} {
+          set box [$shape getBox]
+          take_tracks $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set metal2_shape [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
+        } else {
+          set metal2_shape [expr {[[$box getTechLayer] getName] == "Metal2"}]
+        }
+        if {$metal2_shape} {
+          take_tracks $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+
+  set closed_pins [dict create]
+  dict for {pin tracks} $pin_tracks {
+    set taken [dict filter $tracks value ?*]
+    if {[dict size $taken] == [dict size $tracks]} {
+      dict lappend closed_pins [lindex [split $pin /] 0] "[lindex [split $pin /] 1] ([join [lsort -unique [dict values $taken]]])"
+    }
+  }
+  set closed_spares {}
+  dict for {name pins} $closed_pins {
+    if {[llength $pins] >= 2} {
+      lappend closed_spares $name
+      utl::info FLW 1018 "$name: every Metal2 track is taken above [join $pins {, }]"
+    }
+  }
+  utl::info FLW 1019 "[llength $closed_spares] spares passed over for pin access, [dict size $closed_pins] with a closed pin"
+  lappend avoid {*}$closed_spares
+}
+
 proc cluster {inst} {
   regexp {^(spare_[0-9]+)_} [$inst getName] -> name
   return $name

@@ -18,7 +18,8 @@ FIX_LAYOUT_KIT := $(patsubst /%,$(FIX_STAMPS)/kit/%.md5,$(KIT_FILES) $(FAST_LIBS
 $(FIX_BUILD)/layout_settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "BASE=$(BUILD)" "DESIGN=$(FIX_DESIGN)" "SDC=$(FIX_SDC)" "LANES=$(LANES)" "SLOW_LIBS=$(SLOW_LIBS)" \
-	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" \
+	  $(if $(filter 1,$(FIX_PIN_ACCESS)),"FIX_PIN_ACCESS=1") > $@.new
 	$(update_if_changed)
 
 # One step of the fix: $(1) its input, $(2) its script, $(3) settings,
@@ -48,6 +49,10 @@ fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 FIX_AVOID := $(FIX_BUILD)/7_1_map.avoid
 FIX_ATTEMPTS := 3
 
+# FIX_PIN_ACCESS=1 passes over spares with two pins that the base's Metal2
+# wires cover (flow/fix.tcl). hcm_fix was released without it and is built so.
+FIX_PIN_ACCESS ?= 0
+
 $(FIX_BUILD)/7_2_route.odb: $(FIX_INPUTS) $(call fix_stamp,$(BUILD)/6_final.odb flow/fix.tcl flow/fix_route.tcl)
 	@rm -f $(FIX_AVOID)
 	@for attempt in $$(seq $(FIX_ATTEMPTS)); do \
@@ -59,8 +64,8 @@ $(FIX_BUILD)/7_2_route.odb: $(FIX_INPUTS) $(call fix_stamp,$(BUILD)/6_final.odb 
 
 .PHONY: fix-attempt
 fix-attempt:
-	$(call fix_step,$(BUILD)/6_final.odb,flow/fix.tcl,FIX_AVOID=$(FIX_AVOID),$(FIX_BUILD)/7_1_map)
-	@grep -E 'FLW-(1005|1008|1013|1015|1017|0701)' $(FIX_LOGS)/7_1_map.log | sed 's/^\[INFO FLW-[0-9]*\] /7_1_map: /'
+	$(call fix_step,$(BUILD)/6_final.odb,flow/fix.tcl,FIX_AVOID=$(FIX_AVOID) FIX_PIN_ACCESS=$(FIX_PIN_ACCESS),$(FIX_BUILD)/7_1_map)
+	@grep -E 'FLW-(1005|1008|1013|1015|1017|1018|1019|0701)' $(FIX_LOGS)/7_1_map.log | sed 's/^\[INFO FLW-[0-9]*\] /7_1_map: /'
 	$(call fix_step,$(FIX_BUILD)/7_1_map,flow/fix_route.tcl,FIX_AVOID=$(FIX_AVOID),$(FIX_BUILD)/7_2_route)
 	@grep -E 'FLW-(1021|1022|1025|1026|1029)' $(FIX_LOGS)/7_2_route.log | sed 's/^\[INFO FLW-[0-9]*\] /7_2_route: /'
 
