@@ -39,7 +39,7 @@ FIX_VIEWS := $(FIX_FINAL)/$(FIX_DESIGN).def $(FIX_FINAL)/$(FIX_DESIGN).v \
              $(foreach mode,func shift capture,$(FIX_FINAL)/$(FIX_DESIGN)_$(mode).sdc) \
              $(FIX_REPORTS)/setup_fix.tsv $(FIX_REPORTS)/fix_nets.rpt
 
-.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-route fix-signoff fix-check-tests
+.PHONY: fix fix-checks fix-changes fix-setup fix-setup-spread fix-scan fix-route fix-signoff fix-check-tests
 
 fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 
@@ -109,6 +109,11 @@ fix-setup:
 	@echo "fix-setup: $(FIX_SETUP) against $(FIX_SETUP_BASE), margin $(FIX_SETUP_MARGIN) ns"
 	@$(PYTHON_EXE) scripts/eco_setup.py --threshold $(FIX_SETUP_MARGIN) $(FIX_SETUP_BASE) $(FIX_SETUP) \
 	  2>&1 | tee $(FIX_CHECKS)/setup.log
+
+# Slack change of every setup endpoint, by mode and by unit (a report, not a check)
+fix-setup-spread:
+	@mkdir -p $(FIX_CHECKS)
+	@$(PYTHON_EXE) scripts/setup_spread.py $(FIX_SETUP_BASE) $(FIX_SETUP) 2>&1 | tee $(FIX_CHECKS)/setup_spread.log
 
 # The same scan chains, element by element, in the base and the fix
 fix-scan:
