@@ -31,3 +31,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 030-sram-advance-reset-crosstalk,2026-12-24,5c68d52,2,final stage and clock report,0.921,0.000,0.057,0,0,891665,"SRAM advance 0.41 to 0.52 ns slow and 0.18 to 0.25 ns fast; crosstalk estimate flags 0 reset nets, 2 at 0.63 on release 1.1 rebuilt from 61cd303"
 031-fix-and-record,2026-12-24,742eda4,2,sign-off of three revisions (--record),0.921,0.000,0.037,0,0,891665,"hcm_fix on 7 spares and 4 spare buffers, 0 cells changed, 37 nets routed again; SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30); own fix proof undecided"
 032-release-1.2,2026-12-24,37b3b8c,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30), hcm_eco (31) and hcm_fix (31), own checks and hand-off views of all three, 29 minutes; 17.98 mW"
+034-fix-short-and-setup-spread,2026-12-25,3b52406,2,metal fix final stage (hcm_fix and a scratch layout),0.808,0.000,0.060,0,0,891665,"first-route short: _01918_ and spare_03_low_1 take the Metal2 tracks over B and Y of spare_03_nor2_0; FIX_PIN_ACCESS=1 routes clean at the first attempt; hcm_fix DEF unchanged; of 7,088 worse endpoints 124 are on the fix's loads, the rest on coupling to its 37 nets"
