@@ -18,7 +18,8 @@ FIX_LAYOUT_KIT := $(patsubst /%,$(FIX_STAMPS)/kit/%.md5,$(KIT_FILES) $(FAST_LIBS
 $(FIX_BUILD)/layout_settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "BASE=$(BUILD)" "DESIGN=$(FIX_DESIGN)" "SDC=$(FIX_SDC)" "LANES=$(LANES)" "SLOW_LIBS=$(SLOW_LIBS)" \
-	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" \
+	  $(if $(filter 1,$(FIX_PIN_ACCESS)),"FIX_PIN_ACCESS=1") > $@.new
 	$(update_if_changed)
 
 # One step of the fix: $(1) its input, $(2) its script, $(3) settings,
@@ -38,7 +39,7 @@ FIX_VIEWS := $(FIX_FINAL)/$(FIX_DESIGN).def $(FIX_FINAL)/$(FIX_DESIGN).v \
              $(foreach mode,func shift capture,$(FIX_FINAL)/$(FIX_DESIGN)_$(mode).sdc) \
              $(FIX_REPORTS)/setup_fix.tsv $(FIX_REPORTS)/fix_nets.rpt
 
-.PHONY: fix fix-checks fix-changes fix-setup fix-scan fix-scan-shift fix-route fix-signoff fix-check-tests
+.PHONY: fix fix-checks fix-changes fix-setup fix-setup-spread fix-scan fix-scan-shift fix-route fix-signoff fix-check-tests
 
 fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 
@@ -47,6 +48,10 @@ fix: $(FIX_FINAL)/$(FIX_DESIGN).gds
 # reach clean is set aside, and the mapping is made again without it.
 FIX_AVOID := $(FIX_BUILD)/7_1_map.avoid
 FIX_ATTEMPTS := 3
+
+# FIX_PIN_ACCESS=1 passes over spares with two pins that the base's Metal2
+# wires cover (flow/fix.tcl). hcm_fix was released without it and is built so.
+FIX_PIN_ACCESS ?= 0
 
 $(FIX_BUILD)/7_2_route.odb: $(FIX_INPUTS) $(call fix_stamp,$(BUILD)/6_final.odb flow/fix.tcl flow/fix_route.tcl)
 	@rm -f $(FIX_AVOID)
@@ -59,8 +64,8 @@ $(FIX_BUILD)/7_2_route.odb: $(FIX_INPUTS) $(call fix_stamp,$(BUILD)/6_final.odb 
 
 .PHONY: fix-attempt
 fix-attempt:
-	$(call fix_step,$(BUILD)/6_final.odb,flow/fix.tcl,FIX_AVOID=$(FIX_AVOID),$(FIX_BUILD)/7_1_map)
-	@grep -E 'FLW-(1005|1008|1013|1015|1017|0701)' $(FIX_LOGS)/7_1_map.log | sed 's/^\[INFO FLW-[0-9]*\] /7_1_map: /'
+	$(call fix_step,$(BUILD)/6_final.odb,flow/fix.tcl,FIX_AVOID=$(FIX_AVOID) FIX_PIN_ACCESS=$(FIX_PIN_ACCESS),$(FIX_BUILD)/7_1_map)
+	@grep -E 'FLW-(1005|1008|1013|1015|1017|1018|1019|0701)' $(FIX_LOGS)/7_1_map.log | sed 's/^\[INFO FLW-[0-9]*\] /7_1_map: /'
 	$(call fix_step,$(FIX_BUILD)/7_1_map,flow/fix_route.tcl,FIX_AVOID=$(FIX_AVOID),$(FIX_BUILD)/7_2_route)
 	@grep -E 'FLW-(1021|1022|1025|1026|1029)' $(FIX_LOGS)/7_2_route.log | sed 's/^\[INFO FLW-[0-9]*\] /7_2_route: /'
 
@@ -104,6 +109,11 @@ fix-setup:
 	@echo "fix-setup: $(FIX_SETUP) against $(FIX_SETUP_BASE), margin $(FIX_SETUP_MARGIN) ns"
 	@$(PYTHON_EXE) scripts/eco_setup.py --threshold $(FIX_SETUP_MARGIN) $(FIX_SETUP_BASE) $(FIX_SETUP) \
 	  2>&1 | tee $(FIX_CHECKS)/setup.log
+
+# Slack change of every setup endpoint, by mode and by unit (a report, not a check)
+fix-setup-spread:
+	@mkdir -p $(FIX_CHECKS)
+	@$(PYTHON_EXE) scripts/setup_spread.py $(FIX_SETUP_BASE) $(FIX_SETUP) 2>&1 | tee $(FIX_CHECKS)/setup_spread.log
 
 # The same scan chains, element by element, in the base and the fix
 fix-scan:

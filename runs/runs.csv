@@ -12,13 +12,13 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 011-east-strip-fence,2026-12-24,cd8240e*,2,partial sign-off,0.988,0.000,0.069,1,0,1012277,"merge, compare and emit with their unnamed gates fenced in the east strip for global placement: 112 edges over to 1, none in the gaps"
 012-clean-signoff,2026-12-24,0aedfe8,2,sign-off from a clean checkout,0.879,0.000,0.050,,0,1017820,"make signoff from a fresh clone: SIGNOFF OPEN, 29 passed, own checks and hand-off views pass; open only the throughput goal"
 013-equivalence-unknowns,2026-12-24,d252d4c,2,equivalence,,,,,,,"reference x only in four unreachable default arms; placed netlist equivalent with unknowns free, which the check now keeps"
+014-timing-eco,2026-12-24,b5942f5,2,ECO sign-off on a development base,0.843,0.000,0.030,,0,,"ECO stage developed on a copy of the base before d252d4c: 13 cells changed, 15 slew misses cleared; rtl and record failed on the stale base"
 015-entry-count,2026-12-24,d252d4c,2,synthesis,,,,,,,"entry count from LANES: 40,748 to 35,645 cells, 1,315 fewer flip-flops; 29 of 30 mutants, the survivor equivalent"
 016-route-overflow,2026-12-24,d0edf6e,2,detailed route,1.019,0.000,0.052,0,0,,"write port held west of the rows, chains cross the middle rows once, Metal5 closed over the macros, reserve 45%/10%: no edge over at either global route"
 017-clock-report,2026-12-24,a9650ca,2,clock report,,,,,,,"clock report on sign-off's extraction: SRAM advance 0.41-0.50 ns slow, 0.17-0.22 ns fast; clk skew 0.234 ns slow"
 018-feed-points,2026-12-24,be476e4,2,IR drop,,,,,,,"feed points generated from the routed straps: 680 VDD and 649 VSS points; drop 0.050%"
 019-worst-paths,2026-12-24,be476e4,2,routed,0.963,0.000,0.040,,,,"ten worst setup (fit stages, SRAM reads) and hold (scan links, candidate inputs, SRAM inputs) endpoints; nothing to fix"
 020-base-signoff,2026-12-24,be476e4,2,sign-off,1.051,0.000,0.035,0,0,878785,"SIGNOFF PASS hcm: 29 passed; own checks pass; figures recorded in runs/signoff.csv"
-014-timing-eco,2026-12-24,b5942f5,2,ECO sign-off on a development base,0.843,0.000,0.030,,0,,"ECO stage developed on a copy of the base before d252d4c: 13 cells changed, 15 slew misses cleared; rtl and record failed on the stale base"
 021-eco-signoff,2026-12-24,611ab16,2,ECO sign-off,1.051,0.000,0.015,,0,878785,"SIGNOFF PASS hcm_eco: 30 passed; 4 nets routed again, no cell changed; own checks and equivalence pass"
 022-release,2026-12-24,bcbb00a,2,release sign-off from a clean checkout,1.051,0.000,0.015,0,0,878785,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30) and hcm_eco (31), own checks and hand-off views of both, 20 minutes"
 023-via-resistance,2026-12-24,70a06f2,2,sign-off slack and electrical,0.865,0.000,0.062,0,0,882628,"technology LEF's via resistance in every stage: final stage within 3 ps of sign-off on fast hold and 4 ps on worst slew; setup still 0.1 ns pessimistic"
@@ -32,4 +32,5 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 031-fix-and-record,2026-12-24,742eda4,2,sign-off of three revisions (--record),0.921,0.000,0.037,0,0,891665,"hcm_fix on 7 spares and 4 spare buffers, 0 cells changed, 37 nets routed again; SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30); own fix proof undecided"
 032-release-1.2,2026-12-24,37b3b8c,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS on hcm (30), hcm_eco (31) and hcm_fix (31), own checks and hand-off views of all three, 29 minutes; 17.98 mW"
 033-scan-capture,2026-12-24,2d62326,2,scan shift and capture on the routed netlists,,,,,,,"release 1.2 A0 and A1: 8 chains of 1,003 to 1,004, three captures (both clocks, clk alone, sc_clk alone), 0 places wrong; spares 88 free on A0, 86 free and 2 used (cluster 29) on A1; bad copies with spare gates tied low, on sc_clk and the used gate inverted all refused"
+034-fix-short-and-setup-spread,2026-12-25,3b52406,2,metal fix final stage (hcm_fix and a scratch layout),0.808,0.000,0.060,0,0,891665,"first-route short: _01918_ and spare_03_low_1 take the Metal2 tracks over B and Y of spare_03_nor2_0; FIX_PIN_ACCESS=1 routes clean at the first attempt; hcm_fix DEF unchanged; of 7,088 worse endpoints 124 are on the fix's loads, the rest on coupling to its 37 nets"
 035-netlist-proof,2026-12-24,b466a8a,2,netlist proof of routed netlists,,,,,,,"hcm_eco against hcm and hcm_fix against itself proved in 1.4 and 1.5 s (43,646 points, under 260 MB, 4 threads); one NAND2 made a NOR2 fails with a counterexample in 2.8 s; 1,985 ECO-style edits proved in 1.2 s"
