@@ -1525,7 +1525,7 @@ are in ``tests/cases/``.
 The project's own checks cover what sign-off does not measure. ``make check-floorplan`` holds the
 placed design to the floorplan and scan targets and the spare clusters to their contents, ties,
 gates and reach, ``make scan-shift`` shifts a pattern through every chain of the netlist and then
-checks that every spare flip-flop captures its tied value, ``make four-state`` runs the register
+captures with both clocks and with each clock alone, ``make four-state`` runs the register
 test on the RTL and on the synthesized netlist and fails on any unknown control output after reset,
 ``make hold-area`` measures the hold-buffer area, and ``make clock-report`` reads the routed design
 with sign-off's extraction and reports insertion delay, skew and the early SRAM clock at both
@@ -1539,15 +1539,23 @@ spare checks fail on a layout with a broken cluster and on a netlist whose spare
 shut. The findings of the design review, and the test or run that covers each, are in the design
 review document.
 
-``make signoff`` runs sign-off and then the own checks on every revision. The base gets the
-floorplan, scan and spare-cell targets, scan shift and capture through every chain of the routed
-netlist, the four-state run, the hold-buffer area, the clock report and the reset crosstalk table.
-The ECO revision gets the change count, the setup comparison with the base, the scan chains, the
-hold-buffer area and the proof of the ECO netlist against the RTL. ``hcm_fix`` gets the check that
-no cell changed (fill counted), that no setup endpoint fell newly below 0.83 ns, that the scan
-chains are those of the base and that the incremental route is clean. The ECO and fix stages stop
-when their incremental global route leaves a gcell edge over the adjusted capacity.
-``make eco-check-tests`` and ``make fix-check-tests`` see each of these checks refuse its bad case.
+``make signoff`` first compares the rebuilt routed DEFs of ``hcm`` and ``hcm_fix`` with the
+checksums of their release (``make masks-check``), then runs sign-off and the own checks on every
+revision. The base gets the floorplan, scan and spare-cell targets, scan shift and capture through
+every chain of the routed netlist, the four-state run, the hold-buffer area, the clock report and
+the reset crosstalk table. The ECO revision gets the change count, the setup comparison with the
+base, the scan chains, the hold-buffer area and the proof of the ECO netlist against the RTL.
+``hcm_fix`` gets the check that no cell changed (fill counted), the setup comparison, the scan
+chains against the base, scan shift and capture on its routed netlist and the check that the
+incremental route is clean. ``hcm_fix_eco`` gets the change count, the setup comparison, the
+hold-buffer area and the scan chains against ``hcm_fix``, scan shift and capture on its routed
+netlist, the check that every spare that ``hcm_fix`` left free is unchanged, the check of its
+complete and incremental global routes, and the proof of its routed netlist against that of
+``hcm_fix``. The setup comparisons fail where an endpoint falls newly below 0.83 ns, and where one
+already below it gets worse. The ECO, fix and stepping stages stop when their global route leaves
+a gcell edge over the adjusted capacity. Last, ``make check-tests`` sees each of these checks
+refuse its bad case (``masks-check-test``, ``eco-check-tests``, ``fix-check-tests`` and
+``stepping-check-tests``).
 
 
 Known limitations
@@ -1617,13 +1625,34 @@ Checks and sign-off
 Revisions, testbench and model
 ------------------------------
 
-- The metal fix stage's first detailed route leaves a short between a new address net and a base
-  net at a pin of the spare NOR that it picked first. The stage then sets those spares aside and
-  maps again, and the second attempt routes clean (run 031). The same happens on every build.
+- The metal fix stage's first detailed route of ``hcm_fix`` leaves a short at ``spare_03_nor2_0``
+  on every build. The base's Metal2 (``_01918_`` and the tie net ``spare_03_low_1``) takes every
+  track over its B and Y pins, so both pins leave sideways in Metal1 to the same via, and no freed
+  neighbour can clear that (run 034). The stage then sets the spare aside and the second attempt
+  routes clean. Later fixes set ``FIX_PIN_ACCESS=1``, which passes over a spare with two or more
+  connectable pins under taken Metal2 tracks, and their first attempt then routes clean. ``hcm_fix``
+  is built without it, so its masks stay as released. The rule looks at Metal2 only, has met no
+  second fix, and also passes over spares that the router could have reached (``spare_24_mux2``
+  among them).
+- The fix's setup comparison reads 7,088 of 19,938 ``func`` endpoints worse than the base. 124 sit
+  behind the fix's new loads (up to 614 ps at ``read_data_main[8]``, all with 1.99 ns of slack or
+  more), and the rest behind nets whose coupling changed next to the 37 routed nets, mostly by
+  under 10 ps, 3,114 of them recovery checks of the ``clk`` reset tree (run 034). No endpoint
+  under 0.83 ns changed. ``make fix-setup-spread`` gives the distribution beside the check.
+- ``hcm_fix_eco`` meets the 0.75 ns transition limit by 9 ps (0.741 ns at ``_55149_/A``, run
+  037), as ``hcm_eco`` does (0.738 ns). Its ECO changed one cell, so its own netlist proof against
+  ``hcm_fix`` has met a real ECO of one resized buffer, and generated edits stand for larger ones
+  (run 035). The proof pairs registers by name, and whether they stayed as they were is left to
+  sign-off's frozen check.
+- The stepping's ECO stage reads ``hcm_fix``'s database, which its routing stage wrote from DEF.
+  The stage gives it the base's global-route guides, its supply rules and the do-not-touch marks
+  of the free spares again (findings T2, T6 and T7), but not those of the reset trees, which no
+  repair reaches (run 037).
 - The fix's netlist is proved against the patched synthesis and the patched RTL by sign-off
   (``equiv`` and ``rtl``). An own proof with the equivalence tool, guided by the patched synthesis
   or by the base's synthesis stages with the patch written in, stayed undecided at its 900 s
-  budget, so none is run (run 031).
+  budget, so none is run for ``hcm_fix`` (run 031). ``hcm_fix_eco`` has an own proof against
+  ``hcm_fix``'s routed netlist instead, which does not need the RTL (run 035).
 - ``hcm_fix`` keeps the base's figures (40 ps of hold uncertainty, 1.0 ns transition limit),
   because it is a metal change of first silicon. The next stepping ``hcm_fix_eco`` carries both
   the fix and the ECO figures (release 1.3).
