@@ -40,7 +40,10 @@ the three of this rebuild. We ran ``make fix-signoff
 SIGNOFF_FLAGS=--release THREADS=4`` again in the same clone on its own
 build, which stamps left untouched::
 
-   HCM_FIX_RESULT
+   SIGNOFF PASS hcm_fix: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+That run ended with exit 0 in 24 min 9 s, its own checks of the fix
+included.
 
 The own checks of all three passed, and the hand-off views of all three
 were written. Release 1.3's ``make signoff`` now runs three sign-off runs

@@ -34,3 +34,5 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 033-scan-capture,2026-12-24,2d62326,2,scan shift and capture on the routed netlists,,,,,,,"release 1.2 A0 and A1: 8 chains of 1,003 to 1,004, three captures (both clocks, clk alone, sc_clk alone), 0 places wrong; spares 88 free on A0, 86 free and 2 used (cluster 29) on A1; bad copies with spare gates tied low, on sc_clk and the used gate inverted all refused"
 034-fix-short-and-setup-spread,2026-12-25,3b52406,2,metal fix final stage (hcm_fix and a scratch layout),0.808,0.000,0.060,0,0,891665,"first-route short: _01918_ and spare_03_low_1 take the Metal2 tracks over B and Y of spare_03_nor2_0; FIX_PIN_ACCESS=1 routes clean at the first attempt; hcm_fix DEF unchanged; of 7,088 worse endpoints 124 are on the fix's loads, the rest on coupling to its 37 nets"
 035-netlist-proof,2026-12-24,b466a8a,2,netlist proof of routed netlists,,,,,,,"hcm_eco against hcm and hcm_fix against itself proved in 1.4 and 1.5 s (43,646 points, under 260 MB, 4 threads); one NAND2 made a NOR2 fails with a counterexample in 2.8 s; 1,985 ECO-style edits proved in 1.2 s"
+036-release-1.2-rebuild,2026-12-25,37b3b8c,2,release sign-off from a clone of its own commit,0.921,0.000,0.057,0,0,891665,"make signoff SIGNOFF_FLAGS=--release THREADS=4 with no lock beside the clone: DEFs of hcm and hcm_fix equal to run 032 (md5 8842eaf9, 2b1b8d4c); SIGNOFF PASS hcm (29) and hcm_eco (30); hcm_fix's run killed for memory and run again: SIGNOFF PASS (30)"
+037-stepping,2026-12-25,6781357,2,sign-off of hcm_fix_eco and hcm_eco at the ECO limits,1.004,0.000,0.037,0,0,891667,"stepping on A1 after four attempts (global route of wired nets, fresh route, guides replaced, guides merged); 1 buffer resized, flow setup 0.808 to 0.898 ns; 30 checks passed, record failed for want of a row"
