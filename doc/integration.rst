@@ -405,12 +405,14 @@ ECO revision
 The ECO revision is the base revision's routed database, repaired by a script under the
 specification's ECO figures: 60 ps of hold uncertainty instead of 40 ps and a transition limit of
 0.75 ns instead of 1.0 ns on every net. Macros, pins, clock tree, scan chains and logic are frozen.
-In release 1.2 the base already meets both, so the ECO changed no cell of the 46,832 and routed 12
-nets near the transition limit again on Metal4 and Metal5 (run 032). Its worst transition is
-0.747 ns at the slow corner and its hold slack 37 ps at the fast corner with 60 ps of uncertainty.
-In release 1.1 it added 24 cells and resized 5 (run 026). Setup slack, power and the IR drop are
-those of the base. Its pins, outline, LEF abstract, clock insertion delays and scan chains are
-those of the base revision, so any of the three can be placed in the same slot.
+Sign-off judges it at these figures, from their own locked limits file. From release 1.3 the
+script also repairs setup that the flow reads under 0.83 ns, so it resizes one buffer on the
+chi-square sum's path (``rebuffer22271``) and routes the nets near the transition limit again on
+Metal4 and Metal5, as ``hcm_fix_eco`` does on the fix (run 037). Its worst transition is 0.738 ns
+at the slow corner, its setup slack +1.004 ns and its hold slack 37 ps at the fast corner with
+60 ps of uncertainty. In release 1.2 it changed no cell, and in release 1.1 it added 24 cells and
+resized 5 (run 026). Its pins, outline, LEF abstract, clock insertion delays and scan chains are
+those of the base revision, so any of the four revisions can be placed in the same slot.
 
 
 Hand-off views
@@ -444,8 +446,9 @@ Every view names the block ``hcm``.
        final database so that they source no other file. Those of ``hcm_eco`` and ``hcm_fix_eco``
        carry their 60 ps of hold uncertainty and their 0.75 ns transition limit.
 
-The views of release 1.2 come from the release run from a clean checkout (run 032). The base's
-and the ECO's differ only in the wiring of the 12 nets that the ECO routed again and in the SDC's
-hold uncertainty and transition limit. The fix's differ from the base's in the wiring of its 37
-nets and in the timing of the paths through them. The Liberty views of each revision are written
-from its own constraints.
+The views of release 1.3 come from its release run from a clean checkout (run 039). The base's
+and the fix's are those of release 1.2. The ECO revisions differ from the layout that each starts
+from in one resized buffer, in the wiring of the nets that they routed again and in the SDC's hold
+uncertainty and transition limit. The fix's differ from the base's in the wiring of its 37 nets and
+in the timing of the paths through them. The Liberty views of each revision are written from its
+own constraints.

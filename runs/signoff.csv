@@ -18,20 +18,20 @@ hcm,wire_length_um,3.25748e+06
 hcm_eco,bench_candidates_per_event,16
 hcm_eco,bench_cycles_per_event,54
 hcm_eco,bench_latency_cycles,118
-hcm_eco,cell_area_um2,891665
+hcm_eco,cell_area_um2,891667
 hcm_eco,core_area_um2,3.8043e+06
 hcm_eco,die_area_um2,3.87113e+06
-hcm_eco,eco_changed_cells_percent,0
+hcm_eco,eco_changed_cells_percent,0.00213529
 hcm_eco,excepted_endpoints,32234
 hcm_eco,exceptions,20
-hcm_eco,hold_slack_ns,0.037006
+hcm_eco,hold_slack_ns,0.03701
 hcm_eco,max_delays_ns,8.316
 hcm_eco,period_ns,8.316
-hcm_eco,power_mw,17.9782
-hcm_eco,setup_slack_ns,0.920722
+hcm_eco,power_mw,17.9783
+hcm_eco,setup_slack_ns,1.00409
 hcm_eco,synth_cells,35186
 hcm_eco,timed_endpoints,60290
-hcm_eco,wire_length_um,3.2575e+06
+hcm_eco,wire_length_um,3.25751e+06
 hcm_fix,bench_candidates_per_event,16
 hcm_fix,bench_cycles_per_event,54
 hcm_fix,bench_latency_cycles,118
@@ -49,3 +49,20 @@ hcm_fix,setup_slack_ns,0.92067
 hcm_fix,synth_cells,35157
 hcm_fix,timed_endpoints,60302
 hcm_fix,wire_length_um,3.26052e+06
+hcm_fix_eco,bench_candidates_per_event,16
+hcm_fix_eco,bench_cycles_per_event,54
+hcm_fix_eco,bench_latency_cycles,118
+hcm_fix_eco,cell_area_um2,891667
+hcm_fix_eco,core_area_um2,3.8043e+06
+hcm_fix_eco,die_area_um2,3.87113e+06
+hcm_fix_eco,eco_changed_cells_percent,0.00213529
+hcm_fix_eco,excepted_endpoints,32246
+hcm_fix_eco,exceptions,20
+hcm_fix_eco,hold_slack_ns,0.037104
+hcm_fix_eco,max_delays_ns,8.316
+hcm_fix_eco,period_ns,8.316
+hcm_fix_eco,power_mw,17.9815
+hcm_fix_eco,setup_slack_ns,1.00409
+hcm_fix_eco,synth_cells,35157
+hcm_fix_eco,timed_endpoints,60302
+hcm_fix_eco,wire_length_um,3.26055e+06
