@@ -26,9 +26,8 @@ routed clean. These checksums now stand in ``signoff/masks.txt``, which
 Sign-off
 --------
 
-With no ``../shared/lock`` beside the clone, the lock check reads N/A
-("there is no ../shared/lock, so nothing was compared"), and the release
-bars accept that. ``hcm`` and ``hcm_eco`` passed::
+With no lock folder beside the clone, the lock check reads N/A (its note
+says that nothing was compared), and the release bars accept that. ``hcm`` and ``hcm_eco`` passed::
 
    hcm: SIGNOFF PASS hcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS hcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
