@@ -16,7 +16,7 @@ Four revisions are delivered, all with the same pins, outline and clock tree: th
 ``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
 ``hcm_fix_eco``, which carries both the fix and the ECO figures. These notes describe release 1.3,
 whose sign-off runs and release state the README gives. Releases are named by commit: release 1.0
-is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, and a release is rebuilt
+is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is ``c7c085b``, and a release is rebuilt
 from a fresh clone with ``git checkout <commit>`` and ``make signoff SIGNOFF_FLAGS=--release
 THREADS=4``.
 

@@ -30,6 +30,14 @@ own checks of all four passed, the stepping's among them::
    free_spares: 836 spare cells in build/hcm_fix/final/hcm_fix.def, 824 of them free, 12 used; 0 changes in build/hcm_fix_eco/final/hcm_fix_eco.def
    netlist-equivalence: proved
 
-The three sign-off runs side by side and the stepping's after them took
-about 95 minutes on a machine shared with a continuous-integration run and
-the start of the release build. The release itself is run 039.
+After the hand-off views of all four revisions, ``make check-tests`` saw
+every own check refuse its bad case::
+
+   masks-check-test: the moved wire was found, the unchanged layout passed
+   eco-check-tests: every check refused its bad case
+   fix-check-tests: every check refused its bad case
+   stepping-check-tests: every check refused its bad case
+
+The whole run ended with exit 0 in 105 minutes, on a machine shared with a
+continuous-integration run and the start of the release build. The release
+itself is run 039.
