@@ -738,7 +738,8 @@ T11, and T6 and T7 were found while the stepping was first built (run 037). In t
      - medium
      - B0's views are declared in the stepping's make file, from its own constraints (60 ps,
        0.75 ns), and ``make handoff`` takes them.
-     - The release run, which writes all eleven views of each revision.
+     - The release run, which writes all twelve views of each revision, those of B0 with
+       60 ps and 0.75 ns (run 039).
    * - T10
      - The repair rounds stop when no slack is negative, so a round that leaves the flow's setup
        between 0 and 0.83 ns ends the stage without a word.

@@ -373,7 +373,9 @@ Masks
 ``hcm`` and ``hcm_fix`` are taped out, and every later release rebuilds them cell by cell and wire
 by wire. ``make masks-check`` compares each rebuilt routed DEF, with any DATE line left out, with
 the checksum of its release in ``signoff/masks.txt`` before every sign-off. The checksums are those
-of the release 1.2 procedure, built from commit ``37b3b8c`` in runs 032 and 036.
+of the release 1.2 procedure, built from commit ``37b3b8c`` in runs 032 and 036, and the release
+run of 1.3 rebuilt both to the same checksums (run 039). The release 1.3 build and the working build
+before it gave the same checksums for the two ECO revisions as well.
 
 .. list-table::
    :header-rows: 1
@@ -393,10 +395,10 @@ of the release 1.2 procedure, built from commit ``37b3b8c`` in runs 032 and 036.
      - The next stepping (B0), with a mask set of its own. It resizes one cell of A1, so its base
        layers differ from A1's at that cell only, but a timing ECO may add and resize cells in
        general.
-     - not released
+     - ``18f0cefd946d7f003726a593dc95a44c`` in release 1.3, not taped out
    * - ``hcm_eco``
      - The ECO of A0 without the fix, with a mask set of its own if it is ever built.
-     - not released
+     - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out
 
 
 ECO revision

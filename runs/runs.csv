@@ -37,3 +37,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 036-release-1.2-rebuild,2026-12-25,37b3b8c,2,release sign-off from a clone of its own commit,0.921,0.000,0.057,0,0,891665,"make signoff SIGNOFF_FLAGS=--release THREADS=4 with no lock beside the clone: DEFs of hcm and hcm_fix equal to run 032 (md5 8842eaf9, 2b1b8d4c); SIGNOFF PASS hcm (29) and hcm_eco (30); hcm_fix's run killed for memory and run again: SIGNOFF PASS (30)"
 037-stepping,2026-12-25,6781357,2,sign-off of hcm_fix_eco and hcm_eco at the ECO limits,1.004,0.000,0.037,0,0,891667,"stepping on A1 after four attempts (global route of wired nets, fresh route, guides replaced, guides merged); 1 buffer resized, flow setup 0.808 to 0.898 ns; 30 checks passed, record failed for want of a row"
 038-record,2026-12-25,542029f,2,sign-off of four revisions (--record),0.921,0.000,0.037,0,0,891665,"SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30) with the record check recording; rows for hcm_fix_eco written, hcm_eco renewed (setup +1.004 ns, 1 cell resized); masks of hcm and hcm_fix as released"
+039-release-1.3,2026-12-25,c7c085b,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release THREADS=4 from a fresh clone: hcm and hcm_fix as released (masks check), SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30), own checks, hand-off views of all four and check tests, 66 minutes; 17.98 mW, stepping +1.004 ns"
