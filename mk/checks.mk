@@ -201,3 +201,4 @@ ci-checks: $(BUILD)/3_place.odb
 	@$(MAKE) --no-print-directory check-spares-test
 	@$(MAKE) --no-print-directory scan-capture-test NETLIST=$(BUILD)/3_place.v
 	@$(MAKE) --no-print-directory reset-crosstalk-test
+	@$(MAKE) --no-print-directory handoff-corners-test
