@@ -438,7 +438,11 @@ Every view names the block ``hcm``.
        Metal1 to Metal5 and TopMetal1
    * - Liberty
      - Timing model of the block at the slow, typical and fast corners, each written in a session
-       of its own with that corner's parasitics and with no driving cell on the inputs
+       of its own with that corner's parasitics and with no driving cell on the inputs. With
+       several corners loaded the fast view would take the slow clock-to-output and hide hold
+       misses at the top, so ``make handoff`` holds each view to its corner: voltage and
+       temperature as named, and every clock-to-output arc growing from fast to typical to slow
+       (218 arcs; largest 2.798, 3.716 and 5.303 ns in ``hcm``, run 040 on run 039's views)
    * - Netlist
      - Verilog netlist after scan insertion and routing, fill cells left out
    * - SPEF

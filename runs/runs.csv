@@ -38,3 +38,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 037-stepping,2026-12-25,6781357,2,sign-off of hcm_fix_eco and hcm_eco at the ECO limits,1.004,0.000,0.037,0,0,891667,"stepping on A1 after four attempts (global route of wired nets, fresh route, guides replaced, guides merged); 1 buffer resized, flow setup 0.808 to 0.898 ns; 30 checks passed, record failed for want of a row"
 038-record,2026-12-25,542029f,2,sign-off of four revisions (--record),0.921,0.000,0.037,0,0,891665,"SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30) with the record check recording; rows for hcm_fix_eco written, hcm_eco renewed (setup +1.004 ns, 1 cell resized); masks of hcm and hcm_fix as released"
 039-release-1.3,2026-12-25,c7c085b,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release THREADS=4 from a fresh clone: hcm and hcm_fix as released (masks check), SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30), own checks, hand-off views of all four and check tests, 66 minutes; 17.98 mW, stepping +1.004 ns"
+040-view-corners,2026-12-25,d4d7902,2,hand-off views,,,,,,,"each Liberty view of release 1.3 (run 039) holds its own corner: 218 clock-to-output arcs grow from fast to typical to slow in all four revisions (hcm 2.798 / 3.716 / 5.303 ns at the largest); the check refuses slow delays in a fast view"
