@@ -371,11 +371,13 @@ Masks
 =====
 
 ``hcm`` and ``hcm_fix`` are taped out, and every later release rebuilds them cell by cell and wire
-by wire. ``make masks-check`` compares each rebuilt routed DEF, with any DATE line left out, with
-the checksum of its release in ``signoff/masks.txt`` before every sign-off. The checksums are those
-of the release 1.2 procedure, built from commit ``37b3b8c`` in runs 032 and 036, and the release
-run of 1.3 rebuilt both to the same checksums (run 039). The release 1.3 build and the working build
-before it gave the same checksums for the two ECO revisions as well.
+by wire. The two ECO revisions are released in 1.3 and are held the same way from release 1.4 on.
+``make masks-check`` compares each rebuilt routed DEF of the four, with any DATE line left out,
+with the checksum of its release in ``signoff/masks.txt`` before every sign-off. The checksums of
+``hcm`` and ``hcm_fix`` are those of the release 1.2 procedure, built from commit ``37b3b8c`` in
+runs 032 and 036, and the release run of 1.3 rebuilt both to the same checksums (run 039). Those of
+``hcm_eco`` and ``hcm_fix_eco`` are the release run's of 1.3 (run 039), which the working build
+before it had given as well.
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,7 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 # views. The base, the ECO revision, the metal fix and the stepping with the
 # fix and the ECO figures are judged side by side, each whatever the others
 # give, and any failure fails the target. Sign-off writes to
-# build/signoff/NAME of each. The released layouts of hcm and hcm_fix are
+# build/signoff/NAME of each. The released layouts of all four are
 # compared with their release first, and every own check is then seen to
 # refuse its bad case. Three sign-off runs go side by side, since four of
 # them at once can run out of memory on a 48 GB machine. A release is make signoff SIGNOFF_FLAGS=--release
@@ -66,7 +66,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory power-sources-check
-	@$(MAKE) --no-print-directory fix stepping
+	@$(MAKE) --no-print-directory eco fix stepping
 	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
