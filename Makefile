@@ -28,7 +28,9 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Design sources, the package first
 RTL_FILES ?= rtl/hcm_defaults_pkg.sv $(filter-out rtl/hcm_defaults_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/hcm_func.sdc
-SDC_FILES := $(SDC) $(wildcard $(dir $(SDC))*.tcl)
+SDC_SOURCES ?=
+SDC_FILES := $(SDC) $(wildcard $(dir $(SDC))*.tcl) $(SDC_SOURCES)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 
 export DESIGN LANES PLACE_EAST_FENCE SRAM TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS PLATFORM_DIR RTL_FILES SDC THREADS
 
@@ -92,8 +94,8 @@ $(BUILD)/1_synth.v: $(INPUTS) $(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 # Floorplan, scan flops, power grid
-$(BUILD)/2_1_floorplan.odb: $(INPUTS) $(call stamp,$(BUILD)/1_synth.v $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/floorplan.tcl)
-	$(call layout_stage,$(BUILD)/1_synth.v,flow/floorplan.tcl)
+$(BUILD)/2_1_floorplan.odb: $(INPUTS) $(call stamp,$(BUILD)/1_synth.v $(SDC_FILES) $(LAYOUT_SCRIPTS) $(FLOORPLAN_SCRIPT))
+	$(call layout_stage,$(BUILD)/1_synth.v,$(FLOORPLAN_SCRIPT))
 
 $(BUILD)/2_2_scan.odb: $(INPUTS) $(call stamp,$(BUILD)/2_1_floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/scan.tcl)
 	$(call layout_stage,$(BUILD)/2_1_floorplan.odb,flow/scan.tcl,SCAN_STEP=replace)

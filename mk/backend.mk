@@ -32,8 +32,9 @@ $(BUILD)/4_cts.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/3_2_reset.odb $(SDC_
 	$(call layout_stage,$(BUILD)/3_2_reset.odb,flow/cts.tcl)
 
 # Global and detailed routing, antennas, fill
-$(BUILD)/5_route.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/4_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/route.tcl)
-	$(call layout_stage,$(BUILD)/4_cts.odb,flow/route.tcl)
+ROUTE_SCRIPT ?= flow/route.tcl
+$(BUILD)/5_route.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/4_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) $(ROUTE_SCRIPT))
+	$(call layout_stage,$(BUILD)/4_cts.odb,$(ROUTE_SCRIPT))
 
 # Extracted timing, final DEF, netlist and constraints as written
 $(BUILD)/6_final.odb: $(BACKEND_INPUTS) $(call stamp,$(BUILD)/5_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/final.tcl)

@@ -106,8 +106,10 @@ if {[dict size $rows] == 4} {
   set west_strip [um [expr {$llx0 - [$core xMin]}]]
   set east_strip [um [expr {[$core xMax] - $urx0}]]
   set share [expr {$east_strip / ($west_strip + $east_strip)}]
-  result "strips" [expr {abs($share - 370.0 / 920.0) <= 0.03}] \
-    [format "west %.2f um, east %.2f um, east share %.2f, target 0.40 +- 0.03" $west_strip $east_strip $share]
+  # The derivative's floorplan gives its own share, from the strips' cell area.
+  set target [expr {[info exists ::env(STRIP_SHARE)] ? $::env(STRIP_SHARE) : 370.0 / 920.0}]
+  result "strips" [expr {abs($share - $target) <= 0.03}] \
+    [format "west %.2f um, east %.2f um, east share %.2f, target %.2f +- 0.03" $west_strip $east_strip $share $target]
 }
 
 # Flow settings
