@@ -53,10 +53,10 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 	mv $@.tmp $@; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
-# Sign-off of the four revisions, the project's own checks and the hand-off
-# views. The base, the ECO revision, the metal fix and the stepping with the
-# fix and the ECO figures are judged side by side, each whatever the others
-# give, and any failure fails the target. Sign-off writes to
+# Sign-off of the five revisions, the project's own checks and the hand-off
+# views. The base, the ECO revision, the metal fix, the stepping with the fix
+# and the ECO figures, and the three-lane derivative are judged side by side,
+# each whatever the others give, and any failure fails the target. Sign-off writes to
 # build/signoff/NAME of each. The released layouts of all four are
 # compared with their release first, and every own check is then seen to
 # refuse its bad case. Three sign-off runs go side by side, since four of
@@ -67,16 +67,16 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory power-sources-check
-	@$(MAKE) --no-print-directory eco fix stepping
+	@$(MAKE) --no-print-directory eco fix stepping l3-gds
 	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
-	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff l3-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory check-tests || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 
 check-tests:
 	@status=0; \
-	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests; do \
+	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests l3-handoff-check-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

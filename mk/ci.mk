@@ -1,4 +1,5 @@
-# Continuous integration: function of both revisions, the flow through
+# Continuous integration: function of the base, the fix and the three-lane
+# derivative, and for the base and the derivative the flow through
 # placement, equivalence, early constraint checks and the floorplan targets
 SIGNOFF_CONFIG := signoff/hcm.toml
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -14,4 +15,4 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci-early -j 8
 
-ci: model-tests ci-function place equivalence ci-early ci-checks fix-function
+ci: model-tests ci-function place equivalence ci-early ci-checks fix-function l3-ci

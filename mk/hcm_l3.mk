@@ -55,9 +55,10 @@ l3-paths:
 L3_STRIP_SHARE = $(shell sed -n 's/.*FLW-0008.*east share \([0-9.]*\).*/\1/p' $(L3_BUILD)/logs/2_1_floorplan.log)
 
 .PHONY: l3-check-floorplan l3-ci-checks l3-own-checks
+L3_LAYOUT_DEF ?= $(L3_BUILD)/3_place.def
 l3-check-floorplan: l3-place
 	@test -n "$(L3_STRIP_SHARE)" || { echo "l3-check-floorplan: no strip share in $(L3_BUILD)/logs/2_1_floorplan.log"; exit 1; }
-	@$(L3_MAKE) check-floorplan STRIP_SHARE=$(L3_STRIP_SHARE) LAYOUT_DEF=$(or $(LAYOUT_DEF),$(L3_BUILD)/3_place.def)
+	@$(L3_MAKE) check-floorplan STRIP_SHARE=$(L3_STRIP_SHARE) LAYOUT_DEF=$(L3_LAYOUT_DEF) FLOORPLAN_DEF=$(L3_BUILD)/2_2_scan.def
 
 # Feed points of the static drop, from the derivative's routed outline
 .PHONY: l3-power-sources l3-power-sources-check
@@ -76,7 +77,7 @@ L3_CLOCK = CLOCK_SDC=constraints/hcm_l3/hcm_func.sdc \
 
 l3-own-checks: l3-gds
 	@status=0; \
-	$(MAKE) --no-print-directory l3-check-floorplan LAYOUT_DEF=$(L3_BUILD)/final/hcm.def || status=1; \
+	$(MAKE) --no-print-directory l3-check-floorplan L3_LAYOUT_DEF=$(L3_BUILD)/final/hcm.def || status=1; \
 	for check in scan-shift hold-area; do \
 	  $(L3_MAKE) $$check $(L3_ROUTED) || status=1; \
 	done; \
@@ -87,7 +88,7 @@ l3-own-checks: l3-gds
 
 # Sign-off of the derivative and its own checks
 .PHONY: l3-signoff
-l3-signoff: l3-gds
+l3-signoff: l3-gds l3-source
 	@rm -f $(L3_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory l3-power-sources-check || touch $(L3_BUILD)/signoff.failed
 	@mkdir -p $(L3_BUILD)/logs
@@ -96,5 +97,19 @@ l3-signoff: l3-gds
 	  > $(L3_BUILD)/logs/signoff.log 2>&1 || touch $(L3_BUILD)/signoff.failed; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(L3_BUILD)/logs/times.txt
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(L3_BUILD)/logs/signoff.log | sed 's/^/$(L3_DESIGN): /'
-	@$(MAKE) --no-print-directory l3-own-checks || touch $(L3_BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory l3-handoff || touch $(L3_BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory l3-own-checks l3-four-state || touch $(L3_BUILD)/signoff.failed
 	@test ! -e $(L3_BUILD)/signoff.failed
+
+# Continuous integration of the derivative: its function, and its flow
+# through placement with the equivalence check, sign-off's early checks, the
+# floorplan targets and the feed points of the placed grid
+.PHONY: l3-ci l3-equivalence l3-early
+l3-equivalence:
+	@$(L3_MAKE) equivalence
+
+l3-early: l3-place l3-source
+	signoff run signoff/$(L3_DESIGN).toml -D l3=$(L3_BUILD) --early $(L3_BUILD)/3_place.def --out build/signoff/l3-early -j 8
+
+l3-ci: l3-function l3-place l3-equivalence l3-early l3-check-floorplan
+	@$(L3_MAKE) power-sources-check POWER_SOURCES=signoff/hcm_l3_power.toml POWER_DEF=$(L3_BUILD)/3_place.def
