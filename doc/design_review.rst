@@ -753,3 +753,159 @@ T11, and T6 and T7 were found while the stepping was first built (run 037). In t
      - low
      - Releases are built with ``THREADS=4``, as release 1.2 was.
      - The release command in the README and the run records of the rebuilds (runs 036 and 039).
+
+
+Release 1.4: the three-lane derivative
+======================================
+
+Before the sources and the flow of ``hcm_l3`` were written, the plan of release 1.4 was reviewed
+in the same way. One reviewer was given the requirements, the plan with its release 1.4 section,
+the proposed locked limits of ``hcm_l3``, the specification, the interface and integration notes,
+the sign-off configurations, the make files, the RTL top, filter and input stage, the fix's patches
+and the locked testbench, and worked cases through the derivative. Each finding was checked against
+the files that it cites and fixed in the plan or in the limits. Rows U1 to U5 came from that
+review. A second reviewer, given the requirements, the specification and the change, worked cases
+through the derivative once its first netlist and placed trial existed. Rows U6 to U12 came from
+that review, each checked against the files and reports that it cites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The fix's testbench and model patches are written for 2 lanes. The patched testbench
+       expects CONFIG 0x01031002, where the derivative reads 0x01021803, so the register check of
+       ``+test=seed_keep`` fails. SEED_KEEP is read at ``GRADE_CYCLE``, 12 cycles after the pins
+       at 2 lanes and 10 at 3, so the window of 25 and 16 cycles before ``reg_ack`` that the
+       specification derives for ``hcm_fix`` does not follow for the derivative, and the in-flight
+       case looks for candidates on the wrong edges. Its stream must also find 24 seed misses an
+       event where 16 sufficed.
+     - high
+     - The derivative's patches of the testbench and model take the expected CONFIG and the
+       SEED_KEEP window from the lane count and sit apart from ``eco/``, whose patches stay as
+       ``hcm_fix`` and ``hcm_fix_eco`` were signed off with them. The specification derives the
+       window at 3 lanes (23 and 14 cycles) and the interface states it.
+     - Sign-off's bench of ``hcm_l3`` with ``+test=seed_keep``, whose in-flight case writes
+       SEED_KEEP at every phase of ``sc_clk`` against ``clk`` while 24 seed misses an event pass
+       the filter, and the window at 3 lanes derived in the specification (section "SEED_KEEP at
+       three lanes")
+   * - U2
+     - Every hand-off view names the block ``hcm``. A chip with a two-lane block in one sector and
+       ``hcm_l3`` in the other gets two LEF macros, Liberty cells, GDS top structures and netlist
+       modules of one name and different contents, so the merge fails or one block silently
+       replaces the other.
+     - high
+     - Every view of the derivative names the block ``hcm_l3`` (LEF macro, Liberty cell, GDS top
+       structure, netlist top module, SPEF and SDC design). The RTL top stays ``hcm``, because the
+       locked testbench instantiates it. No GDS structure of the derivative shares a name with a
+       structure of ``hcm``'s views that differs in content.
+     - The hand-off check of the derivative's views: the block's name in every view, and a merge
+       of the GDS of ``hcm`` and ``hcm_l3`` with no structure of one name and two contents
+   * - U3
+     - At 3 lanes each of the fit's sums takes a fourth operand in the same cycle, on paths that
+       are already the base's worst (+0.921 ns at the slow corner, 91 ps above the 0.83 ns margin,
+       run 032). Only cell counts had been measured at 3 lanes, no timing, and the locked testbench
+       fixes the front at 11 cycles, so no stage can be added.
+     - high
+     - Timing of a placed three-lane trial is measured first, at the slow corner with scan, clock
+       gates, OCV and uncertainty. Long paths are fixed inside their stage (carry-save partial
+       sums, logic moved across a register within the same stage count, placement or sizing)
+       before the floorplan is finished.
+     - The trial placement's slow-corner report (run 042), sign-off's setup at the slow corner
+       with the own goal of 0.83 ns, and the workload's latency figure of 139 cycles in sign-off's
+       bench of ``hcm_l3``
+   * - U4
+     - The plan asks that all four released revisions rebuild to their released layouts, but the
+       masks list held only ``hcm`` and ``hcm_fix``. A change for the derivative in the ECO
+       constraints or the ECO stage, the natural place for the ECO figures from the start, would
+       change ``hcm_eco`` or ``hcm_fix_eco`` unseen.
+     - medium
+     - The release 1.3 checksums of ``hcm_eco`` and ``hcm_fix_eco`` join ``signoff/masks.txt``
+       before any flow change for the derivative lands, and the masks check compares all four
+       before every sign-off. A flow change for the derivative goes only into files that the
+       released revisions do not run.
+     - ``make masks-check`` on all four revisions in the release run, and its bad case
+       ``make masks-check-test``, which must find one moved wire in ``hcm`` while the three other
+       layouts pass
+   * - U5
+     - The proposed die goal bounded the area only. A slot equal to the first-freeze outline of
+       the three-lane netlist, 2,438.40 by 1,742.58 um, is passed by a die one site wider
+       (2,438.88 um) whose area is still under the goal, so lying within the slot was not what the
+       lock enforced.
+     - medium
+     - The locked limits bound the die's width (2,440 um), height (1,745 um) and area
+       (4,250,000 um²), and the floorplan check holds 52% starting utilization and 1.4:1.
+     - Sign-off's goals on ``die_width_um``, ``die_height_um`` and ``die_area_um2`` in
+       ``hcm_l3``, and the floorplan check on the derivative's layout
+   * - U6
+     - The outline has little room inside the slot. The derivative's first netlist, 958,426 um²
+       of cells with scan twins, gives a die of 2,432.64 by 1,738.80 um (4,229,874 um²) at 52% and
+       1.4:1. Only 11,470 um² more, about 166 scan flip-flops, gives 2,439.36 by 1,742.58 um
+       (4,250,780 um²) and fails the area goal. Carry-save partial sums in the fit would add 89
+       flip-flops before their adders.
+     - medium
+     - Long paths are fixed by placement and sizing where the trial allows it, and no flip-flop is
+       added unless a path fails. The slot is not grown.
+     - Sign-off's goals on ``die_width_um``, ``die_height_um`` and ``die_area_um2``; the
+       floorplan stage's outline line in run 043
+   * - U7
+     - The derivative's feed points of the static drop were a copy of the base's. On the
+       derivative's grid that list misses 34 VDD and 83 VSS points and has 9 VSS points on no
+       strap. The derivative builds with the base's stage scripts, so a plain
+       ``make power-sources`` run on its build would also overwrite the base's list.
+     - medium
+     - ``make l3-power-sources`` writes ``signoff/hcm_l3_power.toml`` from the derivative's routed
+       DEF, naming its output, and ``make l3-power-sources-check`` compares the committed list
+       with the routed layout before every sign-off of the derivative.
+     - ``make l3-power-sources-check`` in ``make l3-signoff`` and in the release run
+   * - U8
+     - Continuous integration covered only the base and the fix. A broken edit to the
+       derivative's own RTL would land with every check passing.
+     - medium
+     - Continuous integration runs the derivative's testbench, coverage and mutants, its flow
+       through placement with the equivalence check and the early sign-off checks, and its
+       floorplan check.
+     - ``make ci``
+   * - U9
+     - The paths that U3 names are not the derivative's worst. In the first placed trial the 13
+       worst endpoints lie inside the lanes' multipliers (+0.744 ns), and the sums with their
+       fourth operand read +0.834 ns or more. The merge sequencer's turn choice reads +0.860 ns.
+     - medium
+     - Timing is judged on measured paths after placement, clock tree and routing. No RTL is
+       added to the sums unless they fail the margin.
+     - Run 042 (worst paths by unit at each stage); sign-off's setup with the own goal of 0.83 ns
+   * - U10
+     - The floorplan check is shared with the released revisions and now reads the derivative's
+       strip share from its environment. A wrong default would change the base's verdict unseen by
+       the masks check, which compares layouts only.
+     - low
+     - The default is the base's share (370 of 920 um), and only the derivative's target passes
+       another.
+     - ``make ci-checks`` on the base's placed layout, which still judges the strips against 0.40
+   * - U11
+     - The derivative's own checks lacked the four-state run that the base's sign-off makes.
+     - low
+     - The four-state run is made on the derivative's RTL and synthesized netlist with its
+       patched testbench.
+     - ``make l3-four-state`` in ``make l3-signoff``
+   * - U12
+     - The derivative's RTL defines ``hcm``, ``hcm_filter`` and ``hcm_regfile`` again. A chip-level
+       simulation that compiles the RTL of ``hcm`` (A0) beside that of ``hcm_l3`` gets two
+       modules of each name with different ports.
+     - low
+     - The integration notes say that a chip simulates the derivative from its hand-off netlist,
+       whose top module is ``hcm_l3``, or from a renamed copy of its RTL.
+     - Integration notes, section on the derivative; not tested in a chip-level simulation here
+
+The review's smaller points were taken into the plan. The 24-entry lists, kill vectors and emit
+buffers add about 5,000 cells, mostly to the east strip, so both strips are sized again. Synthesis
+takes the lane count from make, which sets 3 for the derivative. The plan's latency table gave
+about 137 cycles as a first estimate, and the derivation in the specification (139) governs.
+CONFIG[31:24] is 1. Three points were kept as they are: the cell ceiling at twice the estimate, as
+for the base, the whole 2% of static drop for the block, which is flat and shares it with no lower
+level, and no power goal, since the requirements set none for the block.

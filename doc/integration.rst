@@ -403,6 +403,69 @@ before it had given as well.
      - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out
 
 
+Three-lane derivative hcm_l3
+============================
+
+``hcm_l3`` is a second block for a sector whose occupancy needs the accumulator's full rate. It has
+three filter lanes, so it takes a candidate every second cycle and 24 an event, and it carries the
+fix's function (SEED_KEEP and revision 1) in its own RTL. It is a new tape-out in its own outline,
+signed off at the ECO figures from the start. A chip may carry a two-lane block in one sector and
+``hcm_l3`` in the other, and every hand-off view of the derivative names the block ``hcm_l3`` (see
+`Hand-off views`_). The picture shows its routed layout (``make l3-picture-doc``): the bank rows
+stand against the wider east strip, and the west strip holds the three lanes.
+
+.. image:: hcm_l3_layout.png
+   :width: 480
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``hcm``, ``hcm_eco``, ``hcm_fix``, ``hcm_fix_eco``
+     - ``hcm_l3``
+   * - Filter lanes, spacing, candidates an event
+     - 2, every third cycle, 16
+     - 3, every second cycle, 24
+   * - CONFIG
+     - 0x00031002 (``hcm``, ``hcm_eco``), 0x01031002 (fix revisions)
+     - 0x01021803
+   * - SEED_KEEP (MERGE[8])
+     - in ``hcm_fix`` and ``hcm_fix_eco``
+     - yes
+   * - Worst-case latency, first candidate to end word
+     - 118 cycles
+     - 139 cycles
+   * - Die
+     - 2,327.52 x 1,663.20 um
+     - 2,432.64 x 1,738.80 um
+   * - Hold uncertainty, transition limit
+     - 40 ps and 1.0 ns (``hcm_eco`` and ``hcm_fix_eco``: 60 ps and 0.75 ns)
+     - 60 ps and 0.75 ns
+   * - Scan chains
+     - 8 chains of 1,003 to 1,004 flip-flops
+     - 8 chains of 1,202 to 1,203 flip-flops
+   * - Spare cells
+     - 44 clusters, 836 cells
+     - 46 clusters, 874 cells
+   * - Feed points of the static drop
+     - ``signoff/hcm_power.toml``
+     - ``signoff/hcm_l3_power.toml``
+
+The pins are those of the base, with the same names, layers, edges and order: 217 candidate pins
+on the west edge, 68 survivor pins on the east edge and 97 pins on the south edge below the strips.
+Their positions follow the larger outline. The register map is the base's, with MERGE[8] and
+CONFIG[31:24] as in ``hcm_fix``, and the interface document gives SEED_KEEP's window against
+``reg_ack`` at three lanes (23 and 14 cycles). The clocks, resets, modes, port budgets and the
+placement of two blocks described above hold for the derivative too. Its TopMetal1 straps keep the
+base's width and pitch, so the chip's TopMetal2 straps at a 50 um pitch feed it as they feed the
+base.
+
+In a chip-level simulation the derivative should be taken from its hand-off netlist, whose top
+module is ``hcm_l3``. Its RTL defines ``hcm``, ``hcm_filter`` and ``hcm_regfile`` again, so it
+cannot be compiled beside the RTL of a two-lane revision without renaming those modules. This was
+not tried in a chip-level simulation here.
+
 ECO revision
 ============
 
@@ -425,7 +488,7 @@ Hand-off views
 ``make handoff`` builds these views of each revision from its final routed database, under
 ``build/hcm/handoff/``, ``build/hcm_eco/handoff/``, ``build/hcm_fix/handoff/`` and
 ``build/hcm_fix_eco/handoff/``. None of them is kept in the repository.
-Every view names the block ``hcm``.
+Every view of these four revisions names the block ``hcm``.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +523,44 @@ from in one resized buffer, in the wiring of the nets that they routed again and
 uncertainty and transition limit. The fix's differ from the base's in the wiring of its 37 nets and
 in the timing of the paths through them. The Liberty views of each revision are written from its
 own constraints.
+
+The three-lane derivative's views are built by ``make l3-handoff`` under ``build/hcm_l3/handoff/``
+and name the block ``hcm_l3``, so that a chip can carry it beside a two-lane block. Its layout
+keeps the RTL top's name ``hcm``, because the testbench instantiates ``hcm`` and sign-off runs it
+on the final netlist, so the signed-off DEF, GDS and netlist name ``hcm``. We write the views from
+them as for the other revisions, into ``build/hcm_l3/handoff/as_built/``, and then rename the
+block in each. Only the names in the table change. Every other identifier, nets and instances
+included, stays as signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Name of the block in ``hcm_l3``'s views
+   * - GDS
+     - Top structure ``hcm_l3``. The kit's cells and the SRAM keep their names, and the via
+       structures that the DEF import makes are prefixed ``hcm_l3_``, so that none shares a name
+       with a structure of ``hcm.gds`` drawn otherwise.
+   * - LEF
+     - ``MACRO hcm_l3`` with ``FOREIGN hcm_l3``
+   * - Liberty
+     - Library ``hcm_l3_<corner>`` with the cell ``hcm_l3``
+   * - Netlist
+     - ``module hcm_l3``
+   * - SPEF
+     - ``*DESIGN "hcm_l3"``
+   * - SDC
+     - ``current_design hcm_l3``. The views are written from sign-off's constraints with 60 ps of
+       hold uncertainty and the 0.75 ns transition limit, not from the final stage's, which carry
+       the tighter transition target that the layout stages repair to.
+
+``make l3-handoff`` then checks the views. Every view must name ``hcm_l3`` and none ``hcm``. A
+merge of ``hcm_l3.gds`` with ``build/hcm/handoff/hcm.gds`` must hold no structure name that the
+two files draw differently, judged cell by cell on each layer's geometry, labels and instances.
+Each Liberty view must hold its own corner, as for the other revisions. The LEF must have the DEF's
+die as its size and origin, and every pin of the DEF with the same direction and the same
+rectangles on the same layers. Finally ``hcm_l3.gds`` must equal the signed-off
+``build/hcm_l3/final/hcm.gds`` apart from the names above. ``make l3-handoff-check-test`` sees each
+check refuse a bad copy: the views before the rename, a kit cell drawn otherwise, a fast view with
+slow delays, a LEF with four faults and a top structure with one box changed.

@@ -301,8 +301,10 @@ first of these rules that applies, and otherwise accepted:
      - The window has already accepted CAP candidates
 
 The block is built with 2 lanes, where SPACING is 3 and CAP is 16. A candidate one or two cycles
-after an accepted one is dropped, and one three cycles after it is accepted. At 3 or 6 lanes
-SPACING would be 2 and CAP 24. The lane count is fixed at synthesis and is readable in CONFIG.
+after an accepted one is dropped, and one three cycles after it is accepted. The three-lane
+derivative ``hcm_l3`` has SPACING 2 and CAP 24, so there a candidate one cycle after an accepted
+one is dropped and one two cycles after it is accepted (6 lanes would have the same values). The
+lane count is fixed at synthesis and is readable in CONFIG.
 
 An accepted candidate is then fitted and can still be dropped by the filter and the bank writer,
 in this order, with one count per candidate:
@@ -319,7 +321,7 @@ in this order, with one count per candidate:
      - The chi-square sum is above THRESHOLD 14
    * - ``drop_seed``
      - The fitted cell is more than one cell from the seed cell in q or in p, and SEED_KEEP is
-       clear (see `Revision hcm_fix`_)
+       clear (see `Revisions`_)
    * - ``drop_same_cell``
      - An earlier candidate of the same event, which passed the filter, has the same cell
 
@@ -419,39 +421,51 @@ MERGE, PATTERN, THRESHOLD, COEF and WEIGHT are the defaults listed in the specif
      - default
      - [15:0] W, unsigned, for pattern i and layer k (0 to 5)
 
-CONFIG reads 0x00031002 in the block as built (2 lanes). It would read 0x00021803 at 3 lanes and
-0x00021806 at 6 lanes. Addresses 0x40 + 8i + 6 and + 7, and 0x80 + 8i + 6 and + 7, are unmapped. A
-value of S above 6 means that no pair ever overlaps, and S of 0 makes every pair of present
-neighbours overlap.
+CONFIG reads 0x00031002 in the block as built (2 lanes). The value of each revision and of the
+derivative is given under `Revisions`_. At 6 lanes, with which nothing is built, lanes, CAP and
+SPACING would read 6, 24 and 2. Addresses 0x40 + 8i + 6 and + 7, and 0x80 + 8i + 6 and + 7, are
+unmapped. A value of S above 6 means that no pair ever overlaps, and S of 0 makes every pair of
+present neighbours overlap.
 
 
-Revision hcm_fix
-----------------
+Revisions
+---------
 
 The functional revision ``hcm_fix`` adds two register fields and changes nothing else at the
-ports. The base revision ``hcm`` and its timing ECO ``hcm_eco`` have neither, and software tells
-the revisions apart by CONFIG[31:24].
+ports, and its stepping ``hcm_fix_eco`` has the same function. The base revision ``hcm`` and its
+timing ECO ``hcm_eco`` have neither field, and software tells the revisions apart by
+CONFIG[31:24]. The derivative ``hcm_l3`` is a block of its own with three lanes and the function
+of ``hcm_fix``. Its views name the block ``hcm_l3``. At the ports it differs from ``hcm_fix`` only
+in CONFIG, in SPACING and CAP (see `Event windows`_), in the cycles at which its words leave, which
+stay within the same 140 cycles, and in the window of SEED_KEEP (see `Requests that meet`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 19 27 27 27
 
    * - Field
      - ``hcm`` and ``hcm_eco``
-     - ``hcm_fix``
+     - ``hcm_fix`` and ``hcm_fix_eco``
+     - ``hcm_l3``
+   * - CONFIG[3:0], lanes
+     - 2
+     - 2
+     - 3
    * - CONFIG[31:24], revision
      - 0, so CONFIG reads 0x00031002
      - 1, so CONFIG reads 0x01031002
+     - 1, so CONFIG reads 0x01021803
    * - MERGE[8], SEED_KEEP
      - Not implemented. A write ignores the bit and a read returns 0
      - Read-write, reset 0
+     - Read-write, reset 0
 
-With SEED_KEEP set, a candidate whose fitted cell lies more than one cell from its seed cell in q
-or in p is kept, graded and stored like any other, and ``drop_seed`` does not count it. It is
-still stored at its seed cell and merged with the seed cell's neighbours. With SEED_KEEP clear,
-``hcm_fix`` behaves exactly as the base. MERGE is written as a whole word, so a write that changes
-S or SEED_KEEP must carry the value of the other field too. For example, 0x00000102 sets
-SEED_KEEP and keeps the default S of 2.
+With SEED_KEEP set, a candidate whose fitted cell lies more than one cell from its seed cell in q or
+in p is kept, graded and stored like any other, and ``drop_seed`` does not count it. It is still
+stored at its seed cell and merged with the seed cell's neighbours. With SEED_KEEP clear,
+``hcm_fix`` behaves exactly as the base, and ``hcm_l3`` exactly as the base would at 3 lanes. MERGE
+is written as a whole word, so a write that changes S or SEED_KEEP must carry the value of the other
+field too. For example, 0x00000102 sets SEED_KEEP and keeps the default S of 2.
 
 
 Counters
@@ -517,23 +531,26 @@ Register write while candidates are in flight
    and one at the pins 16 or more cycles after ``reg_ack`` rises with the new values. A candidate
    in between can be fitted with the old values, the new ones or a mixture, so its grade and its
    filter drop are not specified. A candidate already stored keeps its grade, and ``surv_pattern``
-   is the index found at its fit, whatever PATTERN holds when it leaves.
+   is the index found at its fit, whatever PATTERN holds when it leaves. The same bounds hold in
+   ``hcm_l3``.
 
 Register write to MERGE during a merge
    An event whose window closes after ``reg_ack`` rises is merged with the new threshold, and an
    event whose window closed 90 or more cycles before ``reg_ack`` rises with the old one. An event
-   in between can see either value, pair by pair.
+   in between can see either value, pair by pair. The same bounds hold in ``hcm_l3``.
 
-Register write of SEED_KEEP while candidates are in flight (``hcm_fix``)
-   Each candidate takes SEED_KEEP once, in one cycle of its fit, and that value decides both
-   whether the filter keeps it and whether ``drop_seed`` counts it. A candidate at the pins 25 or more
-   cycles before ``reg_ack`` rises is judged with the old value, and one at the pins 16 or fewer
-   cycles before ``reg_ack`` rises, or at any time after, with the new value. A candidate in
-   between sees one value or the other, so of the candidates whose fit leaves the seed cell each
-   one is either kept or counted, never both and never neither. The S field of the same write
-   follows the rule for MERGE above. In the base the same write sets S alone, every candidate
-   whose fit leaves the seed cell is dropped and counted whatever bit 8 held, and MERGE reads
-   back with bit 8 clear.
+Register write of SEED_KEEP while candidates are in flight (``hcm_fix`` and ``hcm_l3``)
+   Each candidate takes SEED_KEEP once, in one cycle of its fit, and that value decides both whether
+   the filter keeps it and whether ``drop_seed`` counts it. In ``hcm_fix`` and ``hcm_fix_eco`` a
+   candidate at the pins 25 or more cycles before ``reg_ack`` rises is judged with the old value,
+   and one at the pins 16 or fewer cycles before ``reg_ack`` rises, or at any time after, with the
+   new value. ``hcm_l3`` takes the bit two cycles sooner in the fit, so there a candidate at the
+   pins 23 or more cycles before ``reg_ack`` rises is judged with the old value, and one at the pins
+   14 or fewer cycles before it, or at any time after, with the new value. A candidate in between
+   sees one value or the other, so of the candidates whose fit leaves the seed cell each one is
+   either kept or counted, never both and never neither. The S field of the same write follows the
+   rule for MERGE above. In the base the same write sets S alone, every candidate whose fit leaves
+   the seed cell is dropped and counted whatever bit 8 held, and MERGE reads back with bit 8 clear.
 
 Counter clear in the same cycle as an increment
    The clear wins and the counter reads zero, so that increment is lost. Increments before the

@@ -13,7 +13,8 @@ The block is implemented flat in IHP SG13G2 as the level ``hcm`` (top module ``h
 120.24 MHz, three times the 40.08 MHz bunch clock. An event window is 54 cycles (18 bunch
 crossings), and events follow each other without dead time. The accumulator can send up to 24
 candidates per event, and the block as built, with two filter lanes, accepts up to 16 of them. The
-ports, word formats and registers are specified in the interface document.
+derivative ``hcm_l3`` is built with three lanes and accepts all 24 (see `Three-lane derivative
+hcm_l3`_). The ports, word formats and registers are specified in the interface document.
 
 
 Units and pipeline
@@ -100,8 +101,8 @@ the entry count of the arrival lists, kill vectors and emit buffers from ``LANES
 
 The block takes a candidate every third cycle and at most 16 per event (SPACING 3 and CAP 16 in the
 interface document). The specification's limits hold the throughput goal at 16 candidates per event
-at two lanes, the lane count that the sizing rule chose. Three lanes would take 24 per event at
-10,544 more cells, and their worst-case latency is given under `Latency`_. The routed base revision
+at two lanes, the lane count that the sizing rule chose. Three lanes take 24 per event at 10,544
+more cells in that synthesis, and release 1.4 builds them as the derivative ``hcm_l3``. The routed base revision
 of release 1.1 passes sign-off (SIGNOFF PASS, run 026), as release 1.0 did (run 020). The state of the
 timing ECO revision is given in the integration notes.
 
@@ -515,8 +516,8 @@ under `Turn order`_, N the number of turns and W the candidates waiting for the 
 killed candidates too, because the emitter takes a cycle to skip each one. That gives 118 at 2
 lanes, so 22 cycles of margin remain. For the alternative of 3 lanes, the worst case is the same
 kind of event with five seeds and 19 neighbours (24 turns, 20 waiting), which gives 139 cycles and
-one cycle of margin. Any stage added there between the pins and the east edge would have to be paid
-for elsewhere. Six lanes give 137.
+one cycle of margin, worked through under `Latency at three lanes`_. Any stage added there between
+the pins and the east edge would have to be paid for elsewhere. Six lanes give 137.
 
 The workload run of the testbench contains this worst case, four seeds and twelve later
 neighbours with the first candidate in window cycle 0. It measured a worst latency of 118 cycles at
@@ -1488,7 +1489,11 @@ every mode and a 0.75 ns transition limit, so sign-off judges each revision at i
 Both files are locked. A released commit keeps its own copies of the limits that it was signed
 off with. A0 and A1 are taped out, so no later change may alter ``hcm`` or ``hcm_fix``, and when
 they are rebuilt at a later commit both must equal the DEFs of release 1.2 cell by cell and wire
-by wire.
+by wire. From release 1.4 on, ``hcm_eco`` and ``hcm_fix_eco`` are held to the DEFs of release 1.3
+in the same way.
+
+The three-lane derivative ``hcm_l3`` of release 1.4 is not a revision of this block. It is a
+block of its own with its own outline and views (see `Three-lane derivative hcm_l3`_).
 
 
 RTL freeze
@@ -1502,8 +1507,340 @@ and the ports behave as before, cycle by cycle. Release 1.2 leaves the RTL, the 
 model as they are. Its functional change is the three patches in ``eco/``, which make applies to a
 copy under ``build/hcm_fix/src`` (design review, section "Release 1.2", findings S1 to S15).
 Release 1.3 changes no RTL. ``hcm`` and ``hcm_eco`` are built from the same RTL, and
-``hcm_fix`` and ``hcm_fix_eco`` from the patched copy. A later change to the RTL needs a reason
-from a report, a review or a failing test.
+``hcm_fix`` and ``hcm_fix_eco`` from the patched copy. Release 1.4 leaves ``rtl/``, ``eco/``, the
+testbench and the model as they are, and the derivative's own sources sit in ``hcm_l3/rtl/``. A
+later change to the RTL needs a reason from a report, a review or a failing test.
+
+
+Three-lane derivative hcm_l3
+============================
+
+``hcm_l3`` is the block at three filter lanes, for a sector whose occupancy needs all 24 candidates
+that the accumulator can send in an event. It is a tape-out of its own, in its own outline, beside
+the four revisions, which stay as they are. Its RTL top module is ``hcm`` at ``LANES = 3``, with the
+function of ``hcm_fix`` written into its sources (SEED_KEEP in MERGE[8], revision 1 in
+CONFIG[31:24]), because a block taped out after the fix is in use must carry it. Ports, pin edges,
+clocks, modes, resets, the register map and the eight macros are those of the base, and every rule
+of this specification that names no lane count applies to it unchanged.
+
+A chip may carry a two-lane block in one sector and ``hcm_l3`` in the other, so every hand-off view
+of the derivative names the block ``hcm_l3``: the LEF macro, the Liberty cell, the GDS top
+structure, the netlist top module and the design of the SPEF and SDC. No GDS structure of it
+shares a name with a structure of ``hcm``'s views that differs in content. Only the RTL top keeps
+the name ``hcm``, because the locked testbench instantiates it.
+
+
+Sources
+-------
+
+The derivative reads three modules of its own from ``hcm_l3/rtl/`` and takes every other module
+from ``rtl/``. Nothing in ``rtl/`` or ``eco/`` changes, so the released revisions rebuild as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Difference from ``rtl/``
+   * - ``hcm_l3/rtl/hcm.sv``
+     - ``LANES`` defaults to 3, and ``seed_keep`` runs from the register file to the filter
+   * - ``hcm_l3/rtl/hcm_filter.sv``
+     - The seed drop that gates ``fit_valid`` and ``cnt_drop_seed`` is
+       ``seed_line[GRADE_CYCLE] & ~seed_keep``
+   * - ``hcm_l3/rtl/hcm_regfile.sv``
+     - The ``seed_keep`` flip-flop in the MERGE write group, cleared by ``rst_n`` and read back on
+       MERGE[8], and revision 1 in CONFIG[31:24]
+
+These are the changes of ``eco/rtl.patch`` (see `Functional revision hcm_fix`_), written into
+copies of the three files. The simulations take the lane count from the default in
+``hcm_l3/rtl/hcm.sv``, because the locked testbench overrides no parameter, and make passes
+``LANES=3`` to synthesis, which otherwise sets 2.
+
+The testbench and model are the locked ``tb/`` and ``model/`` with the fix's changes in a form
+that follows the lane count, in ``hcm_l3/tb.patch`` and ``hcm_l3/model.patch``. The patched
+testbench takes the expected CONFIG and the SEED_KEEP window from the lane count that it reads in
+CONFIG, and sign-off's bench of ``hcm_l3`` runs the eleven runs of the base and ``+test=seed_keep``
+on the patched copies. The patches in ``eco/`` stay as ``hcm_fix`` and ``hcm_fix_eco`` were signed
+off with them.
+
+
+Rate and registers
+------------------
+
+A fit pass takes two cycles at 3 lanes, so the input stage accepts a candidate every second cycle,
+which is the accumulator's full rate, and up to 24 per event. A candidate one cycle after an
+accepted one is dropped in ``drop_close``, and one two cycles after it is accepted. A window holds
+27 candidates at that spacing, so an accumulator that sends one every second cycle from window
+cycle 0 has its last three dropped in ``drop_full``. The arrival lists, turn and final flags, kill
+vectors and both emit buffers have 24 entries, with 5-bit indices and counts. CONFIG reads
+0x01021803:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - CONFIG field
+     - ``hcm_fix``
+     - ``hcm_l3``
+     - Note
+   * - [3:0] lanes
+     - 2
+     - 3
+     -
+   * - [12:8] CAP
+     - 16
+     - 24
+     - candidates per event
+   * - [17:16] SPACING
+     - 3
+     - 2
+     - cycles between accepted candidates
+   * - [31:24] revision
+     - 1
+     - 1
+     - the function of ``hcm_fix``
+   * - Whole word
+     - 0x01031002
+     - 0x01021803
+     -
+
+
+Front at three lanes
+--------------------
+
+The front latency F is the number of cycles from the pins to ``fit_valid`` at the bank writer. The
+filter's schedule is set by GROUPS = 6 / ``LANES``, the cycles of one fit pass, and counted from the
+accept, the cycle after the pins, in which the input stage decides on the candidate. The window's
+close marker runs through the same stages, so it reaches the bank writer F cycles after the close
+at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15 15
+
+   * - Step (``hcm_filter`` parameter)
+     - After the accept
+     - 2 lanes
+     - 3 lanes
+   * - Candidate at the pins
+     -
+     - t
+     - t
+   * - Input register, accept, pattern match, first operands
+     - 0
+     - t + 1
+     - t + 1
+   * - Last products added, curvature and phi0 loaded (``SUM_CYCLE``)
+     - GROUPS + 1
+     - t + 5
+     - t + 4
+   * - Seed check (``SEED_CYCLE``)
+     - GROUPS + 2
+     - t + 6
+     - t + 5
+   * - First weighted squares summed (``CHI_FIRST``)
+     - GROUPS + 5
+     - t + 9
+     - t + 8
+   * - Grade, SEED_KEEP taken, ``fit_valid`` loaded (``GRADE_CYCLE``)
+     - 2 * GROUPS + 5
+     - t + 12
+     - t + 10
+   * - ``fit_valid`` at the bank writer (``DEPTH``)
+     - 2 * GROUPS + 6
+     - t + 13
+     - t + 11
+   * - Record written into its bank
+     - 2 * GROUPS + 7
+     - t + 14
+     - t + 12
+
+So F is 11 at 3 lanes, the value that the locked testbench takes for 3 lanes. The merge and the
+emitter do not depend on the lane count, so the rules of `Turn order`_ and `Emission`_ hold with F =
+11. The end word of an event without candidates is at the pins 14 cycles after the close (F + 3),
+or later while the previous event's words are still leaving, and the testbench holds it between 12
+and 20 cycles after the close.
+
+
+Latency at three lanes
+----------------------
+
+The worst case is a full event of 24 whose first five candidates are isolated seeds and whose other
+19 are their later backward neighbours, none sharing stubs. A seed has at most four backward
+neighbours, so five seeds is the fewest that can hold the other 19 back. For example, the workload
+run's seeds are (10,2), (10,8), (10,14), (10,20) and (10,26), followed by the cells (10,p-1),
+(9,p+1), (9,p) and (9,p-1) of each of the first four seeds in turn and the first three of these for
+the fifth. Each seed's turn comes
+right after the turns of its backward neighbours, so the fifth seed takes the 24th turn and is
+final only then. It and the 19 neighbours behind it in arrival order, 20 survivors, leave after
+the last turn, one a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle
+   * - First candidate at the pins (window cycle 0)
+     - 0
+   * - Last candidate of the window at the pins (window cycle 53 at the latest)
+     - 53
+   * - Next window's cycle 0 at the pins, the window closes
+     - 54
+   * - Last record written into the SRAM
+     - 65
+   * - Close marker at the bank writer, first turn issued
+     - 65
+   * - First read of the first turn at the macros
+     - 67
+   * - Last (24th) turn issued
+     - 111
+   * - Its kills in the kill vector and its final count at the emitter
+     - 118
+   * - First of the 20 waiting survivors at the output pins
+     - 119
+   * - Last survivor at the output pins
+     - 138
+   * - End word at the output pins
+     - 139
+
+With the formula of `Latency`_ this is 54 + 11 + 2 * 23 + 8 + 20 = 139 cycles, one under the
+requirement of 140. No stage can be added between the pins and the east edge of the derivative.
+The workload run requires its worst-case windows to take exactly 139 cycles, so it fails on any
+change of the front or merge timing, and it reports 139 as the latency figure. The merge reads the
+event's half for the last time in cycle 114, and the event after next writes into that half from
+cycle 120 at the earliest.
+
+
+SEED_KEEP at three lanes
+------------------------
+
+The filter takes SEED_KEEP at ``GRADE_CYCLE`` = 2 * (6 / ``LANES``) + 5 cycles after the accept,
+as under `Functional revision hcm_fix`_. At 3 lanes a candidate at the pins in cycle t is accepted
+in t + 1, its seed check is in t + 5 and its grade in t + 10. The edge that ends cycle t + 10 loads
+``fit_valid`` and ``cnt_drop_seed`` and is the only edge at which the candidate reads SEED_KEEP,
+two cycles sooner than the t + 12 of two lanes.
+
+A write of MERGE made in access cycle a reaches a candidate at the pins in cycle t when t + 10 > a,
+and the candidate sees the old value when t + 10 <= a. The register port is that of the base, so
+the access cycle still ends more than 50 ns and at most 100 ns before ``reg_ack`` rises, 6.0 to
+12.0 cycles of ``clk``. Against ``reg_ack``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Before ``reg_ack`` rises, in ``clk`` cycles (3 lanes)
+     - Derived
+     - Interface
+   * - End of the access cycle
+     - 6.0 to 12.0
+     -
+   * - Candidate at the pins that sees the old value
+     - 10 + 12.03 = 22.03 or more
+     - 23 or more
+   * - Candidate at the pins that sees the new value
+     - 9 + 6.01 = 15.01 or fewer
+     - 14 or fewer
+
+The interface keeps the margin of the two-lane window for the clock trees and the wire of the
+crossing. Counted in whole cycles from the cycle in which ``reg_ack`` rises, as the testbench
+counts, 23 is the register port's worst case itself. A candidate 22 cycles before can see the new
+value when the synchronizer takes done one edge late and ``reg_ack`` then rises within about
+0.2 ns after a ``clk`` edge. Between 15 and 22 cycles before ``reg_ack`` a candidate sees one
+value or the other, and it is either stored or counted in ``drop_seed``, never both.
+
+In a simulation without delays the access cycle ends 50.1 to 58.4 ns before ``reg_ack`` rises, as
+at 2 lanes, so the switch from the old to the new value falls 15 to 17 cycles before it. Counted
+from the cycle in which ``reg_ack`` rises, the last candidate with the old value is at the pins 17
+cycles before it (18 for a ``clk`` phase within about 0.16 ns after the ``sc_clk`` edge that takes
+the request), and the first with the new value one cycle later. Candidates at 23 and at 14 cycles
+before ``reg_ack`` are therefore judged the same way in simulation and on silicon. The in-flight
+case of the patched testbench writes SEED_KEEP at every phase of ``sc_clk`` against ``clk`` while
+seed misses pass the filter at the full rate, 24 an event, and needs a candidate on each edge of
+the window.
+
+The windows of the other registers need no change at 3 lanes. The last register that a candidate
+reads is THRESHOLD, in the same cycle as SEED_KEEP, so 23 cycles before ``reg_ack`` would do for
+the old values, and the 24 of the interface keeps a cycle to spare. The first is PATTERN, in the
+accept, at every lane count. The last turn of a full event takes the merge threshold 63 cycles
+after its window closes at the pins, inside the 90 of the interface.
+
+
+Limits and implementation
+-------------------------
+
+The derivative is taped out after the review of the irradiation results, so it is signed off at the
+ECO figures from the start, with the base's clocks, port budgets, static drop and routing layers.
+Its limits are locked in ``signoff/hcm_l3.limits.toml`` and its configuration is
+``signoff/hcm_l3.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Limit
+   * - Hold uncertainty, every mode
+     - 60 ps
+   * - Transition, core nets
+     - 0.75 ns
+   * - Setup slack, ``func``, slow corner
+     - 0.83 ns or more (own goal, the margin for the driver slowing)
+   * - Standard cells
+     - 92,000 at most, twice the estimate of about 46,000
+   * - Workload: candidates per event, cycles per event, latency
+     - 24 or more, 54 or fewer, 140 or fewer
+   * - Die width, height and area
+     - 2,440 um, 1,745 um and 4,250,000 um² at most
+   * - Static drop
+     - 2% per rail
+   * - Power on the workload
+     - none, measured and reported
+
+The die goals are the chip's slot for a three-lane block, just above the outline that 52% starting
+utilization gave the three-lane netlist of the first freeze (2,438.40 by 1,742.58 um, see
+`Floorplan`_). Width and height are bounded as well as the area, so the die must lie inside the slot
+on both sides. The 24.2 mW of the base was release 1.1's recovery and sets no limit here.
+
+The first synthesis of the derivative (run 042) gave 45,217 cells and 9,527 flip-flops. The
+outline follows from that netlist by the base's rule, 52% starting utilization and 1.4:1, and the
+die is 2,432.64 by 1,738.80 um (4,229,874 um²), so about 1.2% of area is left in the slot. The
+third lane adds about a third to the filter in the west strip, and the 24-entry lists, kill vectors
+and emit buffers add about 5,000 cells, mostly in the east strip. The split of the width beside the
+bank rows is therefore derived again from the cell area of each strip's units. Counted with scan
+twins, the west strip's units take 599,363 um² and the east strip's (merge sequencer, comparator
+and emitter with the gates that feed only them) 343,059 um². Each strip is sized for the density
+at which the base's strip routed (57.2% west and 41.1% east in release 1.3), and both are scaled
+to fill the 1,012.32 um beside the rows. That gives 563.52 um west and 448.80 um east, against the
+base's 542.40 and 364.80 um, so the east share rises from 0.40 to 0.44. The east strip stays the
+sparser, because the read data of both channels and the kill vectors converge on it. A placed trial
+with the base's share instead (605.28 and 407.04 um) overflowed the global route at the corners of
+the bank rows (run 043). The bank rows, channels, pins by edge, the closed Metal5 over the macros,
+the supply grid and its feed points follow the new outline by the base's rules. The two channel
+mouths at the west end of the rows, where the write port's buses turn past banks 1 and 2 into the
+channels, are held to 40% of cells over 40 by 80 um.
+
+The third lane adds a fourth operand to each of the fit's sums in the same cycle (``sum_q``,
+``sum_p`` and the chi-square sum). At 2 lanes these paths are the block's worst (+0.921 ns at the
+slow corner, run 032, 91 ps above the margin), and the front can take no further stage. Timing at
+3 lanes was therefore measured first, on a placed trial of the derivative at the slow corner with
+scan, clock gates, OCV and uncertainty, before the floorplan was finished. The trial gave +0.744 ns
+after the placement stage's repair, with ideal clocks (run 042). Its worst paths lie inside the
+lanes' multipliers, as at 2 lanes, and the sums read +0.894 ns or more, because synthesis builds
+each four-operand sum as one adder tree. No path failed the margin once the clock-tree stage had
+repaired it (+0.965 ns), so no RTL was changed and the long paths are left to placement and
+sizing. A carry-save form of the sums would have added about 89 flip-flops to an outline with
+little room in the slot.
+
+The layout stages repair transition to 0.61 ns rather than to the limit. The routing stage repairs
+last, on the kit's nominal extraction, and sign-off's slow-corner extraction reads up to 18% more
+transition on the same pins (run 041), so 0.61 ns becomes at most about 0.72 ns in sign-off.
+
+The flow is the base's with the derivative's design file, constraints (the ECO figures in every
+mode), floorplan figures, spare clusters and eight scan chains within 2%, run as its own level in
+``build/hcm_l3``. A flow change for the derivative goes only into files that the released revisions
+do not run, and the four released layouts are compared with their checksums before every sign-off.
 
 
 Verification
@@ -1539,8 +1876,8 @@ spare checks fail on a layout with a broken cluster and on a netlist whose spare
 shut. The findings of the design review, and the test or run that covers each, are in the design
 review document.
 
-``make signoff`` first compares the rebuilt routed DEFs of ``hcm`` and ``hcm_fix`` with the
-checksums of their release (``make masks-check``), then runs sign-off and the own checks on every
+``make signoff`` first compares the rebuilt routed DEFs of the four revisions with the checksums
+of their release (``make masks-check``), then runs sign-off and the own checks on every
 revision. The base gets the floorplan, scan and spare-cell targets, scan shift and capture through
 every chain of the routed netlist, the four-state run, the hold-buffer area, the clock report and
 the reset crosstalk table. The ECO revision gets the change count, the setup comparison with the
@@ -1660,7 +1997,9 @@ Revisions, testbench and model
   ``reg_ack`` for the old value. The register port's timing, worked through under `Functional
   revision hcm_fix`_, gives 25 in the worst case, about 0.2 ns short at 24, and 16 or fewer after
   the write is looser than needed. SEED_KEEP's window uses 25 and 16 (finding S10 of the design
-  review). The frozen interface of the base was left as it is.
+  review). The frozen interface of the base was left as it is. In ``hcm_l3`` the grade is taken
+  two cycles sooner, so 24 holds with a cycle to spare, and SEED_KEEP's window is 23 and 14 (see
+  `SEED_KEEP at three lanes`_).
 - The testbench and model are frozen with the base. Reading them for ``hcm_fix`` found the limits
   below. None of them hides a fault that the patched runs showed, and no run record covers the
   reading.

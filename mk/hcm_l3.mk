@@ -72,8 +72,10 @@ l3-power-sources-check: l3-gds
 # scan shift and capture, hold-buffer area, clock tree and the crosstalk
 # table of the reset nets
 L3_ROUTED = LAYOUT_DEF=$(L3_BUILD)/final/hcm.def NETLIST=$(L3_BUILD)/final/hcm.v
+# The clock report reads sign-off's extraction as the hand-off took it, before
+# the rename, since the routed DEF names the block hcm.
 L3_CLOCK = CLOCK_SDC=constraints/hcm_l3/hcm_func.sdc \
-  SLOW_SPEF=$(L3_BUILD)/handoff/hcm_l3_slow_1p08V_125C.spef FAST_SPEF=$(L3_BUILD)/handoff/hcm_l3_fast_1p32V_m40C.spef
+  SLOW_SPEF=$(L3_BUILD)/handoff/as_built/hcm_slow_1p08V_125C.spef FAST_SPEF=$(L3_BUILD)/handoff/as_built/hcm_fast_1p32V_m40C.spef
 
 l3-own-checks: l3-gds
 	@status=0; \
