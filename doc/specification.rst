@@ -1876,9 +1876,9 @@ spare checks fail on a layout with a broken cluster and on a netlist whose spare
 shut. The findings of the design review, and the test or run that covers each, are in the design
 review document.
 
-``make signoff`` first compares the rebuilt routed DEFs of the four revisions with the checksums
-of their release (``make masks-check``), then runs sign-off and the own checks on every
-revision. The base gets the floorplan, scan and spare-cell targets, scan shift and capture through
+``make signoff`` first compares the rebuilt routed DEFs of the four released revisions with the
+checksums of their release (``make masks-check``), then runs sign-off and the own checks on every
+revision, the derivative ``hcm_l3`` included. The base gets the floorplan, scan and spare-cell targets, scan shift and capture through
 every chain of the routed netlist, the four-state run, the hold-buffer area, the clock report and
 the reset crosstalk table. The ECO revision gets the change count, the setup comparison with the
 base, the scan chains, the hold-buffer area and the proof of the ECO netlist against the RTL.
@@ -1890,9 +1890,14 @@ netlist, the check that every spare that ``hcm_fix`` left free is unchanged, the
 complete and incremental global routes, and the proof of its routed netlist against that of
 ``hcm_fix``. The setup comparisons fail where an endpoint falls newly below 0.83 ns, and where one
 already below it gets worse. The ECO, fix and stepping stages stop when their global route leaves
-a gcell edge over the adjusted capacity. Last, ``make check-tests`` sees each of these checks
-refuse its bad case (``masks-check-test``, ``eco-check-tests``, ``fix-check-tests`` and
-``stepping-check-tests``).
+a gcell edge over the adjusted capacity. ``hcm_l3`` gets the feed-point check against its own
+routed grid, the floorplan, scan and spare-cell targets with the strip share that its floorplan
+derived, scan shift and capture on its routed netlist, the hold-buffer area, the clock report, the
+reset crosstalk table, the four-state run with its patched testbench, and the hand-off check of its
+views (names, the merge with ``hcm``'s GDS, the Liberty corners, the LEF against the layout and the
+renamed GDS against the signed-off one). Last, ``make check-tests`` sees each of these checks
+refuse its bad case (``masks-check-test``, ``eco-check-tests``, ``fix-check-tests``,
+``stepping-check-tests`` and ``l3-handoff-check-test``).
 
 
 Known limitations
@@ -2015,3 +2020,24 @@ Revisions, testbench and model
   - An ``$error`` ends a run at its first fault.
   - A reset asserted on a clock edge races the bench's sampling.
   - CONFIG is compared with the model only, not with a constant.
+
+
+Three-lane derivative
+---------------------
+
+- The outline leaves about 1.2% of area inside the slot (design review, row U6). About 166 more
+  scan flip-flops in the netlist would push the die over the area goal, so an RTL change to the
+  derivative must be weighed against the slot.
+- Setup at the slow corner is +0.985 ns, 155 ps above the 0.83 ns margin (run 044). The worst
+  placed paths are inside the lanes' multipliers and the SRAM reads, as at two lanes (run 042).
+- The layout stages repair transition to 0.61 ns from the gap that run 041 measured on release
+  1.3's layouts, and sign-off reads 0.532 ns on the derivative (run 044). The gap was not measured
+  again on the derivative's own layout.
+- The routing stage's SRAM clock tuning alternated between two chains for four rounds and stopped
+  at 0.488 and 0.225 ns, inside its bands (run 043). The alternation is left as it is.
+- The global route is clean only with the two west channel mouths held to 40% of cells (run 043).
+  The mouths' size (40 by 80 um) was chosen once and not varied.
+- The derivative's RTL repeats three modules of ``rtl/`` under the same names. A chip-level
+  simulation that compiles a two-lane revision's RTL beside it must rename them (integration
+  notes), and this was not tried.
+

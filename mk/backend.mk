@@ -71,6 +71,7 @@ signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff l3-signoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory l3-handoff-check || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory check-tests || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 

@@ -119,8 +119,13 @@ $(L3_HANDOFF)/$(L3_DESIGN)%: $(L3_AS_BUILT)/$(DESIGN)% scripts/handoff_rename.py
 
 .PHONY: l3-handoff l3-handoff-check l3-handoff-names l3-handoff-merge l3-handoff-corners l3-handoff-lef \
   l3-handoff-gds l3-handoff-check-test
-l3-handoff: $(L3_VIEWS)
+l3-handoff: l3-views
 	@$(MAKE) --no-print-directory l3-handoff-check
+
+# The views alone, which the derivative's sign-off writes before its own
+# checks; make signoff checks them once the base's views exist.
+.PHONY: l3-views
+l3-views: $(L3_VIEWS)
 
 l3-handoff-check:
 	@status=0; \
@@ -137,7 +142,7 @@ l3-handoff-names:
 	$(call l3_handoff_check,names,$(PYTHON_EXE) scripts/handoff_names.py $(L3_DESIGN) $(DESIGN) $(L3_VIEWS))
 
 # A chip that carries both blocks merges both GDS files
-l3-handoff-merge:
+l3-handoff-merge: $(HANDOFF)/$(DESIGN).gds
 	$(call l3_handoff_check,merge,$(PYTHON_EXE) scripts/gds_compare.py merge $(L3_HANDOFF)/$(L3_DESIGN).gds $(HANDOFF)/$(DESIGN).gds)
 
 l3-handoff-corners:

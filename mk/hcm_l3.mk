@@ -99,7 +99,7 @@ l3-signoff: l3-gds l3-source
 	  > $(L3_BUILD)/logs/signoff.log 2>&1 || touch $(L3_BUILD)/signoff.failed; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(L3_BUILD)/logs/times.txt
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(L3_BUILD)/logs/signoff.log | sed 's/^/$(L3_DESIGN): /'
-	@$(MAKE) --no-print-directory l3-handoff || touch $(L3_BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory l3-views || touch $(L3_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory l3-own-checks l3-four-state || touch $(L3_BUILD)/signoff.failed
 	@test ! -e $(L3_BUILD)/signoff.failed
 

@@ -39,3 +39,6 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 038-record,2026-12-25,542029f,2,sign-off of four revisions (--record),0.921,0.000,0.037,0,0,891665,"SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30) with the record check recording; rows for hcm_fix_eco written, hcm_eco renewed (setup +1.004 ns, 1 cell resized); masks of hcm and hcm_fix as released"
 039-release-1.3,2026-12-25,c7c085b,2,release sign-off from a clean checkout,0.921,0.000,0.037,0,0,891665,"make signoff SIGNOFF_FLAGS=--release THREADS=4 from a fresh clone: hcm and hcm_fix as released (masks check), SIGNOFF PASS hcm (29), hcm_eco (30), hcm_fix (30), hcm_fix_eco (30), own checks, hand-off views of all four and check tests, 66 minutes; 17.98 mW, stepping +1.004 ns"
 040-view-corners,2026-12-25,d4d7902,2,hand-off views,,,,,,,"each Liberty view of release 1.3 (run 039) holds its own corner: 218 clock-to-output arcs grow from fast to typical to slow in all four revisions (hcm 2.798 / 3.716 / 5.303 ns at the largest); the check refuses slow delays in a fast view"
+041-transition-gap,2026-12-25,4f61212,2,transition of the flow against sign-off (release 1.3 layouts),,,,,,,"pin by pin on hcm, hcm_eco, hcm_fix_eco: sign-off within -4.7% to +6.1% of the flow's slow extraction and up to 17.8% over the nominal one, by net capacitance; B0's 0.741 ns came from the ECO's last reroute of net4404; derivative repair target 0.61 ns"
+042-three-lane-trial,2026-12-25,2cd58aa,3,placement of a trial on the base's strip split,0.744,0.000,,,,,"hcm_l3 synthesis 45,217 cells and 9,527 flip-flops; worst placed paths in the lanes' multipliers, sums +0.894 ns or more; clock tree +0.965 ns; no RTL change"
+043-derivative-layout,2026-12-25,2cd58aa,3,GDS after four attempts,0.884,0.000,0.050,0,0,1121787,"strips by cell area at the base's densities (563.52 / 448.80 um); 5 then 1 gcell edge over at bank 1's north-west corner until the west channel mouths were held to 40%; routing stage's SRAM chain could not grow in front of its kept driver; flow figures at the final stage"
