@@ -1560,7 +1560,11 @@ The testbench and model are the locked ``tb/`` and ``model/`` with the fix's cha
 that follows the lane count, in ``hcm_l3/tb.patch`` and ``hcm_l3/model.patch``. The patched
 testbench takes the expected CONFIG and the SEED_KEEP window from the lane count that it reads in
 CONFIG, and sign-off's bench of ``hcm_l3`` runs the eleven runs of the base and ``+test=seed_keep``
-on the patched copies. The patches in ``eco/`` stay as ``hcm_fix`` and ``hcm_fix_eco`` were signed
+on the patched copies. The patch also adds two checks to existing runs. After ``pattern_rewrite``, one candidate
+for each layer and each of bits 19 to 21 of the squared residual is graded against thresholds set
+one below and at its chi-square, so a wrong high bit of the square changes its grade. After
+``resets``, ``rst_n`` is pulsed twice in test mode with ``clk`` stopped right after a kill is
+counted, and every counter must read 0 afterwards. The patches in ``eco/`` stay as ``hcm_fix`` and ``hcm_fix_eco`` were signed
 off with them.
 
 
@@ -2037,6 +2041,12 @@ Three-lane derivative
   at 0.488 and 0.225 ns, inside its bands (run 043). The alternation is left as it is.
 - The global route is clean only with the two west channel mouths held to 40% of cells (run 043).
   The mouths' size (40 by 80 um) was chosen once and not varied.
+- A second draw of mutants on the derivative (sign-off's mutant seed 2) leaves three survivors
+  that no test at the ports or registers can catch (29 of 30 and 18 of 20): ``read_done`` in
+  ``hcm_bank`` stuck at 1 or never reset, which only reloads the word that the read register
+  already holds, and ``!drain`` in ``hcm_merge_seq`` stuck at 1, which moves ``merge_parity`` two
+  cycles early while nothing that it selects is loaded. The two other survivors of that draw are
+  caught by the derivative's added checks. The default draw catches 30 of 30 and 20 of 20.
 - The derivative's RTL repeats three modules of ``rtl/`` under the same names. A chip-level
   simulation that compiles a two-lane revision's RTL beside it must rename them (integration
   notes), and this was not tried.
