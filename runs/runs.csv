@@ -42,3 +42,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 041-transition-gap,2026-12-25,4f61212,2,transition of the flow against sign-off (release 1.3 layouts),,,,,,,"pin by pin on hcm, hcm_eco, hcm_fix_eco: sign-off within -4.7% to +6.1% of the flow's slow extraction and up to 17.8% over the nominal one, by net capacitance; B0's 0.741 ns came from the ECO's last reroute of net4404; derivative repair target 0.61 ns"
 042-three-lane-trial,2026-12-25,2cd58aa,3,placement of a trial on the base's strip split,0.744,0.000,,,,,"hcm_l3 synthesis 45,217 cells and 9,527 flip-flops; worst placed paths in the lanes' multipliers, sums +0.894 ns or more; clock tree +0.965 ns; no RTL change"
 043-derivative-layout,2026-12-25,2cd58aa,3,GDS after four attempts,0.884,0.000,0.050,0,0,1121787,"strips by cell area at the base's densities (563.52 / 448.80 um); 5 then 1 gcell edge over at bank 1's north-west corner until the west channel mouths were held to 40%; routing stage's SRAM chain could not grow in front of its kept driver; flow figures at the final stage"
+044-derivative-signoff,2026-12-25,dee1c0a,3,sign-off of hcm_l3 (--record),0.985,0.000,0.052,0,0,1121793,"SIGNOFF PASS hcm_l3 (29) with the record written; first attempt failed gatesim on a source copy made again during the run, and record for want of a row; 26.43 mW, 0.532 ns transition, IR 0.053%, own checks and hand-off check passed"

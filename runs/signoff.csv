@@ -66,3 +66,19 @@ hcm_fix_eco,setup_slack_ns,1.00409
 hcm_fix_eco,synth_cells,35157
 hcm_fix_eco,timed_endpoints,60302
 hcm_fix_eco,wire_length_um,3.26055e+06
+hcm_l3,bench_candidates_per_event,24
+hcm_l3,bench_cycles_per_event,54
+hcm_l3,bench_latency_cycles,139
+hcm_l3,cell_area_um2,1.12179e+06
+hcm_l3,core_area_um2,4.16e+06
+hcm_l3,die_area_um2,4.22987e+06
+hcm_l3,excepted_endpoints,32456
+hcm_l3,exceptions,20
+hcm_l3,hold_slack_ns,0.052088
+hcm_l3,max_delays_ns,8.316
+hcm_l3,period_ns,8.316
+hcm_l3,power_mw,26.4313
+hcm_l3,setup_slack_ns,0.985029
+hcm_l3,synth_cells,45217
+hcm_l3,timed_endpoints,70098
+hcm_l3,wire_length_um,3.95578e+06
