@@ -14,9 +14,11 @@ every second cycle and 24 per event. Candidates beyond the block's rate are drop
 
 Four revisions are delivered, all with the same pins, outline and clock tree: the base revision
 ``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
-``hcm_fix_eco``, which carries both the fix and the ECO figures. These notes describe release 1.3,
-whose sign-off runs and release state the README gives. Releases are named by commit: release 1.0
-is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is ``c7c085b``, and a release is rebuilt
+``hcm_fix_eco``, which carries both the fix and the ECO figures. Release 1.4 adds a fifth block,
+the three-lane derivative ``hcm_l3``, in its own outline (see `Three-lane derivative hcm_l3`_).
+These notes describe release 1.4, whose sign-off runs and release state the README gives. Releases
+are named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is
+``37b3b8c``, release 1.3 is ``c7c085b``, release 1.4 is ``f635da8``, and a release is rebuilt
 from a fresh clone with ``git checkout <commit>`` and ``make signoff SIGNOFF_FLAGS=--release
 THREADS=4``.
 
@@ -377,7 +379,9 @@ with the checksum of its release in ``signoff/masks.txt`` before every sign-off.
 ``hcm`` and ``hcm_fix`` are those of the release 1.2 procedure, built from commit ``37b3b8c`` in
 runs 032 and 036, and the release run of 1.3 rebuilt both to the same checksums (run 039). Those of
 ``hcm_eco`` and ``hcm_fix_eco`` are the release run's of 1.3 (run 039), which the working build
-before it had given as well.
+before it had given as well. The release run of 1.4 rebuilt all four to these checksums (run 045),
+and its checksum of ``hcm_l3``, the same as the working build's of run 043, joined the list after
+that run.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +405,10 @@ before it had given as well.
    * - ``hcm_eco``
      - The ECO of A0 without the fix, with a mask set of its own if it is ever built.
      - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out
+   * - ``hcm_l3``
+     - The three-lane derivative, a mask set of its own. Its routed DEF names the block ``hcm``;
+       the hand-off renames it.
+     - ``f38a0eb9ecf5f9a841eec68381b38ee0`` in release 1.4, not taped out
 
 
 Three-lane derivative hcm_l3

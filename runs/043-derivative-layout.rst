@@ -9,29 +9,30 @@ threads.
 Attempts
 --------
 
-==  ====================================  ================================================  =====================================
-#   Floorplan and stages                  What happened                                     What followed
-==  ====================================  ================================================  =====================================
-1   The base's rule for the strips        Placed, +0.744 ns (run 042); clock tree +0.965    The strips were sized from their
-    (east share 370 of 920: 605.28 and    ns; global route after the tree 5 gcell edges     cell area. The east strip, at 48.9%
-    407.04 um); repair to 0.66 ns         over the adjusted capacity, at the north-west     of cells against the base's 41.1%,
-                                          corner of bank 1 (597.6 to 612.0, 1087.2 to       was tightest (114% of what detailed
-                                          1101.6 um), and the east strip at (2001.6,        routing can fill at 2001.6, 676.8
-                                          676.8) um at 114%                                 um)
-2   Strips from cell area at the base's   Clock tree +1.085 ns; global route after the      The write port's buses and their
-    densities (563.52 and 448.80 um)      tree 1 edge over: Metal4, capacity 23, usage      repeaters turn north past bank 1
-                                          24, at (561.6, 1094.4) um, the north-west         there. Its 24 nets are write data
-                                          corner of bank 1                                  and the inverters that repair put
-                                                                                            in a column beside the macro
-3   Channel mouths held to 40% of cells   Global route 0 edges over, after repair 0 over;   The stage's fault: the driver of the
-    (40 x 80 um at banks 1 and 2); repair route repaired, +0.993 ns; detailed route 0       chain is kept as built, and the
-    to 0.61 ns (run 041)                  violations. The SRAM clock tuning's second        stage could not put a stage in front
-                                          round stopped: "insertBufferBeforeLoad: Failed    of it. The derivative's routing
-                                          to insert buffer before load for load pin         stage lifts that mark while the
-                                          'sram_clock_drive/A'"                             stage goes in
-4   As 3, with the derivative's routing   Complete to GDS                                   Sign-off (run 044)
-    stage
-==  ====================================  ================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - #
+     - Floorplan and stages
+     - What happened
+     - What followed
+   * - 1
+     - The base's rule for the strips (east share 370 of 920: 605.28 and 407.04 um); repair to 0.66 ns
+     - Placed, +0.744 ns (run 042); clock tree +0.965 ns; global route after the tree 5 gcell edges over the adjusted capacity, at the north-west corner of bank 1 (597.6 to 612.0, 1087.2 to 1101.6 um), and the east strip at (2001.6, 676.8) um at 114% of what detailed routing can fill
+     - The strips were sized from their cell area. The east strip held its logic at 48.9%, against the base's 41.1%
+   * - 2
+     - Strips from cell area at the base's densities (563.52 and 448.80 um)
+     - Clock tree +1.085 ns; global route after the tree 1 edge over: Metal4, capacity 23, usage 24, at (561.6, 1094.4) um, the north-west corner of bank 1
+     - The write port's buses and their repeaters turn north past bank 1 there. Its 24 nets are write data and the inverters that repair put in a column beside the macro
+   * - 3
+     - Channel mouths held to 40% of cells (40 x 80 um at banks 1 and 2); repair to 0.61 ns (run 041)
+     - Global route 0 edges over, after repair 0 over; routed +0.993 ns after repair; detailed route 0 violations. The SRAM clock tuning's second round stopped: "insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'sram_clock_drive/A'"
+     - The stage's fault: the driver of the chain is kept as built, and the stage could not put a stage in front of it. The derivative's routing stage lifts that mark while the stage goes in
+   * - 4
+     - As 3, with the derivative's routing stage
+     - Complete to GDS
+     - Sign-off (run 044)
 
 The base's routing stage is run by the four released revisions and must
 route them as released, so the fix went into the derivative's own copy of

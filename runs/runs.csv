@@ -43,3 +43,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 042-three-lane-trial,2026-12-25,2cd58aa,3,placement of a trial on the base's strip split,0.744,0.000,,,,,"hcm_l3 synthesis 45,217 cells and 9,527 flip-flops; worst placed paths in the lanes' multipliers, sums +0.894 ns or more; clock tree +0.965 ns; no RTL change"
 043-derivative-layout,2026-12-25,2cd58aa,3,GDS after four attempts,0.884,0.000,0.050,0,0,1121787,"strips by cell area at the base's densities (563.52 / 448.80 um); 5 then 1 gcell edge over at bank 1's north-west corner until the west channel mouths were held to 40%; routing stage's SRAM chain could not grow in front of its kept driver; flow figures at the final stage"
 044-derivative-signoff,2026-12-25,dee1c0a,3,sign-off of hcm_l3 (--record),0.985,0.000,0.052,0,0,1121793,"SIGNOFF PASS hcm_l3 (29) with the record written; first attempt failed gatesim on a source copy made again during the run, and record for want of a row; 26.43 mW, 0.532 ns transition, IR 0.053%, own checks and hand-off check passed"
+045-release-1.4,2026-12-25,f635da8,3,release sign-off from a fresh clone beside the lock,0.985,0.000,0.052,0,0,1121793,"make signoff SIGNOFF_FLAGS=--release THREADS=4: the four release 1.3 layouts as released, hcm_l3 as in run 043; SIGNOFF PASS hcm (30), hcm_eco (31), hcm_fix (31), hcm_fix_eco (31), hcm_l3 (30); own checks, hand-off views of all five, the derivative's hand-off check and every check test, 61 minutes"
