@@ -1,6 +1,5 @@
 # Krefeld-HCM ECO revision: the timing ECO on the base revision's routed database
 include = ["signoff/hcm_eco.limits.toml", "signoff/hcm_power.toml"]
-name = "hcm_eco"
 design = "design.json"
 
 # A run can judge other builds: -D base=FOLDER -D eco=FOLDER
@@ -8,10 +7,12 @@ design = "design.json"
 base = "build/hcm"
 eco = "build/hcm_eco"
 
+# The filled layout: the routed database with its decap cells and metal fill,
+# and its GDS with the Activ and metal fill
 [files]
 synth = "$base/1_synth.v"
-def = "$eco/final/hcm_eco.def"
-gds = "$eco/final/hcm_eco.gds"
+def = "$eco/fill/hcm_eco.def"
+gds = "$eco/fill/hcm_eco.gds"
 
 [[mode]]
 name = "func"

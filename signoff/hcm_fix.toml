@@ -1,6 +1,5 @@
 # Krefeld-HCM functional revision: the eco/ patches on the base revision
 include = ["signoff/hcm.limits.toml", "signoff/hcm_power.toml"]
-name = "hcm_fix"
 design = "$fix/src/design.json"
 
 # A run can judge other builds: -D base=FOLDER -D fix=FOLDER

@@ -1,6 +1,5 @@
 # Krefeld-HCM stepping with the fix and the ECO figures: the timing ECO on the metal fix's routed database
 include = ["signoff/hcm_eco.limits.toml", "signoff/hcm_power.toml"]
-name = "hcm_fix_eco"
 design = "$fix/src/design.json"
 
 # A run can judge other builds: -D fix=FOLDER -D step=FOLDER
@@ -8,10 +7,12 @@ design = "$fix/src/design.json"
 fix = "build/hcm_fix"
 step = "build/hcm_fix_eco"
 
+# The filled layout: the routed database with its decap cells and metal fill,
+# and its GDS with the Activ and metal fill
 [files]
 synth = "$fix/1_synth.v"
-def = "$step/final/hcm_fix_eco.def"
-gds = "$step/final/hcm_fix_eco.gds"
+def = "$step/fill/hcm_fix_eco.def"
+gds = "$step/fill/hcm_fix_eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,16 +1,17 @@
 # Krefeld-HCM three-lane derivative: the fix's function at three lanes in its own outline
 include = ["signoff/hcm_l3.limits.toml", "signoff/hcm_l3_power.toml"]
-name = "hcm_l3"
 design = "$l3/src/design.json"
 
 # A run can judge another build: -D l3=FOLDER
 [vars]
 l3 = "build/hcm_l3"
 
+# The filled layout: the routed database with its decap cells and metal fill,
+# and its GDS with the Activ and metal fill
 [files]
 synth = "$l3/1_synth.v"
-def = "$l3/final/hcm.def"
-gds = "$l3/final/hcm.gds"
+def = "$l3/fill/hcm.def"
+gds = "$l3/fill/hcm.gds"
 
 [[mode]]
 name = "func"
