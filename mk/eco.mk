@@ -152,7 +152,7 @@ eco-equivalence:
 	@echo "eco-equivalence: proved"
 
 # Sign-off of the ECO revision, its own checks and its equivalence
-eco-signoff: $(ECO_FINAL)/$(ECO_DESIGN).gds
+eco-signoff: fill-$(ECO_DESIGN)
 	@rm -f $(ECO_BUILD)/signoff.failed
 	@signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) -D base=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
 	  || touch $(ECO_BUILD)/signoff.failed

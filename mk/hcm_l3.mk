@@ -72,7 +72,7 @@ l3-power-sources-check: l3-gds
 # scan shift and capture, hold-buffer area, clock tree and the crosstalk
 # table of the reset nets
 L3_ROUTED = LAYOUT_DEF=$(L3_BUILD)/final/hcm.def NETLIST=$(L3_BUILD)/final/hcm.v
-# The clock report reads sign-off's extraction as the hand-off took it, before
+# The clock report reads the hand-off's extraction of the filled layout, before
 # the rename, since the routed DEF names the block hcm.
 L3_CLOCK = CLOCK_SDC=constraints/hcm_l3/hcm_func.sdc \
   SLOW_SPEF=$(L3_BUILD)/handoff/as_built/hcm_slow_1p08V_125C.spef FAST_SPEF=$(L3_BUILD)/handoff/as_built/hcm_fast_1p32V_m40C.spef
@@ -90,7 +90,7 @@ l3-own-checks: l3-gds
 
 # Sign-off of the derivative and its own checks
 .PHONY: l3-signoff
-l3-signoff: l3-gds l3-source
+l3-signoff: l3-gds l3-source fill-hcm_l3
 	@rm -f $(L3_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory l3-power-sources-check || touch $(L3_BUILD)/signoff.failed
 	@mkdir -p $(L3_BUILD)/logs

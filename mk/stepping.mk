@@ -180,15 +180,16 @@ stepping-check-tests: $(STEP_START) $(STEP_BUILD)/base.guide $(STEP_FINAL)/$(STE
 	exit $$status
 
 # Sign-off of the stepping and its own checks
-stepping-signoff: $(STEP_FINAL)/$(STEP_DESIGN).gds $(FIX_BUILD)/1_synth.v
+stepping-signoff: fill-$(STEP_DESIGN) $(FIX_BUILD)/1_synth.v
 	@rm -f $(STEP_BUILD)/signoff.failed
 	@signoff run signoff/$(STEP_DESIGN).toml $(SIGNOFF_FLAGS) -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD) \
 	  --out $(STEP_SIGNOFF_OUT) -j $(THREADS) || touch $(STEP_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory stepping-checks || touch $(STEP_BUILD)/signoff.failed
 	@test ! -e $(STEP_BUILD)/signoff.failed
 
-# Hand-off views of the stepping, written from its own constraints
-$(eval $(call handoff_views,$(STEP_DESIGN),$(STEP_BUILD)/handoff,$(STEP_FINAL),$(STEP_BUILD)/7_eco.odb,signoff/$(STEP_DESIGN).toml -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD),$(STEP_SDC),$(STEP_LOGS)))
+# Hand-off views of the stepping, written from its own constraints and its
+# filled layout
+$(eval $(call handoff_views,$(STEP_DESIGN),$(STEP_HANDOFF),$(STEP_FINAL),$(STEP_BUILD)/7_eco.odb,signoff/$(STEP_DESIGN).toml -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD),$(STEP_SDC),$(STEP_LOGS),,$(STEP_FILL)))
 
 .PHONY: handoff-$(STEP_DESIGN)
 handoff: handoff-$(STEP_DESIGN)
