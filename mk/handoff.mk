@@ -4,8 +4,11 @@
 # at the chip's top level; scripts/liberty_corners.py then holds each view to
 # its corner. Each view is written with that corner's parasitics from
 # sign-off's extraction, which runs on its own here into the hand-off
-# folder so that it leaves a full sign-off run alone. Every view of the
-# two-lane revisions names the block hcm, whichever revision it comes from.
+# folder so that it leaves a full sign-off run alone. The filled revisions
+# (hcm_eco, hcm_fix_eco and hcm_l3) hand off their filled GDS instead, with
+# parasitics and Liberty from the router's extraction of the filled DEF. Every
+# view of the two-lane revisions names the block hcm, whichever revision it
+# comes from.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 
@@ -13,7 +16,8 @@ corner_libs = $(if $(findstring slow,$(1)),$(SLOW_LIBS),$(if $(findstring fast,$
 
 # $(1) revision, $(2) hand-off folder, $(3) final views, $(4) routed database,
 # $(5) sign-off configuration and its settings, $(6) functional constraints,
-# $(7) logs, $(8) name of the target where it is not the revision's
+# $(7) logs, $(8) name of the target where it is not the revision's, $(9) fill
+# folder of a filled revision
 define handoff_views
 handoff-$(or $(8),$(1)): $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
@@ -23,7 +27,7 @@ handoff-$(or $(8),$(1)): $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1).v \
 	  $(2)/$(1)_slow_1p08V_125C.lib > $(7)/handoff_corners.log 2>&1; \
 	  status=$$$$?; sed 's/^/$(or $(8),$(1)): /' $(7)/handoff_corners.log; exit $$$$status
 
-$(2)/$(1).gds: $(3)/$(1).gds
+$(2)/$(1).gds: $(or $(9),$(3))/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -35,25 +39,52 @@ $(2)/$(1)_%.sdc: $(3)/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(2)/extraction/report.json: $(3)/$(1).gds
-	@mkdir -p $$(@D) $(7)
-	signoff run $(5) --only parasitics --out $$(@D) -j $(THREADS) > $(7)/handoff_extraction.log 2>&1 \
-	  || { tail -25 $(7)/handoff_extraction.log; exit 1; }
+$(if $(9),$(call filled_parasitics,$(1),$(2),$(9)),$(call signoff_parasitics,$(1),$(2),$(3),$(5),$(7)))
 
-$(2)/$(1)_%.spef: $(2)/extraction/report.json
-	cp $(2)/extraction/parasitics/$$*.spef $$@
-
-$(2)/$(1)_%.lib: $(2)/$(1)_%.spef $(4) flow/views.tcl flow/rc.tcl
-	$$(call layout_stage,$(4),flow/views.tcl,DESIGN=$(1) SDC=$(6) VIEW=liberty CORNER=$$* \
-	  CORNER_LIBS="$$(call corner_libs,$$*)" SPEF=$$< HANDOFF=$(2))
+$(2)/$(1)_%.lib: $(2)/$(1)_%.spef $(if $(9),$(2)/filled/$(1)_filled.odb,$(4)) flow/views.tcl flow/rc.tcl
+	$$(call layout_stage,$(if $(9),$(2)/filled/$(1)_filled.odb,$(4)),flow/views.tcl,DESIGN=$(1) SDC=$(6) VIEW=liberty \
+	  CORNER=$$* CORNER_LIBS="$$(call corner_libs,$$*)" SPEF=$$< HANDOFF=$(2))
 
 $(2)/$(1).lef: $(4) flow/views.tcl
 	@mkdir -p $$(@D)
 	$$(call layout_stage,$(4),flow/views.tcl,DESIGN=$(1) SDC=$(6) VIEW=lef CORNER_LIBS="$(SLOW_LIBS)" HANDOFF=$(2))
 endef
 
+# Parasitics from sign-off's extraction of the routed layout: $(1) revision,
+# $(2) hand-off folder, $(3) final views, $(4) sign-off configuration and its
+# settings, $(5) logs
+define signoff_parasitics
+$(2)/extraction/report.json: $(3)/$(1).gds
+	@mkdir -p $$(@D) $(5)
+	signoff run $(4) --only parasitics --out $$(@D) -j $(THREADS) > $(5)/handoff_extraction.log 2>&1 \
+	  || { tail -25 $(5)/handoff_extraction.log; exit 1; }
+
+$(2)/$(1)_%.spef: $(2)/extraction/report.json
+	cp $(2)/extraction/parasitics/$$*.spef $$@
+endef
+
+# Parasitics of a filled revision: sign-off's extraction leaves the fill in the
+# DEF out, so the router extracts the filled DEF, with the fill as floating
+# metal, and the Liberty views are timed on the database that it read. $(1)
+# revision, $(2) hand-off folder, $(3) fill folder
+define filled_parasitics
+$(2)/filled/$(1)_filled.odb: $(3)/$(1).def flow/filled_parasitics.tcl flow/rc.tcl
+	@mkdir -p $$(@D)
+	$$(call layout_stage,$(3)/$(1).def,flow/filled_parasitics.tcl)
+
+$(2)/$(1)_%.spef: $(2)/filled/$(1)_filled.odb
+	cp $(2)/filled/$$*.spef $$@
+endef
+
+# Hand-off folders. The stepping's views are made in mk/stepping.mk, which is
+# read after this file, but the derivative's merge below reads its GDS.
+ECO_HANDOFF ?= $(ECO_BUILD)/handoff
+STEP_DESIGN ?= hcm_fix_eco
+STEP_BUILD ?= build/$(STEP_DESIGN)
+STEP_HANDOFF ?= $(STEP_BUILD)/handoff
+
 $(eval $(call handoff_views,$(DESIGN),$(HANDOFF),$(FINAL),$(BUILD)/6_final.odb,signoff/$(DESIGN).toml,$(SDC),$(LOGS)))
-$(eval $(call handoff_views,$(ECO_DESIGN),$(ECO_BUILD)/handoff,$(ECO_FINAL),$(ECO_BUILD)/7_eco.odb,signoff/$(ECO_DESIGN).toml -D base=$(BUILD) -D eco=$(ECO_BUILD),$(ECO_SDC),$(ECO_LOGS)))
+$(eval $(call handoff_views,$(ECO_DESIGN),$(ECO_HANDOFF),$(ECO_FINAL),$(ECO_BUILD)/7_eco.odb,signoff/$(ECO_DESIGN).toml -D base=$(BUILD) -D eco=$(ECO_BUILD),$(ECO_SDC),$(ECO_LOGS),,$(ECO_FILL)))
 $(eval $(call handoff_views,$(FIX_DESIGN),$(FIX_BUILD)/handoff,$(FIX_FINAL),$(FIX_BUILD)/7_fix.odb,signoff/$(FIX_DESIGN).toml -D base=$(BUILD) -D fix=$(FIX_BUILD),$(FIX_SDC),$(FIX_LOGS)))
 
 .PHONY: handoff handoff-$(DESIGN) handoff-$(ECO_DESIGN) handoff-$(FIX_DESIGN)
@@ -103,7 +134,7 @@ KIT_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
 # Stage logs of these views go to the hand-off folder, not to the base's
 $(L3_HANDOFF)/%: LOGS = $(L3_HANDOFF)/logs
 
-$(eval $(call handoff_views,$(DESIGN),$(L3_AS_BUILT),$(L3_FINAL),$(L3_BUILD)/6_final.odb,signoff/$(L3_DESIGN).toml -D l3=$(L3_BUILD),$(L3_CONSTRAINTS)/$(DESIGN)_func.sdc,$(L3_HANDOFF)/logs,$(L3_DESIGN)-as-built))
+$(eval $(call handoff_views,$(DESIGN),$(L3_AS_BUILT),$(L3_FINAL),$(L3_BUILD)/6_final.odb,signoff/$(L3_DESIGN).toml -D l3=$(L3_BUILD),$(L3_CONSTRAINTS)/$(DESIGN)_func.sdc,$(L3_HANDOFF)/logs,$(L3_DESIGN)-as-built,$(L3_FILL)))
 
 # The final stage writes its constraints with the tighter transition target
 # that the layout stages repair to, so the views are written again from
@@ -141,9 +172,14 @@ l3_handoff_check = @mkdir -p $(L3_CHECKS); \
 l3-handoff-names:
 	$(call l3_handoff_check,names,$(PYTHON_EXE) scripts/handoff_names.py $(L3_DESIGN) $(DESIGN) $(L3_VIEWS))
 
-# A chip that carries both blocks merges both GDS files
-l3-handoff-merge: $(HANDOFF)/$(DESIGN).gds
-	$(call l3_handoff_check,merge,$(PYTHON_EXE) scripts/gds_compare.py merge $(L3_HANDOFF)/$(L3_DESIGN).gds $(HANDOFF)/$(DESIGN).gds)
+# A chip that carries both blocks merges both GDS files. The derivative may sit
+# beside the base or beside the stepping, whose filled GDS holds fill
+# structures of its own.
+l3-handoff-merge: $(HANDOFF)/$(DESIGN).gds $(STEP_HANDOFF)/$(STEP_DESIGN).gds
+	$(call l3_handoff_check,merge,( status=0; \
+	  $(PYTHON_EXE) scripts/gds_compare.py merge $(L3_HANDOFF)/$(L3_DESIGN).gds $(HANDOFF)/$(DESIGN).gds || status=1; \
+	  $(PYTHON_EXE) scripts/gds_compare.py merge $(L3_HANDOFF)/$(L3_DESIGN).gds $(STEP_HANDOFF)/$(STEP_DESIGN).gds || status=1; \
+	  exit $$status ))
 
 l3-handoff-corners:
 	$(call l3_handoff_check,corners,python3 scripts/liberty_corners.py $(L3_HANDOFF)/$(L3_DESIGN)_fast_1p32V_m40C.lib \
@@ -152,9 +188,9 @@ l3-handoff-corners:
 l3-handoff-lef:
 	$(call l3_handoff_check,lef,python3 scripts/abstract_layout.py $(L3_HANDOFF)/$(L3_DESIGN).lef $(L3_FINAL)/$(DESIGN).def)
 
-# The renamed GDS against the signed-off one
+# The renamed GDS against the filled one
 l3-handoff-gds:
-	$(call l3_handoff_check,gds,$(PYTHON_EXE) scripts/gds_compare.py same $(L3_HANDOFF)/$(L3_DESIGN).gds $(L3_FINAL)/$(DESIGN).gds \
+	$(call l3_handoff_check,gds,$(PYTHON_EXE) scripts/gds_compare.py same $(L3_HANDOFF)/$(L3_DESIGN).gds $(L3_FILL)/$(DESIGN).gds \
 	  --top $(L3_DESIGN)=$(DESIGN) --prefix $(L3_DESIGN)_)
 
 # The derivative's checks on its own views, then on bad copies: each case is a

@@ -107,17 +107,22 @@ def same(path_renamed, path_original, top, prefix):
     if tops_renamed != [new] or tops_original != [old]:
         failures.append(f'top cells {tops_renamed} and {tops_original}, expected {new} and {old}')
 
+    names_original = {cell.name for cell in original.each_cell()}
+
+    # A structure that the original already names with the prefix (fill named
+    # for the block) keeps its name in the rename.
     def rename(name):
         if name == new:
             return old
-        return name[len(prefix):] if prefix and name.startswith(prefix) else name
+        if prefix and name.startswith(prefix) and name not in names_original:
+            return name[len(prefix):]
+        return name
 
     mapped = {}
     for cell in renamed.each_cell():
         if rename(cell.name) in mapped:
             failures.append(f'{cell.name} and {mapped[rename(cell.name)]} stand for one structure')
         mapped[rename(cell.name)] = cell.name
-    names_original = {cell.name for cell in original.each_cell()}
     for name in sorted(set(mapped) - names_original):
         failures.append(f'{mapped[name]}: not in {path_original}')
     for name in sorted(names_original - set(mapped)):

@@ -106,11 +106,15 @@ def rename_gds(source, target, old, new, kit_layouts):
 
     # Structures that the DEF import made (vias) are named by their drawing
     # only loosely, so another block's GDS can hold the same name drawn
-    # otherwise. They take the block's name as a prefix, and only the kit's
-    # cells keep theirs.
+    # otherwise. They take the block's name as a prefix. The kit's cells keep
+    # their names, and so do structures already named for the block (its fill).
     prefixed = 0
+    named = 0
     for cell in list(layout.each_cell()):
         if cell.cell_index() == tops[0].cell_index() or cell.name in kit:
+            continue
+        if cell.name.startswith(f'{new}_'):
+            named += 1
             continue
         cell.name = f'{new}_{cell.name}'
         prefixed += 1
@@ -121,7 +125,7 @@ def rename_gds(source, target, old, new, kit_layouts):
         raise RenameError(f'{target}: cell names not unique after the rename')
     layout.write(target)
     print(f'{target}: top cell {new}, {prefixed} structures of the layout prefixed {new}_, '
-          f'{len(names) - prefixed - 1} kit cells kept')
+          f'{named} already named so, {len(names) - prefixed - named - 1} kit cells kept')
 
 
 def main():
