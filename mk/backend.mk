@@ -56,20 +56,28 @@ $(FINAL)/$(DESIGN).gds: $(call stamp,$(FINAL)/$(DESIGN).def flow/gds.py)
 # Sign-off of the five revisions, the project's own checks and the hand-off
 # views. The base, the ECO revision, the metal fix, the stepping with the fix
 # and the ECO figures, and the three-lane derivative are judged side by side,
-# each whatever the others give, and any failure fails the target. Sign-off writes to
-# build/signoff/NAME of each. The released layouts of all four are
-# compared with their release first, and every own check is then seen to
-# refuse its bad case. Three sign-off runs go side by side, since four of
-# them at once can run out of memory on a 48 GB machine. A release is make signoff SIGNOFF_FLAGS=--release
-# from a clean checkout.
+# each whatever the others give, and any failure fails the target. The three
+# revisions still to be taped out are judged filled, and each also by its
+# density configuration. Sign-off writes to build/signoff/NAME of each. The
+# released layouts are compared with their release first, the filled
+# layouts are timed on the project's own extraction after sign-off, and
+# every own check is then seen to refuse its bad case. Three sign-off runs
+# go side by side, since four of them at once can run out of memory on a
+# 48 GB machine. A release is make signoff SIGNOFF_FLAGS=--release from a
+# clean checkout.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-base check-tests
 signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory power-sources-check
 	@$(MAKE) --no-print-directory eco fix stepping l3-gds
+	@$(MAKE) --no-print-directory -j3 fill
 	@$(MAKE) --no-print-directory masks-check || touch $(BUILD)/signoff.failed
-	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff l3-signoff || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory -k -j3 signoff-base eco-signoff fix-signoff stepping-signoff l3-signoff \
+	  $(ECO_DESIGN)-density $(STEP_DESIGN)-density hcm_l3-density || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory fill-timing || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory fill-band-check || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory density-report || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory handoff || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory l3-handoff-check || touch $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory check-tests || touch $(BUILD)/signoff.failed
@@ -77,7 +85,8 @@ signoff: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
 
 check-tests:
 	@status=0; \
-	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests l3-handoff-check-test; do \
+	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests l3-handoff-check-test \
+	    fill-band-check-test fill-timing-check-test fill-rules-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
