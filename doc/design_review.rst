@@ -909,3 +909,141 @@ about 137 cycles as a first estimate, and the derivation in the specification (1
 CONFIG[31:24] is 1. Three points were kept as they are: the cell ceiling at twice the estimate, as
 for the base, the whole 2% of static drop for the block, which is flat and shares it with no lower
 level, and no power goal, since the requirements set none for the block.
+
+
+Release 1.5: fill and density
+=============================
+
+Before the fill stage was written, the plan of release 1.5 was reviewed in the same way. One
+reviewer was given the requirements, the plan with its release 1.5 section, the flow's routing,
+final, GDS, ECO and fix stages, the sign-off configurations, the masks list and the integration
+notes, the kit's density deck, and the density figures of release 1.4's ``hcm``, and worked cases
+through the filled revisions. Each finding was checked against the files that it cites, and the
+plan was changed. Rows V1 to V4 came from that review. A second reviewer, given the requirements,
+the plan and the fill stage as first written with its first filled layouts, worked cases through
+them. Rows V5 to V11 came from that review, each checked against the layouts and reports that it
+cites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Sign-off's density option runs every rule of the kit's density deck, TopMetal2's global
+       minimum of 25% (``TM2.c``) included, and counts every marker. TopMetal2 belongs to the
+       chip, so a density limit in the locked files of ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3``
+       would fail each of them at 0% and none could pass a release.
+     - high
+     - The locked limits stay as they are. Each filled revision has a density configuration that
+       includes its main one and sets ``decks.density``. Its only open item is ``TM2.c``, in a
+       pending row whose reason starts with 'tool:', and every other density rule passes.
+     - Sign-off of each density configuration in ``make signoff`` and in the release run (run
+       051), with ``TM2.c`` its only open item
+   * - V2
+     - B0 meets the 0.75 ns transition limit by 9 ps on ``net4404``, whose slew follows its
+       capacitance, while Metal4 and Metal5 must rise from 19% and 8.5% to 35%. Fill beside and
+       above that wire adds the 1.2% of capacitance that breaks the limit, certainly with the fill
+       tied to ground, and a freeze of the databases before fill leaves nothing to mend it.
+     - high
+     - Nets whose transition or setup margin the fill could take keep a wider clearance, on their
+       layer and on the layers above and below, and nets near the transition limit keep a corridor
+       free of fill on every layer. Had that not sufficed, the ECO stage's targets would have been
+       lowered and the databases before fill rebuilt.
+     - ``make fill-timing``: the project's extraction of each filled layout with the fill floating
+       and tied to ground, setup 0.83 ns, hold at 60 ps and 0.75 ns of transition in every state
+       (runs 049 and 051)
+   * - V3
+     - Activ fill must stay off every cell, and the rows are closed with filler cells, so in the
+       two-lane revisions only the core margin is free (about 67,000 um²). Activ needs about
+       27,000 um² more to reach 35%, so an aim one point inside the bound is out of reach there,
+       and the derivative's fallback of decap cells before routing would rebuild its routed
+       database.
+     - medium
+     - The room outside the cells is worked out first (91,364 um² inside the band in the two-lane
+       revisions, 30,427 um² of fill). Filler cells in wide gaps give way to decap cells after
+       routing, where no routed Metal1 comes near them, counted as fill and reported apart. No
+       routed database is rebuilt.
+     - Sign-off's ``AFil.g`` and ``AFil.g2`` in each density configuration; the fill report and
+       sign-off's count of changed cells in the ECO revisions (runs 048 and 050)
+   * - V4
+     - The kit's fill set-up keeps no distance from the outline, and the LEF obstructs the whole
+       outline, so a chip wire at minimum spacing beside the block's edge would sit nearer than the
+       fill-to-metal spacing (0.42 um on Metal1 to Metal5) to the block's fill.
+     - medium
+     - The fill keeps a band of 3.0 um inside the outline on every owned layer, TopMetal1's
+       fill-to-metal spacing, and the integration notes state it.
+     - ``make fill-band-check`` on each filled GDS, and ``make fill-band-check-test``, which sees it
+       refuse a shape in the band, a shape on TopMetal2 and a GDS without fill
+   * - V5
+     - The first Metal3 pattern placed its bars at a pitch of 1.26 um, 0.26 um apart, which breaks
+       the kit's 0.42 um fill-to-fill rule (``M3Fil.b``) 139,297 times on ``hcm_eco``. That rule is
+       among sign-off's extra rules, which a release of this size leaves out, so the release run
+       would have passed it.
+     - high
+     - The Metal3 pattern keeps 0.42 um between bars, and the fill stage refuses a pattern whose
+       pitch leaves less than the kit's space. Each density configuration runs an own deck of the
+       kit's fill widths and spacings (``signoff/rules/fill.drc``) in every run.
+     - Sign-off's own deck ``own/fill`` in each density configuration; ``make fill-rules-test``,
+       which sees the deck find bars 0.26 um apart, a bar too narrow and a square too wide
+   * - V6
+     - With clock nets kept 0.6 um further from the Metal2 fill, Metal2 of ``hcm_l3`` reached
+       34.54%, under the kit's 35%, so its density configuration would have failed on ``M2.j``.
+     - high
+     - Clock nets on Metal2, where the leaves reach the clock pins in short stubs, keep the
+       distance of other metal (0.42 um). Metal2 is the one layer where the fill does not reach the
+       aim of one point inside the bound, and the pending list says so.
+     - Sign-off's ``M2.j`` and ``M2Fil.h`` in the density configuration of ``hcm_l3``, and ``make
+       density-report`` (run 050)
+   * - V7
+     - The main configurations read the filled layouts, but the revisions' sign-off targets built
+       only the final GDS, ``make signoff`` ran neither the fill nor its checks, and the top-level
+       make had no rule for the derivative's routed database. A clean build failed on missing fill,
+       and a changed database was judged with stale fill whose GDS and DEF still agreed.
+     - high
+     - Each revision's sign-off depends on its fill stage, the derivative's fill first builds the
+       derivative, and ``make signoff`` runs the fill, the masks check, the density
+       configurations, ``fill-timing``, ``fill-band-check`` and their check tests.
+     - The release run from a fresh clone (run 051)
+   * - V8
+     - The masks check's bad case moved the first shape of ``hcm_fix_eco_fill_Metal2``, which holds
+       only placements of its unit bar, so the case found no shape and ``make check-tests`` failed
+       on every run.
+     - medium
+     - The case moves one placement of the bar by one grid step, which moves one fill shape.
+     - ``make masks-check-test``
+   * - V9
+     - A later metal change of a filled revision is made on the database without fill, where the
+       decap sites are still filler cells, so a wire could be routed over a decap of the masks. The
+       Activ keep-out also counted via structures as cells, which moves Activ fill with a via, and
+       the nets that keep a wider clearance come from timing, so a change that moves a path across
+       the threshold redraws fill along the whole path.
+     - medium
+     - Via structures no longer count as cells. A metal change of a taped-out filled revision
+       must keep its released decap sites and clearance list, which the specification lists as a
+       known limitation, since no such change is planned.
+     - Specification, section "Known limitations"; not tested
+   * - V10
+     - With 2.0 um on its layer and 0.6 um around its footprint on the next layers, ``net4404`` of
+       ``hcm_eco`` read 0.756 ns with the fill floating (the router's change on sign-off's figure)
+       and 0.793 ns with it tied to ground in sign-off's engine, against 0.75 ns.
+     - medium
+     - Nets near the transition limit keep a corridor of 3 um free of fill on every layer. The
+       same net then read 0.739 and 0.740 ns.
+     - ``make fill-timing`` (run 049)
+   * - V11
+     - The fill report counted each decap cell's whole outline as Metal1, so it gave Metal1 of
+       ``hcm_eco`` as 41.4% where the layout has 36.0%, on the layer nearest its bound.
+     - low
+     - The report counts the decap cells' Metal1 from their layouts, and the densities quoted
+       come from ``make density-report`` and the deck.
+     - ``make density-report`` (run 050)
+
+The review's smaller points were taken in as well. The router's extraction of the filled database
+gives the hand-off SPEF and the Liberty views timed from it, since sign-off's extraction does not
+read the fill. The masks list covers each filled GDS as a stream, not only the DEF. The integration
+notes no longer say that Metal5 over the macros carries only supply straps.

@@ -43,7 +43,69 @@ block there. The candidate pins stay on the west edge and the survivor pins on t
 either orientation.
 
 The block uses Metal1 to Metal5 and TopMetal1 everywhere inside its outline, so the chip routes
-nothing across it below TopMetal2. Metal5 over the macros carries only their supply stripes.
+nothing across it below TopMetal2. ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` carry the kit's fill
+inside their outline, Metal5 over the macros included. The block owns Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1 there, and the chip must not add fill of its own on them inside the outline.
+The fill keeps at least 3.0 um from the outline on every layer, which is TopMetal1's fill-to-metal
+spacing and the largest of them, so a chip wire at minimum spacing beside the block's edge stays
+legal. ``make fill-band-check`` holds each filled GDS to that band. TopMetal2 carries no fill in
+any revision, and the chip draws and fills it over the block at the chip's density (25 to 70%).
+``hcm`` and ``hcm_fix`` (A0 and A1) were taped out without fill and stay so.
+
+The chip's density windows straddle the block's edges, so the table gives each owned layer's
+density in the 100 um strip inside each edge of the filled revisions (``make density-report``,
+run 050), in percent. ``hcm_fix_eco`` equals ``hcm_eco`` within 0.05 points. Over the whole die
+every owned layer is inside the kit's bounds, Metal2 of ``hcm_l3`` nearest (35.41% against 35%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - West
+     - East
+     - South
+     - North
+   * - Activ
+     - 33.79 (``hcm_l3`` 34.01)
+     - 33.92 (``hcm_l3`` 35.04)
+     - 34.65 (``hcm_l3`` 34.70)
+     - 34.49 (``hcm_l3`` 34.93)
+   * - GatPoly
+     - 26.11 (``hcm_l3`` 25.64)
+     - 24.39 (``hcm_l3`` 23.21)
+     - 22.78 (``hcm_l3`` 23.00)
+     - 23.19 (``hcm_l3`` 23.61)
+   * - Metal1
+     - 36.97 (``hcm_l3`` 36.84)
+     - 36.82 (``hcm_l3`` 36.27)
+     - 35.56 (``hcm_l3`` 35.47)
+     - 36.75 (``hcm_l3`` 36.69)
+   * - Metal2
+     - 39.78 (``hcm_l3`` 38.65)
+     - 34.90 (``hcm_l3`` 31.39)
+     - 43.56 (``hcm_l3`` 43.24)
+     - 44.99 (``hcm_l3`` 45.63)
+   * - Metal3
+     - 38.10 (``hcm_l3`` 37.40)
+     - 34.11 (``hcm_l3`` 29.95)
+     - 47.78 (``hcm_l3`` 47.83)
+     - 49.36 (``hcm_l3`` 49.51)
+   * - Metal4
+     - 39.62 (``hcm_l3`` 40.74)
+     - 33.48 (``hcm_l3`` 31.08)
+     - 44.24 (``hcm_l3`` 44.56)
+     - 46.18 (``hcm_l3`` 46.44)
+   * - Metal5
+     - 44.31 (``hcm_l3`` 45.19)
+     - 41.89 (``hcm_l3`` 38.85)
+     - 48.26 (``hcm_l3`` 48.71)
+     - 49.33 (``hcm_l3`` 45.54)
+   * - TopMetal1
+     - 27.43 (``hcm_l3`` 27.48)
+     - 26.13 (``hcm_l3`` 28.23)
+     - 27.29 (``hcm_l3`` 27.24)
+     - 26.80 (``hcm_l3`` 27.57)
 
 
 Pins
@@ -383,6 +445,15 @@ before it had given as well. The release run of 1.4 rebuilt all four to these ch
 and its checksum of ``hcm_l3``, the same as the working build's of run 043, joined the list after
 that run.
 
+From release 1.5 the three filled revisions are held by their fill as well. Fill drawn into the
+GDS alone, such as the Activ fill, never reaches the DEF, so ``signoff/masks.txt`` lists for each
+of them the md5 of its filled GDS (``build/<revision>/fill/<stem>.gds``) beside its pre-fill DEF.
+The fill stage writes that stream without time stamps, so ``make masks-check`` compares it byte for
+byte. A listed file that is missing, or an entry without a released checksum, fails the check.
+``make masks-check-test`` copies every listed file, moves one wire point of ``hcm``'s DEF by one
+grid step and one fill box of ``hcm_fix_eco``'s GDS by 5 nm, and sees the check refuse those two
+and pass the others. The checksums of the filled streams are those of the release run of 1.5.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 46
@@ -505,7 +576,8 @@ Every view of these four revisions names the block ``hcm``.
    * - View
      - Contents
    * - GDS
-     - Layout of the block with the macros and cells merged in
+     - Layout of the block with the macros and cells merged in. That of a filled revision is its
+       filled GDS, with the fill in structures named ``<revision>_fill_<layer>``
    * - LEF
      - Abstract with the outline, the pins, the TopMetal1 supply straps and the blockages on
        Metal1 to Metal5 and TopMetal1
@@ -519,7 +591,10 @@ Every view of these four revisions names the block ``hcm``.
    * - Netlist
      - Verilog netlist after scan insertion and routing, fill cells left out
    * - SPEF
-     - Sign-off's extraction of the routed block at each corner
+     - Sign-off's extraction of the routed block at each corner. Sign-off's extraction leaves out
+       the fill in the DEF, so that of a filled revision is the router's extraction of the filled
+       DEF with the fill as floating metal, its capacitance scaled to the corners as sign-off
+       scales its own. Its Liberty views are timed from it
    * - SDC
      - The block's constraints for the ``func``, ``shift`` and ``capture`` modes, written from the
        final database so that they source no other file. Those of ``hcm_eco`` and ``hcm_fix_eco``
@@ -549,7 +624,8 @@ included, stays as signed off.
    * - GDS
      - Top structure ``hcm_l3``. The kit's cells and the SRAM keep their names, and the via
        structures that the DEF import makes are prefixed ``hcm_l3_``, so that none shares a name
-       with a structure of ``hcm.gds`` drawn otherwise.
+       with a structure of ``hcm.gds`` drawn otherwise. The fill structures are named
+       ``hcm_l3_fill_<layer>`` by the fill stage and keep their names.
    * - LEF
      - ``MACRO hcm_l3`` with ``FOREIGN hcm_l3``
    * - Liberty
@@ -564,11 +640,13 @@ included, stays as signed off.
        the tighter transition target that the layout stages repair to.
 
 ``make l3-handoff`` then checks the views. Every view must name ``hcm_l3`` and none ``hcm``. A
-merge of ``hcm_l3.gds`` with ``build/hcm/handoff/hcm.gds`` must hold no structure name that the
-two files draw differently, judged cell by cell on each layer's geometry, labels and instances.
+merge of ``hcm_l3.gds`` with ``build/hcm/handoff/hcm.gds``, and another with the filled
+``build/hcm_fix_eco/handoff/hcm_fix_eco.gds``, since a chip may carry B0 beside the derivative, must
+each hold no structure name that the two files draw differently, judged cell by cell on each
+layer's geometry, labels and instances.
 Each Liberty view must hold its own corner, as for the other revisions. The LEF must have the DEF's
 die as its size and origin, and every pin of the DEF with the same direction and the same
-rectangles on the same layers. Finally ``hcm_l3.gds`` must equal the signed-off
-``build/hcm_l3/final/hcm.gds`` apart from the names above. ``make l3-handoff-check-test`` sees each
+rectangles on the same layers. Finally ``hcm_l3.gds`` must equal the filled
+``build/hcm_l3/fill/hcm.gds`` apart from the names above. ``make l3-handoff-check-test`` sees each
 check refuse a bad copy: the views before the rename, a kit cell drawn otherwise, a fast view with
 slow delays, a LEF with four faults and a top structure with one box changed.

@@ -1847,6 +1847,311 @@ mode), floorplan figures, spare clusters and eight scan chains within 2%, run as
 do not run, and the four released layouts are compared with their checksums before every sign-off.
 
 
+Fill and density
+================
+
+Release 1.4's layouts carry no fill. The rows are closed with filler cells and nothing else is
+drawn, and the kit's density deck finds every owned layer but GatPoly under its minimum. On
+``hcm`` it reads Activ 34.3%, Metal1 26.6%, Metal2 17.1%, Metal3 20.5%, Metal4 19.0%, Metal5 8.5%
+and TopMetal1 11.1%, and 67 of the 800 um windows of Metal1 to Metal5 lie under 25% (run 046). A
+chip that carries such a block would have to fill inside it after its timing was signed off. From
+release 1.5 the three revisions still to be taped out, ``hcm_eco``, ``hcm_fix_eco`` (B0) and
+``hcm_l3``, are delivered filled, and their timing is signed off on the filled layout. ``hcm``
+(A0) and ``hcm_fix`` (A1) are taped out and stay as released.
+
+The block owns Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its outline. TopMetal2 belongs
+to the chip, which draws its straps and fill over the block, so the block leaves it empty.
+
+.. list-table:: Density bounds of the kit, in percent of the die
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Global
+     - 800 um windows
+     - Aim of the fill
+   * - Activ
+     - 35 to 55
+     - 25 to 65
+     - 36 or more
+   * - GatPoly
+     - 15 or more
+     - none
+     - no fill needed (24.5% drawn)
+   * - Metal1 to Metal5
+     - 35 to 60
+     - 25 to 75
+     - 36 or more, windows 26 or more
+   * - TopMetal1
+     - 25 to 70
+     - none
+     - 26 or more
+   * - TopMetal2
+     - 25 to 70
+     - none
+     - the chip's
+
+
+Where the fill lives
+--------------------
+
+Sign-off's extraction and the router's both read the DEF. A small experiment on ``hcm_eco``
+(run 047) put squares of Metal4 and Metal5 beside and under ``net4404`` into the DEF's FILLS
+section. Sign-off's extraction wrote the same SPEF as without them, while the router's
+extraction read them as floating metal (0.0925 to 0.0986 pF on that net). The same squares drawn
+as VSS wiring raised the net to 0.1014 pF in sign-off's extraction and to 0.1151 pF in the
+router's. Fill drawn into the GDS alone is read by neither.
+
+So the metal fill is kept in the database, in the DEF's FILLS section, and in the GDS, where
+sign-off's DRC and LVS read it. Sign-off's routing check then traces every fill shape for shorts,
+and its DRC holds the GDS's fill to the database's. Activ has no layer in the technology LEF, so
+its fill is drawn in the GDS alone. In the GDS the fill of each layer lies in a structure named
+by the revision (``hcm_eco_fill_Metal2``, ``hcm_l3_fill_Activ`` and so on), placed once by the top
+structure, so that a chip that carries two blocks finds no structure of one name with two
+contents. Since sign-off's extraction does not read the fill, the project extracts the filled
+layouts itself (see `Timing with fill`_).
+
+
+The fill stage
+--------------
+
+Fill is the last stage of each filled revision, a script on the routed database (``make fill``,
+``flow/fill_nets.tcl``, ``flow/fill.py`` and ``flow/fill_merge.py`` with the settings in
+``flow/fill.settings``). The ECO and metal-fix stages keep working on the database without fill,
+and the fill stage runs again after them. Every fill shape lies on a grid fixed to the die's
+corner, and a shape is drawn wherever its place is clear of the keep-outs. A later change of the
+wires therefore redraws fill only where the keep-outs change.
+
+The stage first asks the router's timer, on the routed database with the kit's extraction read
+as sign-off reads it, for the nets that get a wider clearance. These are the clock nets, the nets
+on a setup path of any mode with less than 1.08 ns of slack at the slow corner, and the nets with
+a transition over 0.65 ns there. The router's timer reads setup 0.107 ns lower and transition up to
+9 ps higher than sign-off does on the same layout (run 049), so these thresholds take in every net
+within about 0.35 ns of the 0.83 ns setup margin and within 0.1 ns of the 0.75 ns limit in
+sign-off's terms. On ``hcm_eco`` that gives 2,162 clock nets, 496 setup nets and 4 transition
+nets (``net4404``, ``net3517``, ``_05548_`` and ``_06266_``).
+
+The keep-outs are found by query, from the GDS's shapes and the DEF's nets, rows and pins:
+
+.. list-table:: Keep-outs of the fill
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Object
+     - Distance from the fill, um
+   * - Outline (all layers)
+     - 3.0, TopMetal1's fill-to-metal spacing, the largest of the owned layers
+   * - Cell outlines, filler cells included (Activ)
+     - 1.1 (the kit's Activ fill spacing to GatPoly and contacts; the outlines hold the wells)
+   * - SRAM macros (Metal1 to Metal4, which they use)
+     - 1.0 from the outline
+   * - Other metal on the layer, signal or supply
+     - Metal1 0.6 (rails 0.5), Metal2 0.42, Metal3 0.5, Metal4 0.6, Metal5 1.0, TopMetal1 3.5
+   * - Clock nets, on their layer
+     - Metal1 1.2, Metal2 0.42, Metal3 1.1, Metal4 1.2, Metal5 1.6
+   * - Setup nets
+     - 2.0 on their layer, 0.6 around their footprint on the layers above and below
+   * - Transition nets
+     - 3.0 around their footprint on every layer
+   * - Block signal pins
+     - 2.0 on their layer and the layers above and below
+
+The spacings come from the coupling that they allow. In the kit's extraction rules a Metal2 wire
+of 0.2 um over the substrate has 0.041 fF/um with no neighbour, 0.134 fF/um beside a grounded
+neighbour at the minimum spacing of 0.21 um, 0.084 at 0.42 um, 0.067 at 0.63 um and 0.052 at
+1.05 um. We allow the fill to add to a wire at most what a signal on a nearer track would add,
+which every routed wire may already have and the repairs allow for. On Metal2 that permits the
+kit's 0.42 um, and no more can be given: with 0.6 um Metal2 of ``hcm_eco`` reaches only 34.5%
+(run 048). Metal3 and Metal4, whose free room is larger, keep 0.5 and 0.6 um, Metal5, which is
+mostly free, 1.0 um, and TopMetal1, which holds only the grid, 3.5 um. Clock nets keep about one
+track more, so a clock wire beside fill carries at most a fifth more load than beside a signal.
+On Metal2 the clock leaves reach the flip-flops' clock pins in short stubs, and a wider distance
+there left Metal2 of the derivative under its bound (34.5% with 0.6 um more, run 048), so they
+keep the distance of other metal. Setup nets keep 2.0 um, where the extraction rules give 0.042
+fF/um, within 3% of a wire with no neighbour, and no fill lies within 0.6 um of their footprint on
+the next layers. Transition nets have almost no margin (``net4404`` of B0 meets 0.75 ns by 9
+ps), and any fill near them takes it, so no fill lies within 3 um of them on any layer (run 049).
+
+The patterns are bars along each layer's routing direction, which fit the channels between the
+wires: 1.0 by 4.0 um on Metal2 and Metal4, 4.0 by 1.0 um on Metal3 and Metal5, 2.7 by 1.8 um on
+Metal1, centred between the rails of each row, 5 by 5 um on TopMetal1 and 1.2 by 1.2 um on Activ.
+Each layer is filled on one to four grids offset from each other, every shape keeps the kit's
+fill-to-fill space (0.42 um, TopMetal1 3.0 um) from every other, and every metal shape has at
+least 4 um². No GatPoly is drawn as fill, so no fill forms a device.
+
+Activ is the hard layer. Activ fill may not lie on any cell, filler cells included, so outside the
+cells only the core margin and the corners of the macro rows are free. In the two-lane revisions
+that room is 91,364 um² inside the band and 1.1 um from the cells, and the pattern fills 30,427
+um² of it, which brings Activ from 34.25% to 35.04%. Not enough for the aim, so filler cells give
+way to decap cells, whose Activ is larger: a 4-site ``sg13g2_fill_4`` becomes one
+``sg13g2_decap_4`` (+1.05 um² of Activ) and an 8-site ``sg13g2_fill_8`` becomes two (+1.75 um²). A
+decap cell's Metal1 plates reach its edges, so only a filler cell whose two neighbours in the row
+are filler cells, and which no routed Metal1 or via comes within 0.3 um of, may be exchanged.
+In ``hcm_eco`` 79,539 filler cells qualify, and 35% of them, chosen by a hash of their place, are
+exchanged for 55,250 decap cells (+48,344 um²), which brings Activ to 36.3%. The decap cells are
+part of the fill. They are cells of the database without a signal pin, so sign-off's count of
+cells that the ECO changed leaves them out (0.0021% in ``hcm_eco``, run 050), and the fill stage
+reports them apart (``fill.rpt``).
+
+The stage writes the filled database (``build/<revision>/fill/<name>.def``, the routed DEF with
+the exchanged cells and the metal fill), the same without FILLS for streaming, and the filled GDS
+(the database streamed as the final GDS is, with the fill structures added). The GDS is written
+without time stamps, so that a rebuild gives the same bytes.
+
+
+Timing with fill
+----------------
+
+Floating fill adds capacitance to the wires beside, above and below it. Since sign-off's
+extraction does not read the fill, each filled layout is extracted by the project in five states
+(``make fill-timing``, ``flow/fill_timing.tcl``): the router's extraction without fill, with the
+fill floating (the DEF's FILLS) and with the fill tied to ground (each fill shape made VSS wiring
+in a copy of the DEF, ``scripts/fill_grounded.py``), and OpenROAD's, the engine that sign-off
+runs, without fill and with the fill tied to ground. Each is read 12% higher at the slow corner
+and 12% lower at the fast one, as sign-off reads it, and timed in every mode with the revision's
+sign-off constraints. OpenROAD's timing without fill equals sign-off's figures (run 049). The
+router's timing reads setup 0.107 ns lower and transition 9 ps higher on the same layout, so its
+states with fill are judged by the change that the fill makes in the router's timing, added to
+OpenROAD's figure without fill, endpoint by endpoint for setup, pin by pin for transition and
+by the worst slack of each mode for hold. Its own figures are reported beside. ``make
+fill-timing`` fails when any state misses 0.83 ns of setup at the slow corner, hold at the fast
+corner with 60 ps of uncertainty, or the 0.75 ns transition limit.
+
+The table gives the worst figure of each revision in each state (run 050), judged as described,
+against sign-off's figure without fill. Transition is the worst core-net pin at the slow corner,
+``net4404``'s load pin ``_55149_/A`` in the two-lane revisions.
+
+.. list-table:: Timing with fill, project's extraction (ns)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure and state
+     - ``hcm_eco``
+     - ``hcm_fix_eco``
+     - ``hcm_l3``
+   * - Setup, ``func``, slow, no fill (sign-off's engine)
+     - +1.004
+     - +1.004
+     - +0.985
+   * - Setup, fill floating (router's change)
+     - +0.990
+     - +0.990
+     - +0.973
+   * - Setup, fill grounded (sign-off's engine)
+     - +0.970
+     - +0.970
+     - +0.925
+   * - Hold, fast, 60 ps, no fill
+     - +0.038
+     - +0.038
+     - +0.043
+   * - Hold, fill floating / grounded
+     - +0.040 / +0.040
+     - +0.039 / +0.040
+     - +0.043 / +0.043
+   * - Transition, no fill
+     - 0.738
+     - 0.741
+     - 0.532
+   * - Transition, fill floating / grounded
+     - 0.739 / 0.740
+     - 0.742 / 0.742
+     - 0.541 / 0.545
+
+Fill tied to ground takes up to 60 ps from the worst setup slack (``hcm_l3``, where the merge
+sequencer's long wires in the east strip lose up to 133 ps and become the worst paths) and adds up
+to 13 ps of transition. Floating fill takes about a third of that. Every figure keeps room to its
+limit, the least being 8 ps of transition on ``hcm_fix_eco``. Hold changes by a few picoseconds
+either way, because the clock nets move with the data.
+
+The static drop is judged by sign-off on the filled database, whose decap cells it reads.
+
+
+Density sign-off
+----------------
+
+Sign-off's density option runs every rule of the kit's density deck. Among them is TopMetal2's
+global minimum of 25% (``TM2.c``), which no block can meet while TopMetal2 is the chip's. The
+locked limits therefore do not set it, and each filled revision's main configuration stays as it
+is. Each filled revision has a density configuration of its own
+(``signoff/<revision>_density.toml``), which includes the main one, sets ``decks.density`` and
+adds an own deck of the kit's fill widths and spacings (``signoff/rules/fill.drc``), since
+sign-off runs the kit's fill-to-fill rules only among its extra rules, which a release of this
+size leaves out. ``make signoff`` runs it with DRC alone into a folder of its own, without the
+release bars. Its one open item is ``TM2.c``, in a pending row whose reason starts with 'tool:'.
+Every other density rule passes there.
+
+.. list-table:: Density with fill, sign-off's deck (percent of the die, run 050)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - ``hcm_eco``
+     - ``hcm_fix_eco``
+     - ``hcm_l3``
+     - Bounds
+   * - Activ
+     - 36.49
+     - 36.49
+     - 36.68
+     - 35 to 55
+   * - GatPoly
+     - 24.39
+     - 24.39
+     - 24.11
+     - 15 or more
+   * - Metal1
+     - 37.11
+     - 37.11
+     - 36.98
+     - 35 to 60
+   * - Metal2
+     - 36.86
+     - 36.87
+     - 35.42
+     - 35 to 60
+   * - Metal3
+     - 37.60
+     - 37.60
+     - 36.22
+     - 35 to 60
+   * - Metal4
+     - 37.45
+     - 37.45
+     - 36.09
+     - 35 to 60
+   * - Metal5
+     - 39.68
+     - 39.68
+     - 38.67
+     - 35 to 60
+   * - TopMetal1
+     - 28.03
+     - 28.04
+     - 28.20
+     - 25 to 70
+
+Every window lies inside its bounds. The lowest is Metal2's in each revision (28.6% in the
+two-lane revisions and 27.7% in ``hcm_l3``, against 25%). Metal2 of ``hcm_l3`` is the one layer
+under the aim of one point inside the bound.
+
+``make density-report`` gives each owned layer's density over the die and its lowest and highest
+800 um window for all five revisions (``scripts/density_windows.py``), with the margin to each
+bound, which the deck does not print for a rule that passes.
+
+
+Masks and hand-off of the filled revisions
+------------------------------------------
+
+``signoff/masks.txt`` keeps the DEF checksums of ``hcm`` and ``hcm_fix``. Each filled revision has
+the checksum of its routed DEF before the fill, equal to release 1.4's, and the md5 of its filled
+GDS, which covers the fill, the exchanged cells and every other shape. ``make masks-check``
+compares both before every sign-off. ``make fill-band-check`` fails where a fill shape lies within
+3 um of the outline, or on TopMetal2. The hand-off GDS of each filled revision is its filled GDS,
+and its SPEF and the Liberty views timed from it come from the router's extraction of the filled
+database, with the fill floating.
+
+
 Verification
 ============
 
@@ -1880,7 +2185,7 @@ spare checks fail on a layout with a broken cluster and on a netlist whose spare
 shut. The findings of the design review, and the test or run that covers each, are in the design
 review document.
 
-``make signoff`` first compares the rebuilt routed DEFs of the four released revisions with the
+``make signoff`` first compares the rebuilt routed DEFs of the released revisions with the
 checksums of their release (``make masks-check``), then runs sign-off and the own checks on every
 revision, the derivative ``hcm_l3`` included. The base gets the floorplan, scan and spare-cell targets, scan shift and capture through
 every chain of the routed netlist, the four-state run, the hold-buffer area, the clock report and
@@ -1901,7 +2206,17 @@ reset crosstalk table, the four-state run with its patched testbench, and the ha
 views (names, the merge with ``hcm``'s GDS, the Liberty corners, the LEF against the layout and the
 renamed GDS against the signed-off one). Last, ``make check-tests`` sees each of these checks
 refuse its bad case (``masks-check-test``, ``eco-check-tests``, ``fix-check-tests``,
-``stepping-check-tests`` and ``l3-handoff-check-test``).
+``stepping-check-tests``, ``l3-handoff-check-test``, ``fill-band-check-test``,
+``fill-timing-check-test`` and ``fill-rules-test``).
+
+From release 1.5 ``make signoff`` first fills ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` (``make
+fill``), and the masks check covers their filled GDS as well as their DEF before the fill. Their
+main configurations judge the filled layouts, and their density configurations run the kit's
+density rules and the own fill deck. After sign-off, ``make fill-timing`` times each filled layout
+on the project's extraction with the fill floating and tied to ground, ``make fill-band-check``
+holds each filled GDS to the band inside the outline and keeps it off TopMetal2, and ``make
+density-report`` writes each owned layer's density over the die, in its windows and along each
+edge for all five revisions.
 
 
 Known limitations
@@ -1934,6 +2249,28 @@ Layout and timing
 - The clock skew is reported without a limit, because no requirement sets one (run 017). The SRAM
   clock advance is checked against its band.
 
+
+Fill and density
+----------------
+
+- Metal2 of ``hcm_l3`` is the layer nearest its bound after fill. Its room is set by the wiring,
+  and the Metal2 fill keeps the kit's least distance from it. Clock nets keep no wider distance
+  there than other metal (design review, row V6).
+- The decap cells that give Activ its last point are placed after routing in the filler gaps that
+  no routed Metal1 reaches. A later change in metal of a filled revision, made on the database
+  without fill, must keep these sites and the list of nets with a wider clearance as released, or
+  it changes the front-end layers (design review, row V9). No such change is planned.
+- The nets that keep a wider clearance are chosen on the router's timing, which reads setup about
+  0.1 ns lower than sign-off. The thresholds allow for that (run 049), and a net whose margin
+  changes across them moves its clearance.
+- The router's extraction of the fill is judged by its change on sign-off's figure, not by its own
+  figures, because the two engines differ on the same unfilled layout (run 049). Neither engine
+  models floating fill between two switching nets.
+- The hand-off SPEF and Liberty views of the filled revisions come from the router's extraction,
+  those of ``hcm`` and ``hcm_fix`` from sign-off's, so the two sets differ by the engines' gap
+  (about 2% of wire capacitance on ``hcm_eco``).
+- The density configurations leave the kit's extra rules out, as a release does. The own fill
+  deck runs the kit's fill widths and spacings in their place.
 
 Checks and sign-off
 -------------------

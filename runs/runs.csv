@@ -44,3 +44,7 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 043-derivative-layout,2026-12-25,2cd58aa,3,GDS after four attempts,0.884,0.000,0.050,0,0,1121787,"strips by cell area at the base's densities (563.52 / 448.80 um); 5 then 1 gcell edge over at bank 1's north-west corner until the west channel mouths were held to 40%; routing stage's SRAM chain could not grow in front of its kept driver; flow figures at the final stage"
 044-derivative-signoff,2026-12-25,dee1c0a,3,sign-off of hcm_l3 (--record),0.985,0.000,0.052,0,0,1121793,"SIGNOFF PASS hcm_l3 (29) with the record written; first attempt failed gatesim on a source copy made again during the run, and record for want of a row; 26.43 mW, 0.532 ns transition, IR 0.053%, own checks and hand-off check passed"
 045-release-1.4,2026-12-25,f635da8,3,release sign-off from a fresh clone beside the lock,0.985,0.000,0.052,0,0,1121793,"make signoff SIGNOFF_FLAGS=--release THREADS=4: the four release 1.3 layouts as released, hcm_l3 as in run 043; SIGNOFF PASS hcm (30), hcm_eco (31), hcm_fix (31), hcm_fix_eco (31), hcm_l3 (30); own checks, hand-off views of all five, the derivative's hand-off check and every check test, 61 minutes"
+046-density-release-1.4,2026-12-25,015936d,2/3,sign-off DRC with the kit's density rules on release 1.4's five layouts,,,,,,,"Activ 34.3% (hcm_l3 34.5%), Metal1 to Metal5 26.6 / 17.1 / 20.5 / 19.0 / 8.5%, TopMetal1 11.1%, TopMetal2 0%; 67 windows under 25% on Metal1 to Metal5 (hcm_l3 89); extra rules killed for memory on two runs, density deck complete on all five"
+047-fill-extraction,2026-12-25,015936d,2,extraction of hcm_eco with test fill in DEF FILLS and as VSS wiring,,,,,,,"sign-off's engine: FILLS ignored (same SPEF), VSS +11.3% on net4404; router: FILLS +6.6% (floating), VSS +24.4%; neither reads fill drawn in the GDS alone"
+048-fill-stage,2026-12-25,c506f28,2/3,fill of hcm_eco / hcm_fix_eco / hcm_l3,,,,,,,"Activ 36.46 / 36.46 / 36.65% with 55,250 / 55,252 / 56,202 decap cells; Metal2 36.86 / 36.87 / 35.41% (aim missed on hcm_l3 after squares, bars, four and nine grids, clock clearance 0.6 and 0 um); first Metal3 pattern 0.26 um apart, mended; fill band check passes; rebuilt GDS byte-identical"
+049-timing-with-fill,2026-12-25,c3aa8b9,2/3,own extraction of the filled layouts in five states,0.925,0.000,0.039,,,,"worst states: setup +0.970 / +0.970 / +0.925 ns (grounded), hold +0.040 / +0.039 / +0.043 ns, transition 0.740 / 0.742 / 0.545 ns; first fill put net4404 at 0.756 ns floating and 0.793 ns grounded until nets near the transition limit got a 3 um corridor on every layer"
