@@ -16,9 +16,10 @@ Four revisions are delivered, all with the same pins, outline and clock tree: th
 ``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
 ``hcm_fix_eco``, which carries both the fix and the ECO figures. Release 1.4 adds a fifth block,
 the three-lane derivative ``hcm_l3``, in its own outline (see `Three-lane derivative hcm_l3`_).
-These notes describe release 1.4, whose sign-off runs and release state the README gives. Releases
-are named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is
-``37b3b8c``, release 1.3 is ``c7c085b``, release 1.4 is ``f635da8``, and a release is rebuilt
+Release 1.5 delivers ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` filled. These notes describe
+release 1.5, whose sign-off runs and release state the README gives. Releases are named by commit:
+release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is
+``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is ``4e40028``, and a release is rebuilt
 from a fresh clone with ``git checkout <commit>`` and ``make signoff SIGNOFF_FLAGS=--release
 THREADS=4``.
 
@@ -452,7 +453,8 @@ The fill stage writes that stream without time stamps, so ``make masks-check`` c
 byte. A listed file that is missing, or an entry without a released checksum, fails the check.
 ``make masks-check-test`` copies every listed file, moves one wire point of ``hcm``'s DEF by one
 grid step and one fill box of ``hcm_fix_eco``'s GDS by 5 nm, and sees the check refuse those two
-and pass the others. The checksums of the filled streams are those of the release run of 1.5.
+and pass the others. The checksums of the filled streams are those of the working build of run
+050, which the release run of 1.5 (run 051) rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +474,17 @@ and pass the others. The checksums of the filled streams are those of the releas
      - The next stepping (B0), with a mask set of its own. It resizes one cell of A1, so its base
        layers differ from A1's at that cell only, but a timing ECO may add and resize cells in
        general.
-     - ``18f0cefd946d7f003726a593dc95a44c`` in release 1.3, not taped out
+     - ``18f0cefd946d7f003726a593dc95a44c`` in release 1.3, not taped out; filled GDS
+       ``853f7c70e09682cdffc41548a9a254aa`` from release 1.5
    * - ``hcm_eco``
      - The ECO of A0 without the fix, with a mask set of its own if it is ever built.
-     - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out
+     - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out; filled GDS
+       ``b215a7ff5eff33a9b0d8f00a5594a030`` from release 1.5
    * - ``hcm_l3``
      - The three-lane derivative, a mask set of its own. Its routed DEF names the block ``hcm``;
        the hand-off renames it.
-     - ``f38a0eb9ecf5f9a841eec68381b38ee0`` in release 1.4, not taped out
+     - ``f38a0eb9ecf5f9a841eec68381b38ee0`` in release 1.4, not taped out; filled GDS
+       ``ac9629cf5088772dd6911f600c6ea32e`` from release 1.5
 
 
 Three-lane derivative hcm_l3
