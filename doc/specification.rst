@@ -2079,7 +2079,8 @@ adds an own deck of the kit's fill widths and spacings (``signoff/rules/fill.drc
 sign-off runs the kit's fill-to-fill rules only among its extra rules, which a release of this
 size leaves out. ``make signoff`` runs it with DRC alone into a folder of its own, without the
 release bars. Its one open item is ``TM2.c``, in a pending row whose reason starts with 'tool:'.
-Every other density rule passes there.
+Every other density rule passes there. Run 052 tried the three rows again with the same
+sign-off version on release 1.5's filled layouts, with the same result.
 
 .. list-table:: Density with fill, sign-off's deck (percent of the die, run 050)
    :header-rows: 1

@@ -50,3 +50,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 049-timing-with-fill,2026-12-25,c3aa8b9,2/3,own extraction of the filled layouts in five states,0.925,0.000,0.039,,,,"worst states: setup +0.970 / +0.970 / +0.925 ns (grounded), hold +0.040 / +0.039 / +0.043 ns, transition 0.740 / 0.742 / 0.545 ns; first fill put net4404 at 0.756 ns floating and 0.793 ns grounded until nets near the transition limit got a 3 um corridor on every layer"
 050-filled-signoff,2026-12-25,c506f28,2/3,sign-off of the filled revisions and their density configurations (working build),0.985,0.000,0.037,0,0,,"SIGNOFF PASS with the release bars on filled hcm_eco (31), hcm_fix_eco (31) and hcm_l3 (30); density configurations open on TM2.c alone, own fill deck clean; Metal2 35.42% on hcm_l3, every other owned layer 36.09% or more; power 18.00 / 18.00 / 26.45 mW, static drop 0.047 / 0.047 / 0.045%"
 051-release-1.5,2026-12-25,4e40028,2/3,release sign-off from a fresh clone beside the lock,0.985,0.000,0.037,0,0,1121793,"make signoff SIGNOFF_FLAGS=--release THREADS=4, 2 h 34 min: five DEFs as released and three filled GDS as in run 050; SIGNOFF PASS hcm (30), hcm_fix (31), hcm_eco (31), hcm_fix_eco (31), hcm_l3 (30); density configurations open on TM2.c alone; fill-timing, fill band, own checks, hand-off views, the derivative's hand-off check and every check test passed"
+052-tool-rows-again,2026-12-25,fcfc2f9,2/3,density configurations of the filled revisions tried again (DRC alone),,,,,1,,"signoff 1.6d on release 1.5's filled GDS: TM2.c (TopMetal2 at 0%) the only open item in all three, every other density rule and the own fill deck clean; the three tool: rows stay"
