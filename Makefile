@@ -18,7 +18,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
@@ -31,6 +31,8 @@ SDC ?= constraints/hcm_func.sdc
 SDC_SOURCES ?=
 SDC_FILES := $(SDC) $(wildcard $(dir $(SDC))*.tcl) $(SDC_SOURCES)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
+PLACE_SCRIPTS ?= flow/place.tcl flow/spares.tcl flow/scan.tcl
 
 export DESIGN LANES PLACE_EAST_FENCE SRAM TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS PLATFORM_DIR RTL_FILES SDC THREADS
 
@@ -41,24 +43,31 @@ stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(PLATFORM_DIR)/setRC.tcl
 INPUTS := $(BUILD)/settings $(patsubst /%,$(STAMPS)/kit/%.md5,$(KIT_FILES))
 
+# Several makes can update one stamp at once (make signoff runs its steps side
+# by side, and each step's make reaches the base's stamps). Each make writes
+# a file named by its own process and renames it into place, which is atomic,
+# so no make moves another's file away or reads half of one.
+MAKE_PID := $(shell echo $$PPID)
+STAMP_NEW = $@.$(MAKE_PID).new
+
 define update_if_changed
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $(STAMP_NEW) $@; then rm $(STAMP_NEW); else mv $(STAMP_NEW) $@; fi
 endef
 
 $(STAMPS)/kit/%.md5: /% FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(BUILD)/settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "DESIGN=$(DESIGN)" "LANES=$(LANES)" "PLACE_EAST_FENCE=$(PLACE_EAST_FENCE)" "RTL_FILES=$(RTL_FILES)" "SDC=$(SDC)" \
-	  "SLOW_LIBS=$(SLOW_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "SLOW_LIBS=$(SLOW_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $(STAMP_NEW)
 	$(update_if_changed)
 
 FORCE:
@@ -100,12 +109,12 @@ $(BUILD)/2_1_floorplan.odb: $(INPUTS) $(call stamp,$(BUILD)/1_synth.v $(SDC_FILE
 $(BUILD)/2_2_scan.odb: $(INPUTS) $(call stamp,$(BUILD)/2_1_floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/scan.tcl)
 	$(call layout_stage,$(BUILD)/2_1_floorplan.odb,flow/scan.tcl,SCAN_STEP=replace)
 
-$(BUILD)/2_3_pdn.odb: $(INPUTS) $(call stamp,$(BUILD)/2_2_scan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/pdn.tcl)
-	$(call layout_stage,$(BUILD)/2_2_scan.odb,flow/pdn.tcl)
+$(BUILD)/2_3_pdn.odb: $(INPUTS) $(call stamp,$(BUILD)/2_2_scan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) $(PDN_SCRIPT))
+	$(call layout_stage,$(BUILD)/2_2_scan.odb,$(PDN_SCRIPT))
 
 # Global placement, spare cells, scan chains, detailed placement
-$(BUILD)/3_place.odb: $(INPUTS) $(call stamp,$(BUILD)/2_3_pdn.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan.tcl)
-	$(call layout_stage,$(BUILD)/2_3_pdn.odb,flow/place.tcl,SCAN_STEP=stitch)
+$(BUILD)/3_place.odb: $(INPUTS) $(call stamp,$(BUILD)/2_3_pdn.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) $(PLACE_SCRIPTS))
+	$(call layout_stage,$(BUILD)/2_3_pdn.odb,$(firstword $(PLACE_SCRIPTS)),SCAN_STEP=stitch)
 
 $(BUILD)/reports/place_report.rpt: $(INPUTS) $(call stamp,$(BUILD)/3_place.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/report.tcl)
 	@mkdir -p $(@D)

@@ -19,18 +19,18 @@ ECO_KIT := $(patsubst /%,$(ECO_STAMPS)/kit/%.md5,$(KIT_FILES) $(FAST_LIBS))
 
 $(ECO_STAMPS)/kit/%.md5: /% FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(ECO_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(ECO_BUILD)/settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "BASE=$(BUILD)" "DESIGN=$(ECO_DESIGN)" "SDC=$(ECO_SDC)" "SLOW_LIBS=$(SLOW_LIBS)" "FAST_LIBS=$(FAST_LIBS)" \
-	  "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $(STAMP_NEW)
 	$(update_if_changed)
 
 ECO_INPUTS := $(ECO_BUILD)/settings $(ECO_KIT) \

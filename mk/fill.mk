@@ -21,14 +21,14 @@ fill_stamp = $(patsubst %,$(FILL_STAMPS)/%.md5,$(1))
 
 $(FILL_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 FILL_KIT := $(patsubst /%,$(FILL_STAMPS)/kit/%.md5,$(KIT_FILES) $(FAST_LIBS))
 
 $(FILL_STAMPS)/kit/%.md5: /% FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 .PHONY: fill
@@ -107,7 +107,7 @@ DENSITY_REPORTS := build/density
 density-report: fill
 	@mkdir -p $(DENSITY_REPORTS)
 	@for entry in hcm:$(FINAL)/$(DESIGN) hcm_fix:$(FIX_FINAL)/$(FIX_DESIGN) $(ECO_DESIGN):$(ECO_FILL)/$(ECO_DESIGN) \
-	    $(STEP_DESIGN):$(STEP_FILL)/$(STEP_DESIGN) hcm_l3:$(L3_FILL)/$(DESIGN); do \
+	    $(STEP_DESIGN):$(STEP_FILL)/$(STEP_DESIGN) hcm_l3:$(L3_FILL)/$(DESIGN) hcm_sp:$(SP_FILL)/$(DESIGN); do \
 	  revision=$${entry%%:*}; layout=$${entry#*:}; \
 	  $(PYTHON_EXE) scripts/density_windows.py $$layout.gds $$layout.def $(DENSITY_REPORTS)/$$revision.txt || exit 1; \
 	  echo "density-report: $$revision: $$(tail -1 $(DENSITY_REPORTS)/$$revision.txt)"; \

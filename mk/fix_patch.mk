@@ -17,25 +17,25 @@ FIX_KIT := $(patsubst /%,$(FIX_STAMPS)/kit/%.md5,$(KIT_FILES))
 
 $(FIX_STAMPS)/kit/%.md5: /% FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(FIX_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 # The lists of sources and patches, so that an added or removed file counts
 # as a change
 $(FIX_BUILD)/sources: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(FIX_SOURCES) $(FIX_PATCHES) > $@.new
+	@printf '%s\n' $(FIX_SOURCES) $(FIX_PATCHES) > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(FIX_BUILD)/settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "DESIGN=$(DESIGN)" "LANES=$(LANES)" "RTL_FILES=$(FIX_RTL_FILES)" "SDC=$(SDC)" \
-	  "SLOW_LIBS=$(SLOW_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "SLOW_LIBS=$(SLOW_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $(STAMP_NEW)
 	$(update_if_changed)
 
 .PHONY: fix-source fix-synth fix-equivalence fix-function

@@ -19,7 +19,7 @@ $(FIX_BUILD)/layout_settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "BASE=$(BUILD)" "DESIGN=$(FIX_DESIGN)" "SDC=$(FIX_SDC)" "LANES=$(LANES)" "SLOW_LIBS=$(SLOW_LIBS)" \
 	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" \
-	  $(if $(filter 1,$(FIX_PIN_ACCESS)),"FIX_PIN_ACCESS=1") > $@.new
+	  $(if $(filter 1,$(FIX_PIN_ACCESS)),"FIX_PIN_ACCESS=1") > $(STAMP_NEW)
 	$(update_if_changed)
 
 # One step of the fix: $(1) its input, $(2) its script, $(3) settings,

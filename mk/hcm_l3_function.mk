@@ -14,14 +14,14 @@ l3_source_stamp = $(patsubst %,$(L3_SRC_STAMPS)/%.md5,$(1))
 
 $(L3_SRC_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 # The lists of sources and patches, so that an added or removed file counts
 # as a change
 $(L3_BUILD)/source_list: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(L3_SOURCES) $(L3_PATCHES) > $@.new
+	@printf '%s\n' $(L3_SOURCES) $(L3_PATCHES) > $(STAMP_NEW)
 	$(update_if_changed)
 
 .PHONY: l3-source l3-function l3-four-state

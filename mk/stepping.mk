@@ -20,18 +20,18 @@ STEP_KIT := $(patsubst /%,$(STEP_STAMPS)/kit/%.md5,$(KIT_FILES) $(FAST_LIBS))
 
 $(STEP_STAMPS)/kit/%.md5: /% FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(STEP_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
+	@md5sum < $< > $(STAMP_NEW)
 	$(update_if_changed)
 
 $(STEP_BUILD)/settings: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "START=$(STEP_START)" "DESIGN=$(STEP_DESIGN)" "SDC=$(STEP_SDC)" "SLOW_LIBS=$(SLOW_LIBS)" \
-	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $@.new
+	  "FAST_LIBS=$(FAST_LIBS)" "TECH_LEF=$(TECH_LEF)" "CELL_LEF=$(CELL_LEF)" "SRAM_LEF=$(SRAM_LEF)" > $(STAMP_NEW)
 	$(update_if_changed)
 
 STEP_INPUTS := $(STEP_BUILD)/settings $(STEP_KIT) \
