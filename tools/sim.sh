@@ -6,7 +6,12 @@
 set -euo pipefail
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-sram=RM_IHPSG13_2P_512x32_c2_bm_bist
+# the macro named by SRAM, as the make exports it, with its core model
+sram=${SRAM:-RM_IHPSG13_2P_512x32_c2_bm_bist}
+case $sram in
+  RM_IHPSG13_1P_*) sram_core=RM_IHPSG13_1P_core_behavioral_bm_bist ;;
+  *) sram_core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal ;;
+esac
 
 options=(--threads 4 --build-threads 4 -DFUNCTIONAL --timescale 1ns/1ps)
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
@@ -20,7 +25,7 @@ options+=(
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   -v "$kit/sg13g2_sram/verilog/$sram.v"
-  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  -v "$kit/sg13g2_sram/verilog/$sram_core.v"
   -nospecify
 )
 
