@@ -82,7 +82,9 @@ define layout_stage
 	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 endef
 
-LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/rc.tcl
+# A revision's own scripts that its stages source count as inputs of every stage.
+LAYOUT_SOURCES ?=
+LAYOUT_SCRIPTS := flow/setup.tcl flow/checks.tcl flow/rc.tcl $(LAYOUT_SOURCES)
 
 .PHONY: synth floorplan place picture equivalence lanes clean
 

@@ -1,11 +1,12 @@
-# Continuous integration: function of the base, the fix and the three-lane
-# derivative, and for the base and the derivative the flow through
+# Continuous integration: function of the base, the fix and both
+# derivatives, and for the base and the derivatives the flow through
 # placement, equivalence, early constraint checks and the floorplan targets,
-# and the fill checks that need no layout
+# and the checks' bad cases that need no routed layout. The three groups run
+# side by side, at most three jobs at once.
 SIGNOFF_CONFIG := signoff/hcm.toml
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci model-tests ci-function ci-early
+.PHONY: ci ci-base ci-sp model-tests ci-function ci-early
 
 model-tests:
 	tests/run_model_tests.sh
@@ -16,4 +17,11 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci-early -j 8
 
-ci: model-tests ci-function place equivalence ci-early ci-checks fix-function l3-ci fill-rules-test fill-timing-check-test
+ci-base: model-tests ci-function place equivalence ci-early ci-checks fix-function fill-rules-test fill-timing-check-test
+
+ci-sp: sp-ci sp-floorplan-floor-test sp-bank-other-test sp-one-port-test
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base l3-ci ci-sp; \
+	status=$$?; echo "ci $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status

@@ -9,8 +9,9 @@ FILL_BAND_CHECKS ?= build/fill_band
 ECO_FILL ?= $(ECO_BUILD)/fill
 STEP_FILL ?= $(STEP_BUILD)/fill
 L3_FILL ?= $(L3_BUILD)/fill
+SP_FILL ?= build/hcm_sp/fill
 FILLED_LAYOUTS = $(ECO_DESIGN):$(ECO_FILL)/$(ECO_DESIGN) $(STEP_DESIGN):$(STEP_FILL)/$(STEP_DESIGN) \
-  $(L3_DESIGN):$(L3_FILL)/$(DESIGN)
+  $(L3_DESIGN):$(L3_FILL)/$(DESIGN) hcm_sp:$(SP_FILL)/$(DESIGN)
 
 .PHONY: fill-band-check fill-band-check-test
 

@@ -81,7 +81,7 @@ $(eval $(call fill_timing_revision,hcm_l3,build/hcm_l3,hcm,constraints/hcm_l3/hc
 .PHONY: fill-timing fill-timing-check-test
 fill-timing:
 	@status=0; \
-	for revision in hcm_eco hcm_fix_eco hcm_l3; do \
+	for revision in hcm_eco hcm_fix_eco hcm_l3 hcm_sp; do \
 	  $(MAKE) --no-print-directory fill-timing-$$revision || status=1; \
 	done; \
 	exit $$status

@@ -107,7 +107,7 @@ l3-signoff: l3-gds l3-source fill-hcm_l3
 # through placement with the equivalence check, sign-off's early checks, the
 # floorplan targets and the feed points of the placed grid
 .PHONY: l3-ci l3-equivalence l3-early
-l3-equivalence:
+l3-equivalence: l3-place
 	@$(L3_MAKE) equivalence
 
 l3-early: l3-place l3-source

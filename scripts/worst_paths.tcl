@@ -34,3 +34,29 @@ foreach path [find_timing_paths -path_delay max -path_group clk -group_path_coun
 foreach unit [lsort [dict keys $units]] {
   puts [format "unit %-20s %8.3f" $unit [dict get $units $unit]]
 }
+
+# SRAM read paths, from the macros' data outputs, and paths into their inputs
+set outputs {}
+set inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] > 1} {
+      lappend outputs $pin
+    } elseif {[$iterm isInputSignal] && ![regexp {_CLK$} [[$iterm getMTerm] getName]]} {
+      lappend inputs $pin
+    }
+  }
+}
+set read [lindex [find_timing_paths -path_delay max -from $outputs] 0]
+set write [lindex [find_timing_paths -path_delay max -to $inputs] 0]
+puts [format "sram read  %8.3f  %s to %s" [get_property $read slack] \
+  [get_full_name [get_property $read startpoint]] [get_full_name [get_property $read endpoint]]]
+puts [format "sram input %8.3f  %s to %s" [get_property $write slack] \
+  [get_full_name [get_property $write startpoint]] [get_full_name [get_property $write endpoint]]]
