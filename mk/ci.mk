@@ -23,5 +23,5 @@ ci-sp: sp-ci sp-floorplan-floor-test sp-bank-other-test sp-one-port-test
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base l3-ci ci-sp; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-base l3-ci ci-sp; \
 	status=$$?; echo "ci $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status

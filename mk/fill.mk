@@ -16,6 +16,9 @@ FILL_SETUP_BELOW := 1.08
 FILL_SLEW_ABOVE := 0.65
 export FILL_SETUP_BELOW FILL_SLEW_ABOVE
 
+# The fill's settings; a revision may name its own
+FILL_SETTINGS ?= flow/fill.settings
+
 FILL_STAMPS := build/fill_stamps
 fill_stamp = $(patsubst %,$(FILL_STAMPS)/%.md5,$(1))
 
@@ -55,10 +58,10 @@ $(2)/nets.txt: $(FILL_KIT) $(call fill_stamp,$(4) $(wildcard $(dir $(6))*.sdc co
 	@grep 'FLW-0920' $(2)/logs/nets.log | sed 's/^\[INFO FLW-0920\] /fill-$(1): /'
 
 # Decap exchange, Activ and metal fill
-$(2)/$(3).def $(2)/$(3)_cells.def $(2)/fill.gds &: $(call fill_stamp,$(7)/$(3).def $(7)/$(3).gds $(2)/nets.txt flow/fill.py flow/fill.settings)
+$(2)/$(3).def $(2)/$(3)_cells.def $(2)/fill.gds &: $(call fill_stamp,$(7)/$(3).def $(7)/$(3).gds $(2)/nets.txt flow/fill.py $(FILL_SETTINGS))
 	@echo "fill-$(1): fill of $(7)/$(3).def"
 	@start=$$$$(date +%s); \
-	$(PYTHON_EXE) flow/fill.py $(1) $(7)/$(3).def $(7)/$(3).gds $(2)/nets.txt flow/fill.settings $(2) > $(2)/logs/fill.log 2>&1 \
+	$(PYTHON_EXE) flow/fill.py $(1) $(7)/$(3).def $(7)/$(3).gds $(2)/nets.txt $(FILL_SETTINGS) $(2) > $(2)/logs/fill.log 2>&1 \
 	  || { tail -25 $(2)/logs/fill.log; exit 1; }; \
 	echo "fill $$$$(( $$$$(date +%s) - start )) s" >> $(2)/logs/times.txt
 	@grep -E '^(Activ|decap|Metal|TopMetal)' $(2)/fill.rpt | sed 's/^/fill-$(1): /'

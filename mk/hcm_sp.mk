@@ -20,7 +20,8 @@ SP_SIGNOFF_OUT ?= build/signoff/$(SP_DESIGN)
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_BUILD) LANES=$(SP_LANES) SRAM=$(SP_SRAM) RTL_FILES="$(SP_RTL_FILES)" \
   SDC=$(SP_SDC) SDC_SOURCES="$(SP_SDC_SOURCES)" FLOORPLAN_SCRIPT=flow/hcm_sp/floorplan.tcl PDN_SCRIPT=flow/hcm_sp/pdn.tcl \
   PLACE_SCRIPTS="flow/hcm_sp/place.tcl flow/hcm_sp/spares.tcl flow/scan.tcl" CTS_SCRIPT=flow/hcm_sp/cts.tcl \
-  ROUTE_SCRIPT=flow/hcm_sp/route.tcl FINAL_SCRIPT=flow/hcm_sp/final.tcl LAYOUT_SOURCES=flow/hcm_sp/strips.tcl
+  ROUTE_SCRIPT=flow/hcm_sp/route.tcl FINAL_SCRIPT=flow/hcm_sp/final.tcl LAYOUT_SOURCES=flow/hcm_sp/strips.tcl \
+  FILL_SETTINGS=flow/hcm_sp/fill.settings
 
 .PHONY: sp-synth sp-floorplan sp-place sp-route sp-gds sp-picture sp-paths
 
@@ -81,3 +82,16 @@ sp-floorplan-floor-run: $(BUILD)/1_synth.v
 	  test $$? -ne 0 && grep -q 'FLW-0006' $(SP_FLOOR_TEST)/floorplan.log \
 	  || { tail -5 $(SP_FLOOR_TEST)/floorplan.log; echo "sp-floorplan-floor-test: the squeezed core was not refused"; exit 1; }
 	@echo "sp-floorplan-floor-test: refused: $$(grep -m1 'FLW-0006' $(SP_FLOOR_TEST)/floorplan.log)"
+
+# The derivative's picture for the README and the integration notes, from its
+# routed layout, drawn with the single-port macro's views
+.PHONY: sp-picture-doc sp-picture-doc-run
+sp-picture-doc:
+	@$(SP_MAKE) sp-picture-doc-run
+
+sp-picture-doc-run:
+	@test -f $(BUILD)/final/$(DESIGN).def || { echo "no layout to draw: $(BUILD)/final/$(DESIGN).def"; exit 1; }
+	@mkdir -p $(LOGS)
+	@echo "sp-picture-doc: doc/hcm_sp_layout.png from $(BUILD)/final/$(DESIGN).def"
+	@STAGE_IN=$(BUILD)/final/$(DESIGN).def PICTURE=doc/hcm_sp_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_doc.log 2>&1 || { tail -25 $(LOGS)/picture_doc.log; exit 1; }

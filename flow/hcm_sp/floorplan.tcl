@@ -177,6 +177,24 @@ check_macros
 # Rows stay clear of the macros by a small halo.
 cut_rows -halo_width_x 4 -halo_width_y 2
 
+# Ends of the column
+# The rows between the column's end macros and the core's edge are walled in
+# by the macro and the edge, hold no spare cluster, and a cell placed there
+# lay 235 um from the nearest one. They take no cells.
+set unit [$block getDbUnitsPerMicron]
+set column_left [expr {round($column_x * $unit)}]
+set column_right [expr {round(($column_x + $macro_width) * $unit)}]
+set ends [list [list $core_lly [lindex [dict get $macro_y 3] 1]] \
+  [list [expr {[lindex [dict get $macro_y 0] 0] + $macro_height}] $core_ury]]
+foreach end $ends {
+  lassign $end low high
+  if {$high - $low > 0.001} {
+    odb::dbBlockage_create $block $column_left [expr {round($low * $unit)}] $column_right [expr {round($high * $unit)}]
+  }
+}
+utl::info FLW 12 [format "rows at the column's ends closed to cells: %.2f um at the south end, %.2f um at the north end" \
+  [expr {[lindex [dict get $macro_y 3] 1] - $core_lly}] [expr {$core_ury - [lindex [dict get $macro_y 0] 0] - $macro_height}]]
+
 # Pins
 # Candidates enter on the west edge and survivors leave on the east edge.
 # Register port, clocks, resets, test and scan sit on the south edge below

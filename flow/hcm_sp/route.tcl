@@ -31,14 +31,17 @@ route_sram_branch_high
 # the column stayed one track over after the router's last round. Earlier
 # layouts routed clean in detail with more than 100 edges over a reserve of
 # 50% on Metal3, so the detailed router needs less than these reserves:
-# Metal3 keeps 30%, and Metal4, which reaches no cell pin, 5%. With 15% on
+# Metal3 keeps 30%. With 15% on
 # Metal2 three edges stayed one track over on Metal2 alone, just outside a
 # channel's mouth, where placement packs the cells that the mouth's lower
 # density keeps out, while Metal2 as a whole was 24% used. Metal2 keeps 10%.
+# Once the column's ends were closed to cells, one vertical edge on Metal4
+# stood one track over at the corner of bank 1's mouth, with Metal4 a quarter
+# used, so Metal4, which reaches no cell pin, keeps nothing back.
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.10
 set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
@@ -98,10 +101,12 @@ open_wire_rings
 # slow corner and 12% less at the fast one, which the margins cover. With the
 # clock-tree stage's 0.85 ns here, the base with its spare cells came out at
 # +0.866 ns on nominal wires and +0.803 ns in sign-off, so setup keeps 0.1 ns
-# more for the 12%.
+# more for the 12%. The derivative's nets between the strips are longer, and
+# with 0.95 ns here sign-off read +0.829 ns on the merge sequencer's read
+# enables, so setup keeps 1.10 ns on nominal wires.
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-repair_on_extraction 0.95 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
+repair_on_extraction 1.10 0.05 $rules [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
 report_scenes routed
 set left [open_wire_rings]
 utl::info FLW 706 "after repair on extracted parasitics: $left violations or rings of wire"
