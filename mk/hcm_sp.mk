@@ -95,3 +95,19 @@ sp-picture-doc-run:
 	@echo "sp-picture-doc: doc/hcm_sp_layout.png from $(BUILD)/final/$(DESIGN).def"
 	@STAGE_IN=$(BUILD)/final/$(DESIGN).def PICTURE=doc/hcm_sp_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_doc.log 2>&1 || { tail -25 $(LOGS)/picture_doc.log; exit 1; }
+
+# The grid stage refuses a supply band crossed by fewer than two stripes of
+# its net: with the VDD stripes from 20.58 um, the short VDD band of the R0
+# macros (y 0 to 38.825 um) holds one.
+SP_GRID_TEST := build/sp_tests/grid
+.PHONY: sp-grid-band-test sp-grid-band-run
+sp-grid-band-test: sp-place
+	@$(SP_MAKE) sp-grid-band-run
+
+sp-grid-band-run:
+	@rm -rf $(SP_GRID_TEST) && mkdir -p $(SP_GRID_TEST)
+	@STAGE_IN=$(BUILD)/2_2_scan.odb STAGE_OUT=$(SP_GRID_TEST)/2_3_pdn GRID_OFFSET=20.58 \
+	  $(PNR_RUN) $(PDN_SCRIPT) > $(SP_GRID_TEST)/pdn.log 2>&1; \
+	  test $$? -ne 0 && grep -q 'FLW-0234' $(SP_GRID_TEST)/pdn.log \
+	  || { tail -5 $(SP_GRID_TEST)/pdn.log; echo "sp-grid-band-test: the short band was not refused"; exit 1; }
+	@echo "sp-grid-band-test: refused: $$(grep -m1 'FLW-0234' $(SP_GRID_TEST)/pdn.log | cut -c1-160)"

@@ -109,6 +109,10 @@ foreach orient {R0 MX} {
   if {$best_count < 2} {
     utl::error FLW 232 "no stripe offset gives every supply band of the $orient macros two stripes"
   }
+  # A fixed offset, for the check that a band with too few stripes stops the stage
+  if {[info exists ::env(GRID_OFFSET)]} {
+    set best_offset $::env(GRID_OFFSET)
+  }
   utl::info FLW 233 [format "%s macros: VDD stripes from %.2f um, VSS from %.2f um, at least %d in every supply band" \
     $orient $best_offset [expr {$best_offset + $stripe_pitch / 2}] $best_count]
   dict set stripe_offset $orient $best_offset
