@@ -1047,3 +1047,133 @@ The review's smaller points were taken in as well. The router's extraction of th
 gives the hand-off SPEF and the Liberty views timed from it, since sign-off's extraction does not
 read the fill. The masks list covers each filled GDS as a stream, not only the DEF. The integration
 notes no longer say that Metal5 over the macros carries only supply straps.
+
+
+Release 1.6: the single-port derivative
+=======================================
+
+Before the sources of ``hcm_sp`` were written, the plan of release 1.6 was reviewed in the same
+way. One reviewer worked the plan's section on the derivative against the requirements and the
+kit's data for both macros. Rows W1 to W4 came from that review, and each was fixed in the plan. A
+second review worked cases through the derivative's bank, wrapper, design file and flow scripts
+against the plan, the specification, the interface and the kit's views of both macros. Rows X1 to
+X5 came from that review, each checked against the files that it cites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan took the read macro as the other of the write port's. At three lanes the write
+       port is idle in every second cycle, so a read follows whatever that idle select holds.
+       After a full event of parity 1 and an empty event of parity 0, every turn of the parity-1
+       merge reads the parity-0 macros and gets old words, while the read data select (bit 8 of
+       the read address) picks the macro that was not read. No write meets a read there, so a
+       one-port assertion stays quiet.
+     - high
+     - Each macro is chosen by bit 8 of the address of the port that accesses it, the write
+       address with ``A_WEN`` when a write of its parity is valid, else the read address with
+       ``A_REN`` when a read of its parity is valid. ``A_MEN`` is the OR of the two, and the read
+       data is chosen by the read's bit 8, registered with the read.
+     - The bench on ``hcm_sp`` with all its runs and the ``one_port`` assertion (``make
+       sp-function``), and ``make sp-bank-other-test``, in which a copy of the bank with the
+       other rule must fail the ``turns`` run with words that differ from the model
+   * - W2
+     - Eight macros take 950 um of height and four channels of 130 um take 520 um, which left 60
+       um for three supply gaps in a core of 1,531 um. A netlist under about 893,000 um² of cells
+       gives a core under the 1,500 um that such a column needs with gaps of 10 um.
+     - medium
+     - The channels are derived from the core height, and the outline is the larger of the area
+       rule's and the one that leaves four channels of at least 100 um beside gaps of 10 um (a
+       core of at least 1,380.24 um). The floorplan stops with an error on a channel under
+       100 um.
+     - ``make sp-floorplan-floor-test``, in which the floorplan must refuse a core squeezed to
+       2,147.04 by 1,352.40 um
+   * - W3
+     - ``VDDARRAY`` lies in y 45.5 to 118.8 um of the macro in R0 and in 0 to 73.3 um in MX, so a
+       uniform Metal5 stripe pitch above about 73 um can miss the array supply of some macros.
+     - medium
+     - The stripes over the column are placed from each macro's supply pins as oriented, found by
+       query. ``VDD`` and ``VSS`` alternate 10.5 um apart, from 8.82 and 19.32 um above the
+       macro's lower edge in R0 and from 5.04 and 15.54 um in MX, which puts at least two stripes
+       of its net in every supply band (run 055).
+     - The grid stage's own check that every supply band of every macro is crossed by at least
+       two stripes of its net (``FLW-0234`` when one is not, ``FLW-0235`` when all are), seen to
+       refuse stripes from 20.58 um in ``make sp-grid-band-test``, and sign-off's power grid,
+       static drop and LVS on ``hcm_sp``
+   * - W4
+     - In scan shift the macro enables carry scan data, so a macro can see a write and a read
+       together, and the netlist runs carry no assertion.
+     - low
+     - The one-port rule is a rule of function mode, and the specification says so. A
+       write-through in shift only changes contents that no event reads before writing them.
+     - The ``one_port`` assertion in every RTL run of the bench (``make sp-function``), and the
+       scan shift simulation through every chain on ``hcm_sp``'s netlist
+   * - X1
+     - The GDS files of the single-port and two-port macros share 36 structure names. 35 of them
+       (``RSC_IHPSG13_*`` and ``lvsres_db_*``) differ only in the justification of their labels,
+       with the same geometry on every layer and the same 42 shared CDL subcircuits. The flow
+       streams the macro layouts as they are, so ``hcm_sp``'s GDS carries the single-port versions
+       and ``hcm``, ``hcm_fix_eco`` and ``hcm_l3`` the two-port ones. A merge of the single-port
+       macro's GDS with ``hcm_l3``'s final GDS reports these 35 structures as one name with two
+       contents.
+     - medium
+     - ``hcm_sp``'s hand-off GDS gives these structures names of the derivative (prefix
+       ``hcm_sp_``), as it names its fill, so a chip that carries it beside a two-port block finds
+       no structure of one name and two contents.
+     - ``make sp-handoff-check``, with its merge against the GDS of ``hcm``, the filled
+       ``hcm_fix_eco`` and the filled ``hcm_l3``, and ``make sp-handoff-check-test``, whose bad
+       case is ``hcm_sp``'s GDS with the kit's macro structures as shipped
+   * - X2
+     - ``one_port`` was checked while ``rst_n`` was low. In the ``resets`` run from a random start
+       state of the flip-flops it fired at the first ``clk`` edge, before any traffic.
+     - low
+     - The assertion is disabled while ``rst_n`` is low or ``scan_en`` high. Capture
+       (``test_mode`` high, ``scan_en`` low) can load a state in which a write meets a read, so
+       the rule is stated for function mode out of reset. No RTL simulation runs capture, because
+       the bank has no ``test_mode`` input and the top is shared with ``hcm_l3``, and the
+       specification lists this as a known limitation.
+     - The ``resets`` and ``regs`` runs of ``make sp-function``, and the same runs from random
+       start states of the flip-flops
+   * - X3
+     - A read enable of ``read_hit && !write_hit`` never changes a macro operation in function
+       mode, because the schedule keeps a macro's writes and reads apart, and it only gives
+       mutants that no test can kill.
+     - low
+     - ``A_REN`` is the read hit alone. A collision would be a write-through, which the assertion
+       flags.
+     - The bench and the mutants check of ``make sp-function``
+   * - X4
+     - The plan took the input setup and hold of the single-port macro to be those of the
+       two-port macro. The ``A_DIN`` and ``A_BM`` hold tables differ: 1.051 against 1.034 ns at
+       the slow corner with the sharpest edges, 1.219 against 1.201 ns at the table maximum and
+       0.411 against 0.396 ns at the fast corner. The lower bound of the SRAM clock advance
+       becomes 1.051 + 0.06 - 0.3 - 0.54 = 0.27 ns, so the band's floor of 0.3 ns keeps 30 ps
+       instead of 50 ps. The plan's clock-to-``A_DOUT`` minima (5.15 and 1.88 ns) are rising
+       arcs, and the falling arcs give 5.04 and 1.85 ns.
+     - low
+     - The specification quotes the single-port macro's own tables and derives the band from
+       them, 0.27 ns at the slow corner and 0.10 ns at the fast one, where the floor of 0.1 ns
+       keeps no margin and the specification lists it as a known limitation.
+     - The specification's derivation (section "SRAM clock advance of hcm_sp"), and sign-off's
+       hold at the SRAM inputs at both corners
+   * - X5
+     - The interface says that each bank is written on port A and read on port B, and the
+       specification's records section speaks of two two-port macros with the low one holding
+       [31:0]. Neither holds for ``hcm_sp``.
+     - low
+     - The interface gives the bank's rule for ``hcm_sp`` beside the two-port text, and the
+       specification describes its banks by parity.
+     - Review of both documents, and the ``one_port`` assertion in every run
+
+Both reviews found the rest consistent: the memory area, the outline at 52% and 1.4:1, the slot,
+the strips, the column with its channels and the tracks over it, the macro's supply and signal
+pins, the read path (1.72 ns before any advance at the slow corner), the hold at the read
+registers, the setup of ``A_MEN`` and ``A_WEN`` (0.97 ns at most) and the one-port schedule at
+three lanes (last read of event N in cycle 114, first write of event N+2 in cycle 120), with
+resets, a second candidate on a cell and 24 candidates on one bank.

@@ -16,12 +16,14 @@ Four revisions are delivered, all with the same pins, outline and clock tree: th
 ``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
 ``hcm_fix_eco``, which carries both the fix and the ECO figures. Release 1.4 adds a fifth block,
 the three-lane derivative ``hcm_l3``, in its own outline (see `Three-lane derivative hcm_l3`_).
-Release 1.5 delivers ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` filled. These notes describe
-release 1.5, whose sign-off runs and release state the README gives. Releases are named by commit:
-release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is
-``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is ``4e40028``, and a release is rebuilt
-from a fresh clone with ``git checkout <commit>`` and ``make signoff SIGNOFF_FLAGS=--release
-THREADS=4``.
+Release 1.5 delivers ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` filled. Release 1.6 adds a sixth
+block, the single-port derivative ``hcm_sp``, which has the function of ``hcm_l3`` in a smaller
+outline and is filled as well (see `Single-port derivative hcm_sp`_). These notes describe release
+1.5, whose sign-off runs and release state the README gives, and the routed and filled layout of
+``hcm_sp``. Releases are named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``,
+release 1.2 is ``37b3b8c``, release 1.3 is ``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is
+``4e40028``, and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make
+signoff SIGNOFF_FLAGS=--release THREADS=4``.
 
 Release 1.2 added 44 clusters of spare cells to the base, so that a functional change can be made
 in metal alone, and ``hcm_fix`` is the first such change. Release 1.3 leaves ``hcm`` and ``hcm_fix``
@@ -549,6 +551,271 @@ In a chip-level simulation the derivative should be taken from its hand-off netl
 module is ``hcm_l3``. Its RTL defines ``hcm``, ``hcm_filter`` and ``hcm_regfile`` again, so it
 cannot be compiled beside the RTL of a two-lane revision without renaming those modules. This was
 not tried in a chip-level simulation here.
+
+
+Single-port derivative hcm_sp
+=============================
+
+``hcm_sp`` is the three-lane block built with single-port memories, for a chip that needs the
+function of ``hcm_l3`` in a smaller slot. An event is written into one half of the banks while the
+other half is merged, so each bank can be two single-port macros, one for each event parity, each
+of them either written or read in a cycle. Everything else is ``hcm_l3``'s, cycle for cycle: the
+function, the pin names and edges, the clocks, resets, modes and port budgets, the register map,
+CONFIG (0x01021803) and the worst-case latency of 139 cycles. The specification derives the banks
+and their one-port schedule in its section "Single-port derivative hcm_sp". Like ``hcm_l3`` it is
+a new tape-out in its own outline, signed off at the ECO figures from the start, and every hand-off
+view names the block ``hcm_sp``. The figures in this section come from its routed and filled
+layout and the logs of its layout stages. Its sign-off figures are not yet part of these notes.
+
+The picture shows its routed layout (``make sp-picture-doc``): the eight macros stand in one
+column between the west and east strips, and the wiring of the four channels crosses the column.
+
+.. image:: hcm_sp_layout.png
+   :width: 480
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``hcm_l3``
+     - ``hcm_sp``
+   * - Die
+     - 2,432.64 x 1,738.80 um
+     - 2,165.28 x 1,549.80 um
+   * - Macros
+     - 8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um²
+     - 8 ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 745,444 um²
+   * - Macro placement
+     - four bank rows of two macros, x 573.12 to 1,974.10 um, against the east strip
+     - one column, x 763.52 to 1,548.00 um, between the strips
+   * - Channels
+     - two of 412.02 um, each between two bank rows
+     - four of 129.60 um, one inside each bank
+   * - Scan chains
+     - 8 chains of 1,202 to 1,203 flip-flops
+     - 8 chains of 1,202 to 1,203 flip-flops
+   * - Spare cells
+     - 46 clusters, 874 cells
+     - 44 clusters, 836 cells
+   * - Feed points of the static drop
+     - ``signoff/hcm_l3_power.toml``
+     - ``signoff/hcm_sp_power.toml``
+
+The die of ``hcm_sp`` is 3,355,751 um², about 21% less than that of ``hcm_l3``, and lies inside
+the chip's slot of 2,200 by 1,575 um and 3,450,000 um² that the specification's limits of
+``hcm_sp`` give. Its die, macros, column and channels are those of the routed DEF and the
+floorplan stage's log, and its scan chains and spare cells those of the placement stage's log.
+The macro rows and channels of ``hcm_l3`` come from its own floorplan stage's log. The spare cells
+of ``hcm_sp`` keep the names described under `Spare cells`_, in clusters of their own.
+
+
+Outline and pins of hcm_sp
+--------------------------
+
+The pins have ``hcm_l3``'s names, layers and edges, and none sits on the north edge, so two blocks
+are placed as described under `Placement of the two blocks`_. Their positions and their
+order along each edge are the derivative's own, so the chip's wiring to ``hcm_sp`` differs from
+that to ``hcm_l3``. The table gives the range of the pin centres in the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Edge and layer
+     - Pins
+     - Pin centres, um
+   * - West, Metal3
+     - ``cand_*`` (217 pins)
+     - y 694.68 to 1,354.08
+   * - East, Metal3
+     - ``surv_*`` (68 pins)
+     - y 549.78 to 1,081.08
+   * - South, Metal2, below the west strip
+     - ``reg_*``, ``clk``, ``rst_n``, ``sc_clk``, ``sc_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[3:0]``, ``scan_out[3:0]`` (89 pins)
+     - x 20.64 to 752.64
+   * - South, Metal2, below the east strip
+     - ``scan_in[7:4]``, ``scan_out[7:4]`` (8 pins)
+     - x 1,559.04 to 2,144.64
+
+The column spans x 763.52 to 1,548.00 um, so none of the 97 south pins lies below it. The nearest
+pin shapes keep 10.78 um from its west edge and 10.94 um from its east edge.
+
+
+Column of macros
+----------------
+
+The column stands between a west strip 753.92 um wide, which holds the input stage, the filter,
+the register file and the bank writer, and an east strip 607.68 um wide, which holds the merge
+sequencer, the comparator array and the emitter, so the data still flows from west to east. Each
+bank's two macros face each other across a channel of their own. The parity-0 macro
+(``gen_bank[n].bank.half[0].sram.sram``) stands above the channel in R0, with its pins on its south
+edge, and the parity-1 macro (``half[1]``) below it in MX, with its pins on its north edge. Every
+macro's west edge is at x 763.52 um. The banks meet back to back across supply gaps of 14.44 um.
+The channels carry the write data in from the west strip and the read data out to the east strip.
+The figures come from the floorplan stage's log (``build/hcm_sp/logs/2_1_floorplan.log``), and the
+routed DEF has the macros in the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Bank
+     - Parity 0, R0, y in um
+     - Channel, y in um
+     - Parity 1, MX, y in um
+   * - 0
+     - 1,418.40 to 1,537.18
+     - 1,288.80 to 1,418.40
+     - 1,170.02 to 1,288.80
+   * - 1
+     - 1,036.80 to 1,155.58
+     - 907.20 to 1,036.80
+     - 788.42 to 907.20
+   * - 2
+     - 655.20 to 773.98
+     - 525.60 to 655.20
+     - 406.82 to 525.60
+   * - 3
+     - 273.60 to 392.38
+     - 144.00 to 273.60
+     - 25.22 to 144.00
+
+The macros block Metal1 to Metal4, so the column is a wall of 784 um between the strips. In the
+other revisions Metal5 over the macros carries only their supply stripes and, where the revision
+is filled, fill. In ``hcm_sp`` it also carries signals between the supply stripes, because the
+channels and supply gaps alone left the global route over its capacity at the channels' east
+mouths. The supply stripes are 1.8 um wide, ``VDD`` and ``VSS`` alternating 10.5 um apart, and
+are placed for each orientation from the macro's supply pins as oriented. In the routed DEF 62
+signal nets have Metal5 wire over the macros, 16.8 mm of it, and the fill takes what the stripes
+and those wires leave free there at its usual distances. The chip routes nothing over the column below TopMetal2,
+as over the rest of the block.
+
+
+Supply and fill of hcm_sp
+-------------------------
+
+The TopMetal1 straps keep the base's width and pitch (3.2 um, 57.6 um for each net), 37 of ``VDD``
+and 38 of ``VSS``, and the SRAM supplies are tied to ``VDD`` as in the base. So the chip's
+TopMetal2 straps at a 50 um pitch feed ``hcm_sp`` as they feed the base. The feed points in
+``signoff/hcm_sp_power.toml`` are generated by ``make sp-power-sources`` from the TopMetal1 straps
+of the routed DEF, with a feed pitch of 100 um on each net, ``VDD`` from 50 um above the south edge
+and ``VSS`` 50 um above each ``VDD`` row. That gives 555 ``VDD`` and 570 ``VSS`` points. Before
+every sign-off of ``hcm_sp``, ``make sp-power-sources-check`` compares the file with what the
+routed DEF gives.
+
+``hcm_sp`` carries the kit's fill with the keep-outs and patterns of the other filled revisions,
+in structures named ``hcm_sp_fill_<layer>``. The fill keeps 3.0 um from the outline on every layer
+and none lies on TopMetal2, and ``make fill-band-check`` holds its filled GDS to that band as it
+holds the others. The chip must not add fill of its own inside the outline on the owned layers.
+The table gives each owned layer's density in the 100 um strip inside each edge of the filled
+layout, in percent, from the density report of ``scripts/density_windows.py``, which ``make
+density-report`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - West
+     - East
+     - South
+     - North
+   * - Activ
+     - 35.92
+     - 34.39
+     - 32.10
+     - 33.88
+   * - GatPoly
+     - 20.62
+     - 25.36
+     - 24.08
+     - 23.96
+   * - Metal1
+     - 35.46
+     - 36.50
+     - 36.10
+     - 36.64
+   * - Metal2
+     - 25.95
+     - 35.91
+     - 37.83
+     - 39.73
+   * - Metal3
+     - 24.72
+     - 35.61
+     - 38.04
+     - 40.73
+   * - Metal4
+     - 29.13
+     - 33.01
+     - 40.14
+     - 44.18
+   * - Metal5
+     - 42.72
+     - 42.52
+     - 41.74
+     - 47.00
+   * - TopMetal1
+     - 27.33
+     - 28.29
+     - 27.37
+     - 27.25
+
+The same report reads Activ, GatPoly, Metal1, Metal5 and TopMetal1 inside the kit's bounds over the
+whole die and in every window (Activ 35.87% over the die). Metal2, Metal3 and Metal4 are not. Over
+the die they reach 29.96, 30.16 and 33.09% against the kit's minimum of 35%, and their lowest 800
+um windows 22.69, 23.64 and 23.18% against 25%.
+
+
+Hand-off views of hcm_sp
+------------------------
+
+``make sp-handoff`` builds the views under ``build/hcm_sp/handoff/`` as ``make l3-handoff`` builds
+those of ``hcm_l3`` (see `Hand-off views`_). The layout keeps the RTL top's name ``hcm``, the views
+are written under that name into ``build/hcm_sp/handoff/as_built/`` and then renamed, and only the
+names in the table change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Name of the block in ``hcm_sp``'s views
+   * - GDS
+     - Top structure ``hcm_sp``. The kit's standard cells keep their names. Every other
+       structure is prefixed ``hcm_sp_``, the SRAM macro and its own structures included
+       (``hcm_sp_RM_IHPSG13_1P_256x64_c2_bm_bist``), because the kit's layouts of the
+       single-port and the two-port macro share 36 structure names, and 35 of them differ in the
+       justification of their labels. The fill structures keep their names.
+   * - LEF
+     - ``MACRO hcm_sp`` with ``FOREIGN hcm_sp``
+   * - Liberty
+     - Library ``hcm_sp_<corner>`` with the cell ``hcm_sp``
+   * - Netlist
+     - ``module hcm_sp``
+   * - SPEF
+     - ``*DESIGN "hcm_sp"``
+   * - SDC
+     - ``current_design hcm_sp``, written from sign-off's constraints with 60 ps of hold
+       uncertainty and the 0.75 ns transition limit
+
+The hand-off netlist instantiates the macro as ``RM_IHPSG13_1P_256x64_c2_bm_bist``, so a chip-level
+LVS must map the GDS structure ``hcm_sp_RM_IHPSG13_1P_256x64_c2_bm_bist`` to that cell.
+``make sp-handoff`` checks the views as ``make l3-handoff`` checks those of ``hcm_l3``, and the
+merge check runs against ``hcm``'s GDS, the filled ``hcm_fix_eco``'s and the filled ``hcm_l3``'s,
+since a chip may carry ``hcm_sp`` beside any of them. Among the bad cases of ``make
+sp-handoff-check-test``, a GDS that leaves the macro's structures under the kit's names must fail
+the merge.
+
+In a chip-level simulation the derivative should be taken from its hand-off netlist, whose top
+module is ``hcm_sp``, with the kit's cell models and the single-port macro's model. Its RTL
+defines ``hcm``, ``hcm_filter``, ``hcm_regfile``, ``hcm_bank`` and ``hcm_sram_1p``. The first four
+are modules of the other revisions' RTL as well, ``hcm_bank`` with other contents in every one of
+them, so it cannot be compiled beside the RTL of another revision, ``hcm_l3``'s included, without
+renaming them. This was not tried in a chip-level simulation here.
+
 
 ECO revision
 ============

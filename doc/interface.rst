@@ -437,26 +437,33 @@ timing ECO ``hcm_eco`` have neither field, and software tells the revisions apar
 CONFIG[31:24]. The derivative ``hcm_l3`` is a block of its own with three lanes and the function
 of ``hcm_fix``. Its views name the block ``hcm_l3``. At the ports it differs from ``hcm_fix`` only
 in CONFIG, in SPACING and CAP (see `Event windows`_), in the cycles at which its words leave, which
-stay within the same 140 cycles, and in the window of SEED_KEEP (see `Requests that meet`_).
+stay within the same 140 cycles, and in the window of SEED_KEEP (see `Requests that meet`_). The
+derivative ``hcm_sp`` has the function of ``hcm_l3`` cycle for cycle, with single-port memories
+inside, and its views name the block ``hcm_sp``. Everything that this document says of ``hcm_l3``
+holds for it, and only the banks inside differ (see `Requests that meet`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 27 27 27
+   :widths: 16 21 21 21 21
 
    * - Field
      - ``hcm`` and ``hcm_eco``
      - ``hcm_fix`` and ``hcm_fix_eco``
      - ``hcm_l3``
+     - ``hcm_sp``
    * - CONFIG[3:0], lanes
      - 2
      - 2
+     - 3
      - 3
    * - CONFIG[31:24], revision
      - 0, so CONFIG reads 0x00031002
      - 1, so CONFIG reads 0x01031002
      - 1, so CONFIG reads 0x01021803
+     - 1, so CONFIG reads 0x01021803
    * - MERGE[8], SEED_KEEP
      - Not implemented. A write ignores the bit and a read returns 0
+     - Read-write, reset 0
      - Read-write, reset 0
      - Read-write, reset 0
 
@@ -594,13 +601,23 @@ Second candidate on one cell
    on the same cell is dropped and counted in ``drop_same_cell``. If the first was dropped by the
    filter, the later one is stored. Both count towards CAP, since CAP counts at the input.
 
-Two ports of a bank
+Two ports of a bank (every block but ``hcm_sp``)
    Inside, each bank is written on port A and read on port B. Writes go to the half of the window
    being filled and reads to the half of the event being merged, and the two differ in the top
    address bit. An event's last read comes before the next event of the same parity writes, so a
    read and a write never meet on one address in one cycle. The macro has no conflict handling
    between its ports, so this is required, and an assertion in every bank checks it in
    simulation.
+
+One port of a bank's macro (``hcm_sp``)
+   Inside, each bank is two single-port macros, one for each event parity, and a macro is either
+   written or read in a cycle. A write goes to the macro of the window being filled and a read to
+   the macro of the event being merged, each chosen by the top bit of its own address, so both
+   can happen in one cycle on the two macros of a bank. On one macro an event's last write comes
+   at least two cycles before its first read, and its last read at least six cycles before the
+   event after next writes there. A write and a read of one macro in one cycle would be a write-through, and the
+   read would return the word just written, so this is required. An assertion on every macro
+   checks it in simulation in function mode, out of reset.
 
 Both resets together
    Both domains are reset. The register port acknowledges nothing until both are released, in

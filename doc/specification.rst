@@ -14,7 +14,9 @@ The block is implemented flat in IHP SG13G2 as the level ``hcm`` (top module ``h
 crossings), and events follow each other without dead time. The accumulator can send up to 24
 candidates per event, and the block as built, with two filter lanes, accepts up to 16 of them. The
 derivative ``hcm_l3`` is built with three lanes and accepts all 24 (see `Three-lane derivative
-hcm_l3`_). The ports, word formats and registers are specified in the interface document.
+hcm_l3`_), and the derivative ``hcm_sp`` has the function of ``hcm_l3`` with single-port memories
+in a smaller outline (see `Single-port derivative hcm_sp`_). The ports, word formats and registers
+are specified in the interface document.
 
 
 Units and pipeline
@@ -314,7 +316,9 @@ must never happen. The banks are never cleared.
    * - [63]
      - Zero
 
-The low macro of a bank holds [31:0] and the high one [63:32].
+The low macro of a bank holds [31:0] and the high one [63:32]. The derivative ``hcm_sp`` builds
+each bank from one single-port macro per event parity instead (see `Banks of two single-port
+macros`_).
 
 The bank writer keeps one arrival list per parity in flip-flops, with CAP entries (16 at 2 lanes, 24
 at 3 or 6). An entry holds the cell and the 3-bit pattern index, and the list has a count. A
@@ -1847,6 +1851,652 @@ mode), floorplan figures, spare clusters and eight scan chains within 2%, run as
 do not run, and the four released layouts are compared with their checksums before every sign-off.
 
 
+Single-port derivative hcm_sp
+=============================
+
+``hcm_sp`` is the three-lane block built with single-port memories, for a chip that needs the
+function of ``hcm_l3`` in a smaller slot. No bank ever reads and writes one half in the same
+cycle, because an event is written into one half of the banks while the other half is merged. A
+bank can therefore be two single-port macros, one for each event parity, each of them either
+written or read in a cycle. Everything else is ``hcm_l3``'s, cycle for cycle: the ports, pin
+edges, clocks, modes, resets, the register map, CONFIG (0x01021803, revision 1), the front latency
+of 11 cycles and the latency of 139. It is a tape-out of its own in its own outline, and every
+hand-off view names the block ``hcm_sp``.
+
+The design file ``hcm_sp/design.json`` reads two modules of its own, the bank
+``hcm_sp/rtl/hcm_bank.sv`` and the macro wrapper ``hcm_sp/rtl/hcm_sram_1p.sv``, takes ``hcm``,
+``hcm_filter`` and ``hcm_regfile`` from ``hcm_l3/rtl/`` and every other module from ``rtl/``.
+Nothing that a released revision reads changes. The testbench and model are ``hcm_l3``'s with its
+patches as they are, and ``hcm_sp/tb.patch`` adds one case to the ``turns`` run, which puts the
+one-port schedule's limit on every bank (see `One port per cycle`_). The flow runs the base's stages
+with a floorplan, grid, placement, clock tree, routing and final stage of its own in
+``flow/hcm_sp/``, into ``build/hcm_sp``.
+
+
+Single-port macro
+-----------------
+
+A bank uses two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros of 256 words of 64 bits, where the other
+revisions use two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` of 512 words of 32 bits. The single-port
+macro is 784.48 by 118.78 um (93,181 um²) against 685.49 by 219.77 um (150,650 um²), so the eight
+macros take 745,444 um² instead of 1,205,201 um². Its one port has the same pins as port A of the
+two-port macro, and its read data leaves on ``A_DOUT``. The figures below are read from the
+kit's Liberty views (slow_1p08V_125C and fast_1p32V_m55C), with the same table axes as the
+two-port macro's (clock transition 0.008 to 0.595 ns, load 0.8 to 64 fF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc (table range)
+     - Slow
+     - Fast
+     - Two-port macro, slow and fast
+   * - Clock to ``A_DOUT``, rise
+     - 5.15 to 5.46 ns
+     - 1.88 to 2.01 ns
+     - 6.56 to 6.86 and 2.39 to 2.51 ns
+   * - Clock to ``A_DOUT``, fall
+     - 5.04 to 5.32 ns
+     - 1.85 to 1.96 ns
+     - 6.45 to 6.73 and 2.35 to 2.47 ns
+   * - ``A_DIN`` and ``A_BM`` hold, sharpest edges
+     - 1.051 ns
+     - 0.411 ns
+     - 1.034 and 0.396 ns
+   * - ``A_DIN`` and ``A_BM`` hold, table maximum
+     - 1.219 ns
+     - 0.479 ns
+     - 1.201 and 0.464 ns
+   * - ``A_DIN`` and ``A_BM`` setup, table maximum
+     - -0.308 ns
+     - 0.025 ns
+     - -0.340 and 0.024 ns
+   * - ``A_ADDR`` hold, sharpest edges and table maximum
+     - 0.85 and 1.38 ns
+     - 0.34 and 0.64 ns
+     - the same
+   * - ``A_ADDR`` setup, table maximum
+     - -0.07 ns
+     - 0.11 ns
+     - the same
+   * - ``A_MEN`` and ``A_WEN`` hold, sharpest edges and table maximum
+     - 0.38 and 0.91 ns
+     - 0.18 and 0.48 ns
+     - the same
+   * - ``A_MEN`` and ``A_WEN`` setup, sharpest edges and table maximum
+     - 0.46 and 0.97 ns
+     - 0.21 and 0.51 ns
+     - the same
+   * - ``A_REN`` hold, sharpest edges and table maximum
+     - 0.42 and 0.94 ns
+     - 0.19 and 0.49 ns
+     - the same (``B_REN``)
+   * - ``A_REN`` setup, sharpest edges and table maximum
+     - 0.13 and 0.65 ns
+     - 0.08 and 0.38 ns
+     - the same (``B_REN``)
+   * - Clock minimum pulse width
+     - 0.40 ns
+     - 0.12 ns
+     - the same
+
+The clock-to-output is 1.40 ns shorter at the slow corner and 0.50 ns at the fast one. The input
+tables of address and enables are those of the two-port macro, but the data and mask tables are
+not. ``A_DIN`` needs 17 ps more hold at the slow corner and 15 ps more at the fast one, which the
+clock advance below takes into account. Every input allows at most 0.595 ns of transition and
+``A_DOUT`` at most 64 fF, as on the two-port macro. The enables' setup is positive, up to 0.97
+ns at the slow corner, where data and address have negative setup.
+
+The datasheet's operation table gives a read (``A_MEN`` and ``A_REN``), a write (``A_MEN`` and
+``A_WEN``) and a write-through (all three), in which the word is written and ``A_DOUT`` shows the
+new word. It does not say what ``A_DOUT`` holds after a write without ``A_REN``. The kit's
+behavioural model keeps the word of the last read there. The Liberty view has one
+clock-to-``A_DOUT`` arc without a condition, so timing treats ``A_DOUT`` as changing after every
+clock edge. The bank
+below never uses ``A_DOUT`` after a cycle without a read of that macro, so neither reading matters.
+
+
+Banks of two single-port macros
+-------------------------------
+
+A bank of ``hcm_sp`` keeps the ports of ``hcm_bank`` and its 64-bit word (see `Records and arrival
+lists`_), so nothing outside the bank changes. Bit 8 of an address, the event parity, chooses the
+macro, and bits 7:0 ({q[4:1], p[4:1]}) address the word in it. The record is no longer split
+between two macros, so each macro holds whole records of one parity.
+
+Each macro is chosen by bit 8 of the address of the port that accesses it. Macro m (0 or 1) has a
+write hit in a cycle with ``write_en`` high and ``write_addr[8]`` equal to m, and a read hit in a
+cycle with ``read_en`` high and ``read_addr[8]`` equal to m. The wrapper ``hcm_sram_1p`` drives the
+macro's pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro pin
+     - Driven by
+   * - ``A_CLK``
+     - ``clk``, on the early SRAM branch of the clock tree, never gated
+   * - ``A_ADDR[7:0]``
+     - ``write_addr[7:0]`` in a cycle with a write hit, else ``read_addr[7:0]``
+   * - ``A_DIN[63:0]``
+     - ``write_data``, shared by both macros of the bank
+   * - ``A_WEN``
+     - the write hit
+   * - ``A_REN``
+     - the read hit
+   * - ``A_MEN``
+     - the OR of the write hit and the read hit
+   * - ``A_BM[63:0]``, ``A_DLY``
+     - ones, as the datasheet recommends for ``A_DLY``
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+       ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - zeros, so BIST stays inactive
+   * - ``A_DOUT[63:0]``
+     - read by the parity multiplexer in front of the read register. Bit 63, the record's spare
+       bit, has no load
+
+Taking the read macro as the other of the write port's would not do. At three lanes the write
+port is idle in every second cycle, so a read would then follow whatever the idle select held, and
+a merge could read the wrong half without any write meeting it (design review, row W1). With the
+rule above each port reaches only the macro of its own parity. ``A_REN`` is the read hit alone. A
+term that also held it off during a write hit would never change an operation in function mode,
+where the schedule keeps the two apart (row X3).
+
+The read register loads in the cycle after a read, from the macro that was read. ``read_parity``
+takes ``read_addr[8]`` in every cycle with ``read_en``, and ``read_done`` marks the cycle after a
+read. In that cycle a multiplexer on ``read_parity`` passes ``A_DOUT`` of that macro, and the read
+register takes it at the edge that ends the cycle. The multiplexer is the only logic between
+``A_DOUT`` and the register. The register is split into ``[31:0]`` and ``[63:32]``, each behind an
+``hcm_clock_gate`` enabled by ``read_done``, as in the two-port bank. The macro's ``A_DOUT`` pins
+of bits 0 to 31 lie in its west half and those of bits 32 to 63 in its east half, so each gate
+drives the registers of one half of the channel. The comparator still reads a bank's register two
+cycles after its read, so ``read_before_turn`` and ``read_before_fourth`` hold as before.
+
+A write into the macro that was read, in the cycle after the read, would change ``A_DOUT`` only
+after the edge that loads the register, at least 1.85 ns after it. The schedule keeps such writes at
+least two cycles away in any case.
+
+
+One port per cycle
+------------------
+
+A macro must never see a write hit and a read hit in the same cycle. The single-port macro takes
+the pair as a write-through at the write's address, so the read would return the word just
+written instead of the record that the merge asked for. The rule follows from the start of the
+window, the front latency and the merge's fixed two-cycle turns.
+
+We count cycles from cycle 0 of event N's window at the pins. The window counter runs without
+stopping, so event N+1's window starts in cycle 54 and that of N+2, the next event of N's parity,
+in cycle 108. F is the front latency, 11 at three lanes (see `Front at three lanes`_), and CAP the
+largest number of candidates in a window, 24 at three lanes.
+
+- Writes. A candidate at the pins in window cycle t (0 to 53) is written into its bank in cycle
+  t + F + 1. Event N writes only in cycles F + 1 to 54 + F, and event N+2 writes from cycle
+  108 + F + 1 at the earliest.
+- Reads. N's window closes at the pins in cycle 54, and its close marker reaches the bank writer F
+  cycles later, in cycle 54 + F, where the first turn is issued. Turn k (counted from 0) reads in
+  cycles 56 + F + 2k and 57 + F + 2k. N has at most CAP turns, so it reads only in cycles
+  56 + F to 55 + F + 2 * CAP.
+
+At three lanes this gives the schedule below. Every event of one parity uses one macro of each
+bank, and the two events in flight use different macros, so both ports can be busy in the same
+cycle without meeting (in cycles 67 to 114, for example, N+1 writes parity 1 while N reads parity
+0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Event
+     - Parity
+     - Writes (cycles)
+     - Reads (cycles)
+   * - N
+     - 0
+     - 12 to 65
+     - 67 to 114
+   * - N+1
+     - 1
+     - 66 to 119
+     - 121 to 168
+   * - N+2
+     - 0
+     - 120 to 173
+     - 175 to 222
+
+On one macro the last write of an event comes two cycles before its first read (65 and 67), and
+its last read six cycles before the first write of the event after next (114 and 120). In general
+the second gap is (109 + F) - (55 + F + 2 * CAP) = 54 - 2 * CAP cycles. F cancels, and neither the
+bank nor the arrival times enter, so the gap holds on every bank for any traffic. It is 6 cycles at
+CAP 24 and 22 at CAP 16 (cycles 100 and 122 at two lanes, see `Latency`_), and it stays positive up
+to 26 candidates an event.
+
+No stall can hold a merge back past these cycles. The front is a pipeline of fixed length without a
+stall. The input stage accepts a candidate no closer than SPACING cycles to the previous one and
+drops the rest, and the close marker runs through the same stages as the data, so it reaches the
+bank writer exactly F cycles after the close. The sequencer issues the first turn in that cycle and
+one more every second cycle, and every candidate gets exactly one turn (see `Turn order`_). The
+choice of the next turn reads only the arrival list and the turn flags, never the kills, the emitter
+or the output, and nothing downstream can stop the sequencer. The emit buffers are filled in each
+candidate's own turn, and the survivor output has no ready signal. The input stage's rules hold the
+rest. No window accepts more than CAP candidates, and a candidate of the wrong parity is dropped, so
+no write reaches the half being merged (see `Drops and counters`_). ``rst_n`` clears the arrival
+lists and the merge, and the input then waits for a frame, so no event outlives a reset.
+
+``hcm_bank`` states the rule for each macro as the assertion ``one_port``, which requires that the
+write hit and the read hit are never high together at a ``clk`` edge. It is disabled while the
+bank's ``rst_n`` is low or ``scan_en`` is high, because the rule holds in function mode once the
+bank is out of reset, and only there. While ``rst_n`` is low the rule says nothing, and a simulation
+from random flip-flop states saw the assertion fire at the first ``clk`` edge of a reset, before any
+traffic (row X2). In scan shift the registers that drive the addresses and enables carry scan data,
+so any macro can be written, read or both in a cycle. A write-through there only changes the macro's
+contents, which no event reads before writing them, because presence comes from the arrival lists
+(row W4). Capture mode (``test_mode`` high, ``scan_en`` low) can load a state in which a write meets
+a read as well. The assertion does not exclude capture, because the bank has no ``test_mode`` input
+and the top is shared with ``hcm_l3``, and no RTL simulation runs capture.
+
+Every run of the testbench checks ``one_port`` on all eight macros. The case that
+``hcm_sp/tb.patch`` adds to the ``turns`` run sends full events whose last read falls in cycle 114
+on the bank that the event after next writes first in cycle 120, on every bank and in both halves,
+so the six-cycle gap is used exactly. A copy of the bank that holds its reads back by six cycles
+must make ``one_port`` fire there (``make sp-one-port-test``), and a copy that takes the read
+macro as the other of the write port's must fail the same run (``make sp-bank-other-test``).
+
+
+Column floorplan
+----------------
+
+Two single-port macros side by side, with the base's 30 um gap, make a row of 1,599 um, which
+would leave about 550 um beside the rows for both strips. The eight macros therefore stand in one
+column near the middle of the core, each bank's two macros facing each other across a channel of
+their own. The data flow stays west to east, with the input stage, filter, register file and bank
+writer west of the column and the merge sequencer, comparator array and emitter east of it.
+
+The outline follows from the synthesized netlist by the base's rule, with the macros' area, 52%
+starting utilization and a 1.4:1 rectangle. The column adds a second rule. Eight macros take 8 *
+118.78 = 950.24 um of height, three supply gaps at least 3 * 10 um and four channels at least 4 *
+100 um, so the core must be at least 1,380.24 um high. The floorplan takes the larger of the two
+rules, so a smaller netlist cannot squeeze the channels (design review, row W2). The column rule
+governs below about 641,000 um² of cells (1.4 * 1,380.24² * 0.52 - 745,444). The netlist of the
+layout (run 055) has 965,453 um² of cells, counting every flip-flop as its scan version, so the
+area rule governs:
+
+- core area (965,453 + 745,444) / 0.52 = 3,290,187 um², a height of 1,533.02 um at 1.4:1
+- core width 1,533.02 * 1.4 = 2,146.23 um, rounded to 4,471 sites of 0.48 um, 2,146.08 um
+- core height 3,290,187 / 2,146.08 = 1,533.12 um, rounded to 406 rows of 3.78 um, 1,534.68 um
+- die 2,165.28 by 1,549.80 um (3,355,751 um²), with the base's margin of 20 sites and two rows
+
+The global router counts capacity in cells of 15 Metal2 tracks, 7.2 um square, and a cell that a
+macro's edge cuts keeps only the few tracks beside the edge. The channels' edges and the column's
+east edge, where most nets leave the channels, therefore lie on that grid. Bank 0's channel top
+is the highest grid line that leaves bank 0's parity-0 macro inside the core. The banks follow at
+a pitch of two macros, one channel and a supply gap of at least 10 um, rounded up to the grid, and
+the channels take the largest multiple of 7.2 um with which bank 3 stays inside the core. The
+floorplan stops with an error when a channel comes out under 100 um. At this outline the pitch is
+381.60 um, the channels 129.60 um and the supply gaps 14.44 um. Bank 0's parity-0 macro ends 5.06
+um below the core's north edge, and bank 3's parity-1 macro starts 17.66 um above its south edge.
+A channel of 129.60 um has 308 tracks on each of the horizontal layers Metal3 and Metal5, against
+the 63 read data bits that leave it eastward, the 74 bits of write data, address and enable that
+enter it from the west and the 10 bits of read address and enable from the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Bank
+     - Parity 0 (R0), y
+     - Channel, y
+     - Parity 1 (MX), y
+     - Supply gap below
+   * - 0
+     - 1,418.40 um
+     - 1,288.80 to 1,418.40 um
+     - 1,170.02 um
+     - 14.44 um
+   * - 1
+     - 1,036.80 um
+     - 907.20 to 1,036.80 um
+     - 788.42 um
+     - 14.44 um
+   * - 2
+     - 655.20 um
+     - 525.60 to 655.20 um
+     - 406.82 um
+     - 14.44 um
+   * - 3
+     - 273.60 um
+     - 144.00 to 273.60 um
+     - 25.22 um
+     - (core edge 17.66 um below)
+
+Each bank's parity-0 macro (``half[0]``) stands above its channel in R0, with its pins on its south
+edge facing into the channel, and its parity-1 macro (``half[1]``) below in MX, with its pins on its
+north edge. All 346 signal pins of the macro lie on its south edge in R0, on Metal2, and MX mirrors
+about the x axis, so bit i of ``A_DOUT`` sits at the same x on both sides of the channel (from 10.62
+um for bit 0 to 773.60 um for bit 63 from the macro's west edge, 11.24 um apart within each half).
+Each read register and its multiplexer cells are placed at that x in the middle of the channel and
+held there through global placement. A register is wider than the pin pitch, so neighbouring bits
+take alternate rows. The write data of the bank reaches both macros from the same channel, and
+global placement holds the bank writer's write-port registers in a band 60 um wide along the west
+side of the column.
+
+The column is 784.48 um wide, and 2,146.08 - 784.48 = 1,361.60 um remain for the strips. They are
+split by each strip's cell area as ``hcm_l3`` derives it (see `Limits and implementation`_), each
+sized for the density at which the base's strips routed (57.2% west, 41.1% east) and both scaled to
+fill the width. The east strip holds the merge sequencer, the comparator array, the emitter and the
+gates that feed only them, the channels hold the read registers with their multiplexers, and the
+west strip the rest, every flip-flop counted as its scan version. In run 055:
+
+- west 602,190 / 0.572 = 1,052,780 um², east 343,074 / 0.411 = 834,730 um², so the east share is
+  0.442 and the east strip 602.40 um on the site grid
+- the column's east edge goes onto the router's grid at x = 1,548.00 um, so the column starts at
+  x = 763.52 um, which gives a west strip of 753.92 um and an east strip of 607.68 um
+- over the core height the strips start at 52.0% and 36.8% of cells
+
+The candidate pins are on the west edge and the survivor pins on the east edge. The register port,
+clocks, resets, test pins and scan chains 0 to 3 sit on the south edge below the west strip, and
+scan chains 4 to 7 below the east strip, at least 10 um clear of the column and never below it.
+
+The supply grid has the base's Metal1 followpins and TopMetal1 straps, which are the block's
+supply pins, and Metal5 stripes over each macro that cross its Metal4 supply pins. Those pins
+cover different bands of the macro's height. ``VSS`` runs the full height. ``VDD`` has 64 short
+shapes in y 0 to 38.825 um of the macro in R0 and four full-height shapes near its middle.
+``VDDARRAY`` lies in y 45.465 to 118.78 um in R0 and in 0 to 73.315 um in MX (the short ``VDD``
+shapes in 79.955 to 118.78 um), so a uniform pitch above about 73 um could miss the array supply
+of some macros (row W3). The grid stage therefore reads the bands from one placed macro of each
+orientation, found by query. VDD and VSS stripes 1.8 um wide alternate 10.5 um apart, 21 um apart
+for each net. The stage takes the offset on the 0.42 um track grid that puts the most stripes into
+the band that gets the fewest, and then the one that keeps them furthest inside their bands.
+Offsets are centre lines above the macro's lower edge, and the counts follow from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Orientation
+     - ``VDD`` from
+     - ``VSS`` from
+     - Stripes in each band
+   * - R0
+     - 8.82 um
+     - 19.32 um
+     - ``VDD`` short band 2, ``VDDARRAY`` 4, ``VSS`` 5
+   * - MX
+     - 5.04 um
+     - 15.54 um
+     - ``VDD`` short band 2, ``VDDARRAY`` 4, ``VSS`` 5
+
+The stage then counts, on every macro of the layout, the stripes of each net that cross each of its
+supply bands over the macro's width, and stops when any band has fewer than two.
+
+Every net between the strips crosses the column, and the arrival lists, which the bank writer in the
+west and the merge sequencer and emitter in the east all read, are the most of them. Global
+placement holds each channel to 30% of cells, or it fills the channels' east halves with the
+arrival lists and their rows run 10 to 12 tracks over the horizontal capacity. The read cells take
+under 5% of the channels, and the limit is lifted after global placement so that spare clusters,
+repair and hold cells may use the free sites. The 40 um of each strip in front of a channel are
+held to 40% of cells. Metal5 over the column is open to signals between the supply stripes, about
+230 horizontal tracks over each macro, and the routing stage keeps 10% of Metal2, 30% of Metal3 and
+5% of Metal4 and Metal5 back, with the global route of the placed design by congestion alone. The
+run record of the layout (run 055) gives the attempts that led there. The merge sequencer,
+comparator array and emitter are fenced into the east strip during global placement, as in the
+base.
+
+The layout of the derivative (runs 054 and 055) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Layout (runs 054 and 055)
+   * - Synthesis
+     - 45,934 cells, 9,531 flip-flops
+   * - Cells and macros, scan versions counted
+     - 965,453 um² and 745,444 um²
+   * - Core and die (area rule)
+     - 2,146.08 by 1,534.68 um and 2,165.28 by 1,549.80 um
+   * - Cells by strip
+     - west 602,190 um², east 343,074 um², channels 20,189 um², east share 0.442
+   * - Column, channels, supply gaps
+     - column from x = 763.52 to 1,548.00 um, channels 129.60 um, gaps 14.44 um
+   * - Strips
+     - west 753.92 um, east 607.68 um
+   * - Metal5 stripes, centre lines from each macro's lower edge
+     - R0: ``VDD`` from 8.82 um, ``VSS`` from 19.32 um. MX: ``VDD`` from 5.04 um, ``VSS`` from
+       15.54 um. 21 um per net, 1.8 um wide, at least two in every supply band
+   * - Read cells held between the ``A_DOUT`` pins
+     - 252 read registers (63 a bank, bit 63 being unused) and 504 multiplexer cells
+   * - Scan chains and spare cells
+     - 8 chains of 1,202 to 1,203 flip-flops; 44 clusters, 836 cells, 14,370 um²
+
+
+SRAM clock advance of hcm_sp
+----------------------------
+
+The macros of the two-port block see the clock on an early branch, for two reasons (see `SRAM read
+path`_): the read path, which left only 0.86 ns for wire and setup, and the hold into the macro
+inputs. The single-port macro removes the first reason and changes the second a little. We derive
+the band again from the figures under `Single-port macro`_, with the ECO figures (250 ps of setup
+and 60 ps of hold uncertainty) and 5% OCV.
+
+The read path needs no advance. Without one, the slow corner leaves
+
+  8.316 - 0.25 - 1.05 * (5.46 + 0.30) - 0.30 = 1.72 ns
+
+with 5.46 ns of clock-to-``A_DOUT`` at the table's maximum, about 0.30 ns for the parity
+multiplexer and its wire, and about 0.30 ns of setup at the read register. That is 0.89 ns more
+than the 0.83 ns margin, against 0.86 ns for wire and setup on the two-port macro. Any advance adds
+to it.
+
+The lower bound comes from the input hold, as before. With the least clock-to-output of a write
+register (0.3 ns at the slow corner) and one ``sg13g2_dlygate4sd3_1`` per input (at least 0.54 ns),
+``A_DIN``'s hold with the sharpest edges needs an advance of
+
+  1.051 + 0.06 - 0.3 - 0.54 = 0.27 ns at the slow corner (0.25 ns on the two-port macro)
+
+  0.411 + 0.06 - 0.13 - 0.24 = 0.10 ns at the fast corner (0.09 ns on the two-port macro)
+
+with 0.13 and 0.24 ns for the register and the delay cell at the fast corner. Taken edge by edge
+from the cells' tables, a rising data edge (0.29 ns from ``sg13g2_sdfrbp_1``, 0.54 ns through the
+delay cell) gives 0.28 ns at the slow corner, and a falling edge needs far less, since its hold is
+0.93 ns. ``A_DIN`` is the worst pin while the clock transition at the macro stays below about
+0.34 ns. Above that the
+address hold grows faster (to 1.38 ns at the table's limit), but the address also passes the
+write and read multiplexer, and the routing stage keeps the branch's slew to 0.25 ns at the slow
+corner. The enables need at most 0.42 ns with sharp edges and come through the decode gates.
+
+The upper bound comes from the paths that the advance shortens:
+
+- Hold at the read register. ``A_DOUT`` changes at least 1.85 ns after the macro's clock at the fast
+  corner (the falling arc), 1.76 ns after the 5% early derate. With 60 ps of hold uncertainty the
+  advance must stay under 1.76 - 0.06 = 1.70 ns. The register's own hold is negative at the fast
+  corner, and the multiplexer only adds delay. At the slow corner the same gives
+  5.04 * 0.95 - 0.06 = 4.73 ns.
+- Setup at the macro inputs. The enables need up to 0.97 ns of setup at the slow corner, so a path
+  into ``A_MEN`` has 8.316 - 0.25 - 0.97 - a = 7.09 - a ns for its register, the decode gates and
+  the wire with their 5% derate, or 6.26 - a ns with the 0.83 ns margin. At an advance of 0.6 ns
+  that is still 5.66 ns. Data
+  and address have negative setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Bound on the advance
+     - Slow
+     - Fast
+     - Set by
+   * - Least, one delay cell per input
+     - 0.27 ns
+     - 0.10 ns
+     - ``A_DIN`` hold, sharpest edges
+   * - Most
+     - 4.73 ns
+     - 1.70 ns
+     - hold at the read register
+   * - Band that the flow holds
+     - 0.3 to 0.6 ns
+     - 0.1 to 0.3 ns
+     - the routing stage, after extraction
+
+The flow keeps ``hcm_l3``'s band, and the routing stage stops when the extracted advance lies
+outside it at either corner. At the slow corner the band lies inside what the single-port macro
+allows, with 30 ps above the lower bound (50 ps on the two-port macro). At the fast corner its
+floor of 0.1 ns is the lower bound itself, so an advance at the floor leaves no margin there for
+the sharpest ``A_DIN`` edges. The figures above take each cell's least delay into the least load,
+so the wire and the macro pin's load add to them, and the hold repair adds a cell where they do
+not cover the rest. Sign-off's hold at the SRAM inputs at both corners decides. The band's top is
+kept because a larger advance buys nothing here. The read path needs none, and every further
+stage in the branch lengthens the clock path that the macros do not share with their registers,
+which OCV scales at both corners.
+
+One delay cell per hold-critical SRAM input is at most 4 * (64 + 2 * 8 + 2 * 3) = 344 cells,
+counting per bank the 64 data bits, which both macros share, and the address and three enables of
+each macro, which the decode makes separate. At 16.33 um² each that is 5,618 um², 0.58% of the
+966,504 um² of cells. With the candidate inputs' hold cells (about 7,100 um², see `SRAM input hold
+and hold buffers`_) the hold cells stay under 2% of the cell area, well inside the limit of 8%.
+
+
+Fill and density of hcm_sp
+--------------------------
+
+``hcm_sp`` is filled by the fill stage of release 1.5 (see `The fill stage`_), with its 3 um band
+along the outline, its decap cells and its wider clearance around clock nets and nets with little
+margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative puts the same
+wiring into a fifth less area: its cells take 43.8% of the area outside the macros, against 37.1%
+in ``hcm_l3``, and the cell area's own Metal2 and Metal3 are split into short gaps by the wires and
+the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16% on Metal3
+and 33.09% on Metal4 (run 056). Three attempts followed, each filling the same routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Settings
+     - Metal2
+     - Metal3
+     - Metal4
+   * - The base's
+     - 29.96%
+     - 30.16%
+     - 33.09%
+   * - Nets with little setup margin kept at the distance of other metal
+     - 30.04%
+     - 30.20%
+     - 33.12%
+   * - The kit's least fill-to-metal spacing (0.42 um) on Metal3 and Metal4, two more phases of
+       the Metal4 bars
+     - 29.96%
+     - 30.69%
+     - 35.88%
+   * - As the last, with four more phases of the Metal2 and Metal3 bars along their length
+     - 30.31%
+     - 30.74%
+     - 35.84%
+
+The clearance around nets with little margin costs almost nothing here, so it stays. The last row
+is the derivative's settings. On its final layout, where no net has less than 1.08 ns of setup
+slack, they give these densities with fill (run 056), against the kit's global bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - With fill
+     - Bounds
+     - Margin
+   * - Activ
+     - 36.07%
+     - 35 to 55
+     - +1.07 points
+   * - Metal1
+     - 36.60%
+     - 35 to 60
+     - +1.60 points
+   * - Metal2
+     - 30.87%
+     - 35 to 60
+     - 4.13 points under
+   * - Metal3
+     - 31.37%
+     - 35 to 60
+     - 3.63 points under
+   * - Metal4
+     - 36.38%
+     - 35 to 60
+     - +1.38 points
+   * - Metal5
+     - 38.16%
+     - 35 to 60
+     - +3.16 points
+   * - TopMetal1
+     - 28.25%
+     - 25 to 70
+     - +3.25 points
+
+Metal2 and Metal3 stay under the kit's minimum, so the derivative's density configuration is open
+on those layers' rules as well as on TopMetal2's global minimum, and a chip that carries it must
+add Metal2 and Metal3 over it or accept the shortfall. The macros themselves carry 37.1% of Metal2
+and 40.5% of Metal3, so the shortfall lies in the cell area, where wiring and fill reach about 29%
+on Metal2. The ways that remain lie outside the fill stage: a larger outline, which the slot does
+not allow (2.7% of area is left), or a routing stage that keeps Metal2 and Metal3 to tracks in
+wider groups. Fill shapes under 4 um² were not tried.
+
+
+Limits of hcm_sp
+----------------
+
+``hcm_sp`` is taped out after the review of the irradiation results, like ``hcm_l3``, so it is
+signed off at the ECO figures from the start. Its limits are locked in
+``signoff/hcm_sp.limits.toml`` and its configuration is ``signoff/hcm_sp.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Limit
+   * - Hold uncertainty, every mode
+     - 60 ps
+   * - Transition, core nets
+     - 0.75 ns
+   * - Setup slack, ``func``, slow corner
+     - 0.83 ns or more (own goal, the margin for the driver slowing)
+   * - Standard cells
+     - 92,000 at most, twice the estimate of about 46,000
+   * - Workload: candidates per event, cycles per event, latency
+     - 24 or more, 54 or fewer, 140 or fewer
+   * - Die width, height and area
+     - 2,200 um, 1,575 um and 3,450,000 um² at most
+   * - Static drop
+     - 2% per rail
+   * - Power on the workload
+     - none, measured and reported against ``hcm_l3``'s
+
+The die goals are the chip's slot for the block. The first synthesis of the derivative (run 054)
+gave 46,023 cells and 9,531 flip-flops, and the synthesis of the bank as released 45,934 cells,
+four flip-flops more than ``hcm_l3``'s first synthesis (run 042), one ``read_parity`` a bank. Its
+die of 2,165.28 by 1,549.80 um lies 34.72 um inside the slot's width, 25.20 um inside its height
+and 94,249 um² (2.7%) under its area. That is about 21% less area
+than ``hcm_l3``'s die (4,229,874 um²). By the outline rule, about 49,000 um² more cells (5%) would
+give a die of 2,196.48 by 1,572.48 um, over the area goal.
+
+The flow is ``hcm_l3``'s where its scripts serve unchanged, with the derivative's design file,
+constraints, spare clusters and eight scan chains within 2%, and with its own floorplan, grid,
+placement, clock tree, routing and final stages. Fill, the density configuration
+(``signoff/hcm_sp_density.toml``) and every own check of ``hcm_l3`` run on it too. Its
+hand-off GDS merges with ``hcm``'s, the filled ``hcm_fix_eco``'s and the filled ``hcm_l3``'s with
+no structure of one name and two contents. The macro's GDS shares 36 structure names with the
+two-port macro's, and 35 of them differ only in the justification of their labels, so the
+hand-off GDS gives them names of the derivative (prefix ``hcm_sp_``), as it does the fill (design
+review, row X1).
+The released layouts are compared with their checksums before every sign-off.
+
+
 Fill and density
 ================
 
@@ -2389,3 +3039,23 @@ Three-lane derivative
   simulation that compiles a two-lane revision's RTL beside it must rename them (integration
   notes), and this was not tried.
 
+
+Single-port derivative
+----------------------
+
+- Capture is not simulated at RTL. The bank has no ``test_mode`` input and the top is shared with
+  ``hcm_l3``, so ``one_port`` is disabled only by ``rst_n`` and ``scan_en``, and in capture a
+  scan-loaded state can make a write meet a read on one macro, which the macro takes as a
+  write-through (design review, rows W4 and X2).
+- The floor of the SRAM clock advance at the fast corner (0.1 ns) equals the advance that one delay
+  cell per input needs for ``A_DIN``'s sharpest edges there (0.10 ns), so an advance at the floor
+  leaves that hold to the wire and the hold repair (see `SRAM clock advance of hcm_sp`_). At the slow
+  corner the floor keeps 30 ps, where the two-port macro gave 50 ps.
+- The one-port rule rests on the gap of 54 - 2 * CAP cycles between an event's last read and the
+  first write of the event after next (see `One port per cycle`_). It holds up to 26 candidates an
+  event in windows of 54 cycles, and any other window or CAP must be proved again.
+- The outline leaves 2.7% of area inside the slot. About 49,000 um² more cells (5%) would take the
+  die over the area goal (see `Limits of hcm_sp`_), so an RTL change to the derivative must be
+  weighed against the slot.
+- The derivative's figures in this specification come from its placement trial (run 054), its
+  layout (run 055), its sign-off (run 056) and the kit's Liberty views.

@@ -107,7 +107,7 @@ signoff:
 check-tests:
 	@status=0; \
 	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests l3-handoff-check-test \
-	    sp-handoff-check-test sp-check-floorplan-test sp-floorplan-floor-test \
+	    sp-handoff-check-test sp-check-floorplan-test sp-floorplan-floor-test sp-grid-band-test \
 	    fill-band-check-test fill-timing-check-test fill-rules-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

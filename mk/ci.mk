@@ -19,7 +19,7 @@ ci-early: place
 
 ci-base: model-tests ci-function place equivalence ci-early ci-checks fix-function fill-rules-test fill-timing-check-test
 
-ci-sp: sp-ci sp-floorplan-floor-test sp-bank-other-test sp-one-port-test
+ci-sp: sp-ci sp-floorplan-floor-test sp-grid-band-test sp-bank-other-test sp-one-port-test
 
 ci:
 	@start=$$(date +%s); \

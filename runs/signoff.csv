@@ -82,3 +82,19 @@ hcm_l3,setup_slack_ns,0.985029
 hcm_l3,synth_cells,45217
 hcm_l3,timed_endpoints,70098
 hcm_l3,wire_length_um,3.95578e+06
+hcm_sp,bench_candidates_per_event,24
+hcm_sp,bench_cycles_per_event,54
+hcm_sp,bench_latency_cycles,139
+hcm_sp,cell_area_um2,1.14459e+06
+hcm_sp,core_area_um2,3.29355e+06
+hcm_sp,die_area_um2,3.35575e+06
+hcm_sp,excepted_endpoints,32464
+hcm_sp,exceptions,20
+hcm_sp,hold_slack_ns,0.068129
+hcm_sp,max_delays_ns,8.316
+hcm_sp,period_ns,8.316
+hcm_sp,power_mw,26.7528
+hcm_sp,setup_slack_ns,1.30351
+hcm_sp,synth_cells,45934
+hcm_sp,timed_endpoints,70622
+hcm_sp,wire_length_um,4.35464e+06
