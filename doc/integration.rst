@@ -705,7 +705,7 @@ and ``VSS`` 50 um above each ``VDD`` row. That gives 555 ``VDD`` and 570 ``VSS``
 every sign-off of ``hcm_sp``, ``make sp-power-sources-check`` compares the file with what the
 routed DEF gives.
 
-``hcm_sp`` carries the kit's fill with the keep-outs and patterns of the other filled revisions,
+``hcm_sp`` carries the kit's fill with the keep-outs of the other filled revisions,
 in structures named ``hcm_sp_fill_<layer>``. The fill keeps 3.0 um from the outline on every layer
 and none lies on TopMetal2, and ``make fill-band-check`` holds its filled GDS to that band as it
 holds the others. The chip must not add fill of its own inside the outline on the owned layers.
@@ -723,50 +723,54 @@ density-report`` runs.
      - South
      - North
    * - Activ
-     - 35.92
-     - 34.39
-     - 32.10
-     - 33.88
+     - 36.00
+     - 34.41
+     - 33.59
+     - 34.01
    * - GatPoly
-     - 20.62
-     - 25.36
-     - 24.08
-     - 23.96
+     - 20.85
+     - 25.28
+     - 22.55
+     - 23.80
    * - Metal1
-     - 35.46
-     - 36.50
-     - 36.10
-     - 36.64
+     - 36.08
+     - 37.03
+     - 37.39
+     - 36.67
    * - Metal2
-     - 25.95
-     - 35.91
-     - 37.83
-     - 39.73
+     - 26.08
+     - 36.14
+     - 40.41
+     - 39.46
    * - Metal3
-     - 24.72
-     - 35.61
-     - 38.04
-     - 40.73
+     - 26.12
+     - 36.43
+     - 41.80
+     - 40.77
    * - Metal4
-     - 29.13
-     - 33.01
-     - 40.14
-     - 44.18
+     - 31.65
+     - 38.31
+     - 45.36
+     - 47.29
    * - Metal5
-     - 42.72
-     - 42.52
-     - 41.74
-     - 47.00
+     - 42.63
+     - 42.14
+     - 43.27
+     - 46.77
    * - TopMetal1
-     - 27.33
+     - 27.43
      - 28.29
      - 27.37
-     - 27.25
+     - 27.27
 
-The same report reads Activ, GatPoly, Metal1, Metal5 and TopMetal1 inside the kit's bounds over the
-whole die and in every window (Activ 35.87% over the die). Metal2, Metal3 and Metal4 are not. Over
-the die they reach 29.96, 30.16 and 33.09% against the kit's minimum of 35%, and their lowest 800
-um windows 22.69, 23.64 and 23.18% against 25%.
+The same report reads Activ, GatPoly, Metal1, Metal4, Metal5 and TopMetal1 inside the kit's
+bounds over the whole die and in every window (Activ 36.06% over the die, one point inside).
+Metal2 and Metal3 are not. Over the die they reach 30.87 and 31.37% against the kit's minimum of
+35%, and the lowest 800 um window of Metal2 23.88% against 25% (Metal3 25.31%). Both lie lowest
+over the west strip. A chip that carries ``hcm_sp`` must add Metal2 and Metal3 over it or accept
+the shortfall; the specification, section "Fill and density of hcm_sp", gives the cause and what
+was tried. The derivative's fill settings keep the kit's least fill-to-metal spacing on Metal3 and
+Metal4 and place the bars on more phases than the other revisions' (``flow/hcm_sp/fill.settings``).
 
 
 Hand-off views of hcm_sp

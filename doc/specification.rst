@@ -2369,7 +2369,8 @@ margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative p
 wiring into a fifth less area: its cells take 43.8% of the area outside the macros, against 37.1%
 in ``hcm_l3``, and the cell area's own Metal2 and Metal3 are split into short gaps by the wires and
 the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16% on Metal3
-and 33.09% on Metal4 (run 056). Three attempts followed, each filling the same routed layout:
+and 33.09% on Metal4 (run 056). Four attempts followed, the first three on the same routed
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -2396,9 +2397,15 @@ and 33.09% on Metal4 (run 056). Three attempts followed, each filling the same r
      - 30.31%
      - 30.74%
      - 35.84%
+   * - As the last, with squares of 1 um² on nine phases of a 0.48 um grid on Metal2 and
+       Metal3, on the final layout
+     - 30.23%
+     - 30.03%
+     - 36.38%
 
-The clearance around nets with little margin costs almost nothing here, so it stays. The last row
-is the derivative's settings. On its final layout, where no net has less than 1.08 ns of setup
+The clearance around nets with little margin costs almost nothing here, so it stays. Squares fill
+less than bars, since each keeps the fill spacing on all four sides, so the fourth row is the
+derivative's settings. On its final layout, where no net has less than 1.08 ns of setup
 slack, they give these densities with fill (run 056), against the kit's global bounds:
 
 .. list-table::
@@ -2444,7 +2451,7 @@ add Metal2 and Metal3 over it or accept the shortfall. The macros themselves car
 and 40.5% of Metal3, so the shortfall lies in the cell area, where wiring and fill reach about 29%
 on Metal2. The ways that remain lie outside the fill stage: a larger outline, which the slot does
 not allow (2.7% of area is left), or a routing stage that keeps Metal2 and Metal3 to tracks in
-wider groups. Fill shapes under 4 um² were not tried.
+wider groups.
 
 
 Limits of hcm_sp

@@ -51,3 +51,7 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 050-filled-signoff,2026-12-25,c506f28,2/3,sign-off of the filled revisions and their density configurations (working build),0.985,0.000,0.037,0,0,,"SIGNOFF PASS with the release bars on filled hcm_eco (31), hcm_fix_eco (31) and hcm_l3 (30); density configurations open on TM2.c alone, own fill deck clean; Metal2 35.42% on hcm_l3, every other owned layer 36.09% or more; power 18.00 / 18.00 / 26.45 mW, static drop 0.047 / 0.047 / 0.045%"
 051-release-1.5,2026-12-25,4e40028,2/3,release sign-off from a fresh clone beside the lock,0.985,0.000,0.037,0,0,1121793,"make signoff SIGNOFF_FLAGS=--release THREADS=4, 2 h 34 min: five DEFs as released and three filled GDS as in run 050; SIGNOFF PASS hcm (30), hcm_fix (31), hcm_eco (31), hcm_fix_eco (31), hcm_l3 (30); density configurations open on TM2.c alone; fill-timing, fill band, own checks, hand-off views, the derivative's hand-off check and every check test passed"
 052-tool-rows-again,2026-12-25,fcfc2f9,2/3,density configurations of the filled revisions tried again (DRC alone),,,,,1,,"signoff 1.6d on release 1.5's filled GDS: TM2.c (TopMetal2 at 0%) the only open item in all three, every other density rule and the own fill deck clean; the three tool: rows stay"
+053-stamp-race,2026-12-26,6d7a057,2/3,content stamps written by several makes at once,,,,,,,"release procedure of 1.5 stopped in its fill step on a stamp's shared temporary file; each make now writes its own and renames it into place; a reproduction before the fix restarted the base's stages three times over, ten rounds of three makes after it left no error; masks check found the five DEFs and three filled GDS as released"
+054-single-port-trial,2026-12-26,ef68e0e,3,placement trial of hcm_sp,0.751,0.000,,,,,"46,023 cells and 9,531 flip-flops; die 2,166.24 x 1,549.80 um inside the 2,200 x 1,575 um slot; placed at the slow corner the fit's sums stay the worst (+0.751 ns, hcm_l3 +0.767 ns) and the SRAM read path gains 1.13 ns (+1.966 against +0.832 ns)"
+055-single-port-layout,2026-12-26,2dc97e9,3,routed hcm_sp to GDS in seventeen attempts,1.207,0.000,0.059,0,0,1144589,"global route from 41 edges over to none: channels and their mouths held to lower density, Metal5 over the column open, channel edges on the router's grid, reserves set for the column, placed design routed by congestion alone, ends of the column closed; flow's figures on nominal wires"
+056-single-port-signoff,2026-12-26,adf3c81,3,fill and sign-off of hcm_sp (working build),1.304,0.000,0.068,0,0,1144589,"SIGNOFF PASS with the release bars, 30 checks; first layout read +0.829 ns, mended by a higher repair aim; fill timing worst +1.193 ns, +0.055 ns, 0.575 ns; density configuration open on TM2.c and on Metal2 (30.87%) and Metal3 (31.37%) after four fill attempts; 26.75 mW, 0.046% drop; own checks, hand-off check and its bad cases pass"

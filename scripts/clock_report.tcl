@@ -218,7 +218,11 @@ foreach macro $macros {
   foreach pin [get_pins -of_objects $macro] {
     dict lappend pins [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] ""] $pin
   }
+  # A single-port macro has port A alone.
   foreach port {A B} {
+    if {![dict exists $pins ${port}_CLK]} {
+      continue
+    }
     set clock_pin [dict get $pins ${port}_CLK]
     set name [get_full_name $clock_pin]
     if {[llength [get_nets -quiet -of_objects $clock_pin]] == 0} {
