@@ -456,7 +456,8 @@ byte. A listed file that is missing, or an entry without a released checksum, fa
 ``make masks-check-test`` copies every listed file, moves one wire point of ``hcm``'s DEF by one
 grid step and one fill box of ``hcm_fix_eco``'s GDS by 5 nm, and sees the check refuse those two
 and pass the others. The checksums of the filled streams are those of the working build of run
-050, which the release run of 1.5 (run 051) rebuilt byte for byte.
+050, which the release run of 1.5 (run 051) rebuilt byte for byte. ``hcm_sp`` joins the list when
+it is released; until then its layout is held by nothing but its sign-off.
 
 .. list-table::
    :header-rows: 1
