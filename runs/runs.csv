@@ -55,3 +55,5 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 054-single-port-trial,2026-12-26,ef68e0e,3,placement trial of hcm_sp,0.751,0.000,,,,,"46,023 cells and 9,531 flip-flops; die 2,166.24 x 1,549.80 um inside the 2,200 x 1,575 um slot; placed at the slow corner the fit's sums stay the worst (+0.751 ns, hcm_l3 +0.767 ns) and the SRAM read path gains 1.13 ns (+1.966 against +0.832 ns)"
 055-single-port-layout,2026-12-26,2dc97e9,3,routed hcm_sp to GDS in seventeen attempts,1.207,0.000,0.059,0,0,1144589,"global route from 41 edges over to none: channels and their mouths held to lower density, Metal5 over the column open, channel edges on the router's grid, reserves set for the column, placed design routed by congestion alone, ends of the column closed; flow's figures on nominal wires"
 056-single-port-signoff,2026-12-26,adf3c81,3,fill and sign-off of hcm_sp (working build),1.304,0.000,0.068,0,0,1144589,"SIGNOFF PASS with the release bars, 30 checks; first layout read +0.829 ns, mended by a higher repair aim; fill timing worst +1.193 ns, +0.055 ns, 0.575 ns; density configuration open on TM2.c and on Metal2 (30.87%) and Metal3 (31.37%) after four fill attempts; 26.75 mW, 0.046% drop; own checks, hand-off check and its bad cases pass"
+057-extra-rules,2026-12-26,3391680,2/3,sign-off DRC with the kit's extra rules on the four filled layouts,,,,,0,,"hcm_eco, hcm_fix_eco, hcm_l3 and hcm_sp each PASS, 3 of 3 items, in 5,615 to 6,577 s of DRC at two cores, up to 12.4 GB; no fix needed, released fill checksums unchanged"
+058-release-procedure-1.6,2026-12-26,3391680,2/3,release procedure from a fresh clone up to the masks check,,,,,,,"layouts of all six side by side 903 s, fill of four 1,007 s, masks check: five DEFs and three filled GDS as released; hcm_sp's DEF and filled GDS equal to the signed-off working build; stopped in the sign-off step at the end of the session"
