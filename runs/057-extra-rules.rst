@@ -31,7 +31,10 @@ Each run printed the same two notes::
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
            note: density was not checked
 
-The extra rules run on one core and took most of each run's time. No rule of the kit, extra rules
+The extra rules (292 of the deck's 862) run on one core and took most of each run's time (5,302
+to 6,292 s). To see that they read the fill, the extra deck was run alone on four crops of the
+filled ``hcm_eco``: it found nothing inside the crops, flagged the fill that the crop's edge cut,
+and gave one ``M2Fil.b`` marker for a Metal2 fill bar copied 0.30 um from another. No rule of the kit, extra rules
 included, found anything on the four filled layouts, so no fix followed, and the fill checksums
 of the three released filled revisions stay as released. The macros are black boxes to the deck, as in every sign-off run.
 
