@@ -32,7 +32,10 @@ DEF (DATE left out, ``7b3887da...``) and its filled GDS (``64b281d7...``) have t
 What was not run
 ----------------
 
-The run went on into the sign-off step and was stopped there at the end of the working session, so
-release 1.6 has no release run: the six sign-off runs with the release bars, the four density
-configurations, timing with fill, the hand-off views and the check tests were not run from the
-fresh clone, and the time of a whole release run with six revisions is not known.
+The run went on into the sign-off step, three runs at a time, and was stopped there after 25
+minutes at the end of the working session. By then the density configurations of ``hcm_eco`` and
+``hcm_fix_eco`` had ended open on ``TM2.c`` alone (4 of 5 items, 1,191 and 1,193 s), as in run
+051, and ``hcm_eco``'s and ``hcm_l3``'s main sign-off runs were under way. So release 1.6 has no
+release run: the six sign-off runs with the release bars, the other two density configurations,
+timing with fill, the hand-off views and the check tests were not run from the fresh clone, and the
+time of a whole release run with six revisions is not known.
