@@ -706,13 +706,13 @@ and ``VSS`` 50 um above each ``VDD`` row. That gives 555 ``VDD`` and 570 ``VSS``
 every sign-off of ``hcm_sp``, ``make sp-power-sources-check`` compares the file with what the
 routed DEF gives.
 
-``hcm_sp`` carries the kit's fill with the keep-outs of the other filled revisions,
-in structures named ``hcm_sp_fill_<layer>``. The fill keeps 3.0 um from the outline on every layer
-and none lies on TopMetal2, and ``make fill-band-check`` holds its filled GDS to that band as it
-holds the others. The chip must not add fill of its own inside the outline on the owned layers.
-The table gives each owned layer's density in the 100 um strip inside each edge of the filled
-layout, in percent, from the density report of ``scripts/density_windows.py``, which ``make
-density-report`` runs.
+``hcm_sp`` carries the kit's fill with the keep-outs of the other filled revisions, in structures
+named ``hcm_sp_fill_<layer>`` and, on Metal2 and Metal3, ``hcm_sp_fill_<layer>_room``. The fill
+keeps 3.0 um from the outline on every layer and none lies on TopMetal2, and ``make
+fill-band-check`` holds its filled GDS to that band as it holds the others. The chip must not add
+fill of its own inside the outline on the owned layers. The table gives each owned layer's density
+in the 100 um strip inside each edge of the filled layout, in percent, from the density report of
+``scripts/density_windows.py``, which ``make density-report`` runs (run 059).
 
 .. list-table::
    :header-rows: 1
@@ -739,15 +739,15 @@ density-report`` runs.
      - 37.39
      - 36.67
    * - Metal2
-     - 26.08
-     - 36.14
-     - 40.41
-     - 39.46
+     - 37.72
+     - 49.11
+     - 51.07
+     - 50.64
    * - Metal3
-     - 26.12
-     - 36.43
-     - 41.80
-     - 40.77
+     - 38.45
+     - 50.41
+     - 49.40
+     - 49.63
    * - Metal4
      - 31.65
      - 38.31
@@ -764,14 +764,13 @@ density-report`` runs.
      - 27.37
      - 27.27
 
-The same report reads Activ, GatPoly, Metal1, Metal4, Metal5 and TopMetal1 inside the kit's
-bounds over the whole die and in every window (Activ 36.06% over the die, one point inside).
-Metal2 and Metal3 are not. Over the die they reach 30.87 and 31.37% against the kit's minimum of
-35%, and the lowest 800 um window of Metal2 23.88% against 25% (Metal3 25.31%). Both lie lowest
-over the west strip. A chip that carries ``hcm_sp`` must add Metal2 and Metal3 over it or accept
-the shortfall; the specification, section "Fill and density of hcm_sp", gives the cause and what
-was tried. The derivative's fill settings keep the kit's least fill-to-metal spacing on Metal3 and
-Metal4 and place the bars on more phases than the other revisions' (``flow/hcm_sp/fill.settings``).
+The same report reads every owned layer inside the kit's bounds over the whole die and in every
+window, with Activ nearest its global minimum (36.06%, one point inside) and Metal4 nearest its
+window minimum (26.57% against 25%). Metal2 and Metal3 carry a room fill of shapes of 1.0 to 2.58
+um, cut on a 3 um grid from the die's corner, in place of the other revisions' bars, and reach
+40.73 and 38.36% over the die; the specification, section "Fill and density of hcm_sp", gives the
+cause and the attempts. The fill keeps the same distances from the block's wiring and pins as the
+bars of the other revisions, so the chip's wiring beside the outline sees the same band.
 
 
 Hand-off views of hcm_sp

@@ -2369,7 +2369,7 @@ margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative p
 wiring into a fifth less area: its cells take 43.8% of the area outside the macros, against 37.1%
 in ``hcm_l3``, and the cell area's own Metal2 and Metal3 are split into short gaps by the wires and
 the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16% on Metal3
-and 33.09% on Metal4 (run 056). Four attempts followed, the first three on the same routed
+and 33.09% on Metal4 (run 056). Five attempts followed, the first three on the same routed
 layout:
 
 .. list-table::
@@ -2402,11 +2402,37 @@ layout:
      - 30.23%
      - 30.03%
      - 36.38%
+   * - Bars as in the fourth row, then the room that they leave, on a 5 um grid (run 059)
+     - 35.11%
+     - 34.78%
+     - 36.38%
+   * - No bars on Metal2 and Metal3, their whole room on a 3 um grid (run 059)
+     - 40.73%
+     - 38.36%
+     - 36.38%
 
-The clearance around nets with little margin costs almost nothing here, so it stays. Squares fill
-less than bars, since each keeps the fill spacing on all four sides, so the fourth row is the
-derivative's settings. On its final layout, where no net has less than 1.08 ns of setup
-slack, they give these densities with fill (run 056), against the kit's global bounds:
+The first four attempts placed shapes of a fixed size on fixed grids. Run 059 measured where the
+room was. In a 100 um window over the west strip of cells, Metal2's wiring takes 9.0% of the area,
+and fill of the kit's least width (1.0 um, at 0.42 um from the wiring) fits in 48.2% of it, but the
+bars filled 16.0%: the pin access and the short wires cut the room into pieces shorter than a bar
+or off its grid. In tiles of 100 um, Metal2 with wiring and bars read 15 to 34% over the cell
+strips, most tiles 19 to 25%, and 43 to 58% over the free ends of the east strip. Metal3 read
+about the same.
+
+So Metal2 and Metal3 of ``hcm_sp`` take a *room fill* in place of bars. Its room is the bars': at
+least the layer's spacing from the wiring (0.42 um), the macros, the block's pins and the clock
+nets' wider clearance, inside the 3 um band. The room is drawn in by half the fill spacing, cut by
+slots of 0.42 um on a grid of 3 um from the die's corner, so that no shape is wider than 2.58 um
+(the kit allows 5 um), and opened by the kit's least fill width of 1.0 um. Every shape is then
+held to the kit's least fill width and spacing, to the 5 nm grid and to right angles by the same
+geometry engine as the kit's deck, and left out if it breaks one: 357 of Metal2's 174,680 shapes
+and 164 of Metal3's 129,638 were. Each shape lies at the spacing of the bars from the wiring, so
+a wire meets fill at the same distance as before, along more of its length. Where a layer is
+empty, the room fill covers 68% of it (bars 62%), so a window of 800 um stays far under the kit's
+75%. The DEF carries each shape as rectangles, and the fill stage of the other revisions, whose
+settings name no room fill, gives their released layouts as before. The last row is the
+derivative's settings. On its final layout, where no net has less than 1.08 ns of setup slack,
+they give these densities with fill (run 059), against the kit's global bounds:
 
 .. list-table::
    :header-rows: 1
@@ -2417,21 +2443,21 @@ slack, they give these densities with fill (run 056), against the kit's global b
      - Bounds
      - Margin
    * - Activ
-     - 36.07%
+     - 36.06%
      - 35 to 55
-     - +1.07 points
+     - +1.06 points
    * - Metal1
      - 36.60%
      - 35 to 60
      - +1.60 points
    * - Metal2
-     - 30.87%
+     - 40.73%
      - 35 to 60
-     - 4.13 points under
+     - +5.73 points
    * - Metal3
-     - 31.37%
+     - 38.36%
      - 35 to 60
-     - 3.63 points under
+     - +3.36 points
    * - Metal4
      - 36.38%
      - 35 to 60
@@ -2445,14 +2471,16 @@ slack, they give these densities with fill (run 056), against the kit's global b
      - 25 to 70
      - +3.25 points
 
-Metal2 and Metal3 stay under the kit's minimum, so the derivative's density configuration is open
-on those layers' rules as well as on TopMetal2's global minimum, and a chip that carries it must
-add Metal2 and Metal3 over it or accept the shortfall. The macros themselves carry 37.1% of Metal2
-and 40.5% of Metal3, so the shortfall lies in the cell area, where wiring and fill reach about 29%
-on Metal2. The ways that remain lie outside the fill stage: a larger outline, which the slot does
-not allow (2.7% of area is left), or a routing stage that keeps Metal2 and Metal3 to tracks in
-wider groups.
+Every window of 800 um lies inside its bounds; the lowest margin is Metal4's, 1.57 points over
+the kit's 25% (26.57%), and Metal2's and Metal3's lowest windows read 34.84% and 33.79%
+(``make density-report``). The derivative's density configuration is open on TopMetal2's global
+minimum alone, as the other filled revisions' are (see `Density sign-off`_).
 
+The room fill adds coupling where the bars left a wire bare. With it, ``make fill-timing-hcm_sp``
+reads +1.136 ns of setup at the slow corner (router, grounded fill), +0.056 ns of hold at 60 ps
+(shift, sign-off's engine, grounded fill) and 0.582 ns of core-net transition, against +1.193 ns,
++0.055 ns and 0.575 ns with the bars (runs 056 and 059): the fill costs 57 ps of setup and 7 ps of
+transition, and every state stays within its limits (see `Timing with fill`_).
 
 Limits of hcm_sp
 ----------------
@@ -2634,7 +2662,9 @@ wires: 1.0 by 4.0 um on Metal2 and Metal4, 4.0 by 1.0 um on Metal3 and Metal5, 2
 Metal1, centred between the rails of each row, 5 by 5 um on TopMetal1 and 1.2 by 1.2 um on Activ.
 Each layer is filled on one to four grids offset from each other, every shape keeps the kit's
 fill-to-fill space (0.42 um, TopMetal1 3.0 um) from every other, and every metal shape has at
-least 4 um². No GatPoly is drawn as fill, so no fill forms a device.
+least 4 um². No GatPoly is drawn as fill, so no fill forms a device. A layer's settings may name a
+room fill instead of or after its pattern, which fills the room that the pattern leaves with shapes
+of the kit's least width and more; only ``hcm_sp`` uses it (see `Fill and density of hcm_sp`_).
 
 Activ is the hard layer. Activ fill may not lie on any cell, filler cells included, so outside the
 cells only the core margin and the corners of the macro rows are free. In the two-lane revisions

@@ -175,7 +175,51 @@ def pattern(region, number, width, height, pitch_x, pitch_y, *phases):
         for place in instance.cell_inst.each_cplx_trans():
             boxes.append(db.Box(0, 0, um(width), um(height)).transformed(place))
     boxes.sort(key=lambda box: (box.bottom, box.left))
+    pattern.left = region
     return holder, boxes
+
+
+# The kit's least width of a metal fill shape on Metal1 to Metal5 and its
+# greatest width
+FILL_WIDTH, FILL_WIDEST = 1.0, 5.0
+GRID = um(0.005)
+
+
+def room_fill(left, number, pitch):
+    """Fill of the room that a pattern leaves: left, the pattern's region
+    less its shapes' footprints, drawn in at half the fill spacing, cut by
+    slots of the fill spacing on a grid of the given pitch fixed to the die's
+    corner, and opened by the least fill width. Each shape is checked for
+    the kit's least fill width and spacing, its grid and its right angles,
+    and a shape that breaks any is left out. Returns the holder and the
+    shapes as rectangles."""
+    spacing = FILL_SPACE.get(number, 0.42)
+    if pitch - spacing > FILL_WIDEST or pitch - spacing < FILL_WIDTH:
+        sys.exit(f"{layer_names[number]}: room fill on a pitch of {pitch} um leaves shapes outside the kit's "
+                 f"{FILL_WIDTH} to {FILL_WIDEST} um of width")
+    room = left.sized(-HALO)
+    slots = db.Region()
+    half = um(spacing / 2)
+    x = die.left
+    while x <= die.right:
+        slots.insert(db.Box(x - half, die.bottom, x + half, die.top))
+        x += um(pitch)
+    y = die.bottom
+    while y <= die.top:
+        slots.insert(db.Box(die.left, y - half, die.right, y + half))
+        y += um(pitch)
+    shapes = (room - slots).sized(-um(FILL_WIDTH / 2)).sized(um(FILL_WIDTH / 2)).merged()
+    faults = (shapes.width_check(um(FILL_WIDTH)).polygons(1) + shapes.space_check(um(spacing)).polygons(1)
+              + shapes.grid_check(GRID, GRID).polygons(1) + shapes.non_rectilinear())
+    kept = shapes.not_interacting(faults)
+    holder = layout.create_cell(f"{revision}_fill_{layer_names[number]}_room")
+    holder.shapes(layout.layer(number, FILL_PURPOSE)).insert(kept)
+    boxes = []
+    for polygon in kept.each():
+        for piece in polygon.decompose_trapezoids():
+            boxes.append(piece.bbox())
+    boxes.sort(key=lambda box: (box.bottom, box.left))
+    return holder, boxes, shapes.count() - kept.count()
 
 
 def apart(region, distance):
@@ -259,17 +303,32 @@ for layer in ORDER:
     for other in ORDER:
         keep += apart(listed["slew"][other], setting("slew_footprint"))
     room = inside.sized(HALO) - keep
-    holder, boxes = pattern(room, number, *setting(f"pattern_{layer}"))
-    holders.append(holder)
-    fills[layer] = boxes
-    added = sum(box.area() for box in boxes) * dbu * dbu
-    progress(f"{layer} fill")
+    # A layer whose pattern is "none" takes the room fill alone
+    if setting(f"pattern_{layer}") == "none":
+        if f"room_fill_{layer}" not in settings:
+            sys.exit(f"{settings_file}: {layer} has neither a pattern nor a room fill")
+        fills[layer], added, pattern.left = [], 0.0, room
+    else:
+        holder, boxes = pattern(room, number, *setting(f"pattern_{layer}"))
+        holders.append(holder)
+        fills[layer] = boxes
+        added = sum(box.area() for box in boxes) * dbu * dbu
+        progress(f"{layer} fill")
+    if f"room_fill_{layer}" in settings:
+        holder, boxes, left_out = room_fill(pattern.left, number, setting(f"room_fill_{layer}"))
+        holders.append(holder)
+        fills[layer] = fills[layer] + boxes
+        room_added = sum(box.area() for box in boxes) * dbu * dbu
+        added += room_added
+        progress(f"{layer} room fill")
+        report.append(f"{layer}: room fill {room_added:.0f} um2 in {len(boxes)} rectangles, "
+                      f"{left_out} shapes left out by the width, spacing, grid and angle checks")
     if layer == "Metal1":
         drawn_area = area(drawn) + sum(decap_metal1[components[name][0]] for name in exchanged)
     else:
         drawn_area = area(drawn)
     report.append(f"{layer}: drawn {drawn_area:.0f} um2 ({100 * drawn_area / die_area:.2f}%), fill {added:.0f} um2 "
-                  f"in {len(boxes)} shapes, {100 * (drawn_area + added) / die_area:.2f}% with fill")
+                  f"in {len(fills[layer])} shapes, {100 * (drawn_area + added) / die_area:.2f}% with fill")
 
 # Fill structures, each instanced once by the top structure when merged
 fill_layout = db.Layout()
