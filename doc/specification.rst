@@ -2423,16 +2423,17 @@ So Metal2 and Metal3 of ``hcm_sp`` take a *room fill* in place of bars. Its room
 least the layer's spacing from the wiring (0.42 um), the macros, the block's pins and the clock
 nets' wider clearance, inside the 3 um band. The room is drawn in by half the fill spacing, cut by
 slots of 0.42 um on a grid of 3 um from the die's corner, so that no shape is wider than 2.58 um
-(the kit allows 5 um), and opened by the kit's least fill width of 1.0 um. Every shape is then
-held to the kit's least fill width and spacing, to the 5 nm grid and to right angles by the same
+(the kit allows 5 um), and opened by the kit's least fill width of 1.0 um. Every shape is then held
+to the kit's least fill width and spacing, to the 5 nm grid and to right angles by the same
 geometry engine as the kit's deck, and left out if it breaks one: 357 of Metal2's 174,680 shapes
-and 164 of Metal3's 129,638 were. Each shape lies at the spacing of the bars from the wiring, so
-a wire meets fill at the same distance as before, along more of its length. Where a layer is
-empty, the room fill covers 68% of it (bars 62%), so a window of 800 um stays far under the kit's
-75%. The DEF carries each shape as rectangles, and the fill stage of the other revisions, whose
-settings name no room fill, gives their released layouts as before. The last row is the
-derivative's settings. On its final layout, where no net has less than 1.08 ns of setup slack,
-they give these densities with fill (run 059), against the kit's global bounds:
+and 164 of Metal3's 129,638 were. Each shape lies at the spacing of the bars from the wiring, so a
+wire meets fill at the same distance as before, along more of its length. Where a layer is empty,
+the room fill covers at most 74% of it (squares of 2.58 um on a 3 um grid; bars 62%), under the
+kit's 75% for a window, and the highest window of 800 um reads 45.20%. The DEF carries each shape
+as rectangles, and the fill stage of the other revisions, whose settings name no room fill, gives
+their released layouts as before. The last row is the derivative's settings. On its final layout,
+where no net has less than 1.08 ns of setup slack, they give these densities with fill (run 059),
+against the kit's global bounds:
 
 .. list-table::
    :header-rows: 1
