@@ -57,3 +57,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 056-single-port-signoff,2026-12-26,adf3c81,3,fill and sign-off of hcm_sp (working build),1.304,0.000,0.068,0,0,1144589,"SIGNOFF PASS with the release bars, 30 checks; first layout read +0.829 ns, mended by a higher repair aim; fill timing worst +1.193 ns, +0.055 ns, 0.575 ns; density configuration open on TM2.c and on Metal2 (30.87%) and Metal3 (31.37%) after four fill attempts; 26.75 mW, 0.046% drop; own checks, hand-off check and its bad cases pass"
 057-extra-rules,2026-12-26,3391680,2/3,sign-off DRC with the kit's extra rules on the four filled layouts,,,,,0,,"hcm_eco, hcm_fix_eco, hcm_l3 and hcm_sp each PASS, 3 of 3 items, in 5,615 to 6,577 s of DRC at two cores, up to 12.4 GB; no fix needed, released fill checksums unchanged"
 058-release-procedure-1.6,2026-12-26,3391680,2/3,release procedure from a fresh clone up to the masks check,,,,,,,"layouts of all six side by side 903 s, fill of four 1,007 s, masks check: five DEFs and three filled GDS as released; hcm_sp's DEF and filled GDS equal to the signed-off working build; stopped in the sign-off step at the end of the session"
+059-room-fill,2026-12-26,c0c9b70,3,room fill of hcm_sp's Metal2 and Metal3 (working build),1.136,,0.056,,0,1144589,"setup and hold are timing with grounded fill (router, as judged; shift hold on sign-off's engine); Metal2 30.87 to 40.73% and Metal3 31.37 to 38.36%, every window inside its bounds; density configuration open on TM2.c alone; extra rules, routing and LVS pass on the new fill; fill.gds and DEF the same in two runs"
