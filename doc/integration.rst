@@ -19,11 +19,11 @@ the three-lane derivative ``hcm_l3``, in its own outline (see `Three-lane deriva
 Release 1.5 delivers ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` filled. Release 1.6 adds a sixth
 block, the single-port derivative ``hcm_sp``, which has the function of ``hcm_l3`` in a smaller
 outline and is filled as well (see `Single-port derivative hcm_sp`_). These notes describe release
-1.5, whose sign-off runs and release state the README gives, and the routed and filled layout of
-``hcm_sp``. Releases are named by commit: release 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``,
-release 1.2 is ``37b3b8c``, release 1.3 is ``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is
-``4e40028``, and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make
-signoff SIGNOFF_FLAGS=--release THREADS=4``.
+1.6, whose sign-off runs and release state the README gives. Releases are named by commit: release
+1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is
+``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is ``4e40028``, release 1.6 is ``c0c9b70``,
+and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
+SIGNOFF_FLAGS=--release THREADS=4``.
 
 Release 1.2 added 44 clusters of spare cells to the base, so that a functional change can be made
 in metal alone, and ``hcm_fix`` is the first such change. Release 1.3 leaves ``hcm`` and ``hcm_fix``
@@ -456,8 +456,9 @@ byte. A listed file that is missing, or an entry without a released checksum, fa
 ``make masks-check-test`` copies every listed file, moves one wire point of ``hcm``'s DEF by one
 grid step and one fill box of ``hcm_fix_eco``'s GDS by 5 nm, and sees the check refuse those two
 and pass the others. The checksums of the filled streams are those of the working build of run
-050, which the release run of 1.5 (run 051) rebuilt byte for byte. ``hcm_sp`` joins the list when
-it is released; until then its layout is held by nothing but its sign-off.
+050, which the release run of 1.5 (run 051) rebuilt byte for byte. ``hcm_sp`` joined the list with
+release 1.6: its routed DEF and its filled GDS carry the checksums of the release run of 1.6 (run
+060), which equal those of the working build of run 059.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +567,8 @@ CONFIG (0x01021803) and the worst-case latency of 139 cycles. The specification 
 and their one-port schedule in its section "Single-port derivative hcm_sp". Like ``hcm_l3`` it is
 a new tape-out in its own outline, signed off at the ECO figures from the start, and every hand-off
 view names the block ``hcm_sp``. The figures in this section come from its routed and filled
-layout and the logs of its layout stages. Its sign-off figures are not yet part of these notes.
+layout and the logs of its layout stages; its sign-off figures are those of the README, from the
+release run of 1.6 (run 060).
 
 The picture shows its routed layout (``make sp-picture-doc``): the eight macros stand in one
 column between the west and east strips, and the wiring of the four channels crosses the column.

@@ -3096,4 +3096,8 @@ Single-port derivative
   die over the area goal (see `Limits of hcm_sp`_), so an RTL change to the derivative must be
   weighed against the slot.
 - The derivative's figures in this specification come from its placement trial (run 054), its
-  layout (run 055), its sign-off (run 056) and the kit's Liberty views.
+  layout (run 055), its sign-off in the working build (run 056), its room fill (run 059) and the
+  kit's Liberty views; the release run of 1.6 (run 060) rebuilt the same layout and fill.
+- The room fill of ``hcm_sp``'s Metal2 and Metal3 lies along more of each wire's length than the
+  bars of the other revisions. Timing with fill on the project's own extraction judges it (57 ps
+  of setup, run 059); sign-off's extraction leaves the fill out, as for every filled revision.

@@ -1,6 +1,6 @@
-# Released layouts: the four revisions of release 1.3 and the derivative of
-# release 1.4 are rebuilt cell by cell and wire by wire, and the filled
-# revisions of release 1.5 keep their fill shape by shape
+# Released layouts: the four revisions of release 1.3 and the derivatives of
+# releases 1.4 and 1.6 are rebuilt cell by cell and wire by wire, and the
+# filled revisions keep their fill shape by shape
 
 MASKS ?= signoff/masks.txt
 MASKS_CHECKS ?= build/masks
