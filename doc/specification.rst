@@ -2768,7 +2768,9 @@ sign-off runs the kit's fill-to-fill rules only among its extra rules, which a r
 size leaves out. ``make signoff`` runs it with DRC alone into a folder of its own, without the
 release bars. Its one open item is ``TM2.c``, in a pending row whose reason starts with 'tool:'.
 Every other density rule passes there. Run 052 tried the three rows again with the same
-sign-off version on release 1.5's filled layouts, with the same result.
+sign-off version on release 1.5's filled layouts, with the same result, and the release run of 1.6
+(run 060) ran the four density configurations, ``hcm_sp``'s included, with sign-off 1.6d: each was
+open on ``TM2.c`` alone. ``hcm_sp``'s densities are in `Fill and density of hcm_sp`_.
 
 .. list-table:: Density with fill, sign-off's deck (percent of the die, run 050)
    :header-rows: 1
