@@ -111,5 +111,7 @@ A run of ``make ci`` from a fresh clone of ``7c9657d`` ended with exit 1 after 3
 could not write the bench's object files (``No space left on device``), and the simulations and
 model tests that followed failed to build. The machine's disk (about 120 GB) held 86 GB of build
 trees left from the work on releases 1.4 and 1.5 besides the working build. They were removed, and the same
-command on a fresh clone of ``7c9657d`` passed in 686 s with exit 0. ``make ci`` fills about 4 GB
+command on a fresh clone of ``7c9657d`` passed in 686 s with exit 0, beside the first release
+procedure, and on a fresh clone of ``4a2858c``, which records this run, in 631 s with exit 0 and
+nothing else running. ``make ci`` fills about 4 GB
 under ``build/``, and this release run 26 GB.
