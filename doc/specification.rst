@@ -2369,7 +2369,7 @@ margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative p
 wiring into a fifth less area: its cells take 43.8% of the area outside the macros, against 37.1%
 in ``hcm_l3``, and the cell area's own Metal2 and Metal3 are split into short gaps by the wires and
 the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16% on Metal3
-and 33.09% on Metal4 (run 056). Five attempts followed, the first three on the same routed
+and 33.09% on Metal4 (run 056). Six attempts followed, the first three on the same routed
 layout:
 
 .. list-table::
