@@ -241,9 +241,10 @@ Both resets are released inside through synchronizers, so their release needs no
 the clocks. ``rst_n`` resets the whole block and its registers, the ``sc_clk`` side of the register
 port included, and ``sc_rst_n`` only that side. Either may be released first. The port drops
 ``reg_ack`` at once when either reset asserts and takes no request until both are released. After
-``rst_n`` the block waits for the next frame from the accumulator, so the accumulator may start at
-any time after the release. A reset reaches the registers through a buffered tree, with 4.60 ns of
-recovery slack at the slow corner (run 031). The spare flip-flops are on the ``rst_n`` tree.
+``rst_n`` the block waits for the next frame from the accumulator, so the accumulator may send its
+first frame from the fifth cycle after the release. A reset reaches the registers through a buffered
+tree, with 4.60 ns of recovery slack at the slow corner (run 031). The spare flip-flops are on the
+``rst_n`` tree.
 
 
 Test

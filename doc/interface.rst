@@ -190,8 +190,8 @@ Every output is driven straight from a flip-flop. Bit 0 of every bus is its leas
      - south
      - Register acknowledge
 
-The candidate bus has 217 bits and the survivor bus 68. Boundary timing is given against the clock
-at the pin:
+The candidate bus has 217 bits and the survivor bus 68. Boundary timing is given against the mean
+clock arrival at the block's registers (integration notes, section "Clocks"):
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +534,11 @@ These are the cases in which two requests can meet on one address or resource, w
 
 Register write while candidates are in flight
    A write to PATTERN, THRESHOLD, COEF or WEIGHT changes the fit of later candidates only. A
-   candidate at the pins 24 or more cycles before ``reg_ack`` rises is fitted with the old values,
-   and one at the pins 16 or more cycles after ``reg_ack`` rises with the new values. A candidate
-   in between can be fitted with the old values, the new ones or a mixture, so its grade and its
-   filter drop are not specified. A candidate already stored keeps its grade, and ``surv_pattern``
-   is the index found at its fit, whatever PATTERN holds when it leaves. The same bounds hold in
-   ``hcm_l3``.
+   candidate at the pins 25 or more cycles before ``reg_ack`` rises (24 in ``hcm_l3``) is fitted
+   with the old values, and one at the pins 16 or more cycles after ``reg_ack`` rises with the new
+   values. A candidate in between can be fitted with the old values, the new ones or a mixture, so
+   its grade and its filter drop are not specified. A candidate already stored keeps its grade, and
+   ``surv_pattern`` is the index found at its fit, whatever PATTERN holds when it leaves.
 
 Register write to MERGE during a merge
    An event whose window closes after ``reg_ack`` rises is merged with the new threshold, and an
@@ -566,10 +565,11 @@ Counter clear in the same cycle as an increment
    only for events whose first candidate comes after ``reg_ack``.
 
 Register access during ``rst_n``
-   ``rst_n`` resets the ``sc_clk`` side of the port at once, so ``reg_ack`` drops at once if it
-   was high and stays low, and a request waits until both domains are out of reset. A request that
-   the master holds at that point is then taken, again if the reset cut it off, carried out
-   against the reset values and acknowledged once. Every register returns to its default, so a
+   ``rst_n`` resets the ``sc_clk`` side of the port at once, so ``reg_ack`` drops at once if it was
+   high and stays low, and a request waits until both domains are out of reset. A request that the
+   master holds at that point is then taken, again if the reset cut it off, carried out against the
+   reset values and acknowledged once. If the master drops ``reg_req`` before that acknowledge, the
+   access can still be made, and ``reg_ack`` stays low. Every register returns to its default, so a
    write made before the reset is lost even if it was acknowledged. The master should read a
    register back after a reset.
 
@@ -580,8 +580,9 @@ Register access during ``sc_rst_n``
    made whole or not at all, and an access that the main side has made stays made. If the master
    still holds ``reg_req`` high when the port is out of reset, the request is taken again and
    acknowledged, so a write can be made twice with the same data (for a counter, increments
-   between the two clears are lost) and a read returns current data. Register contents and traffic
-   are not affected.
+   between the two clears are lost) and a read returns current data. If the master drops
+   ``reg_req`` before that acknowledge, the access can still be made, and ``reg_ack`` stays low.
+   Register contents and traffic are not affected.
 
 Register access in the first cycle after a reset
    A request raised in the first ``sc_clk`` cycle after either reset is released waits until the

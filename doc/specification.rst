@@ -381,12 +381,12 @@ event are still leaving.
 
 "The oldest candidate that is not yet final" is a pointer in the sequencer. In every cycle it
 checks its candidate against the turns decided before that cycle and moves on by one candidate
-when that one is final, so it moves by at most one candidate a cycle. A decision made right after
-a turn that finished the pointed candidate still sees that candidate, finds it and its backward
-neighbours turned, and takes the third branch. For example, with the arrival order A (q,p),
+when that one is final, so it moves by at most one candidate a cycle. The decision two cycles
+after a turn uses the pointer as moved in the cycle between, so after a turn that finished the
+pointed candidate it already sees the next one. For example, with the arrival order A (q,p),
 B (q,p-1), C (q-1,p), Z (isolated) and D (q-2,p), the turns go to B, C, A, Z and D. After the turn
-of A the pointer reaches B, which is final as well, but the decision after A still sees A and
-gives the turn to Z, the oldest candidate without one. Only this reading reaches the third branch.
+of A the pointer moves to B, which is final as well, so the decision after A takes the third
+branch and gives the turn to Z, the oldest candidate without one.
 
 
 Emission
@@ -408,10 +408,11 @@ after that turn's last kills. Either way a candidate is never released before it
 
 A word is at the output pins one cycle after the emitter passes its candidate, and the end word one
 cycle after the last pass. The next event's first pass comes one cycle after the previous end word
-at the earliest. An event without candidates has its end word at the pins three cycles after its
-close marker reaches the bank writer (F + 3 cycles after the close), or one cycle after the
-previous event's end word if that is later. The testbench holds this end word only between F + 1
-and F + 9 cycles after the close, the latter being the end word of a one-candidate event.
+at the earliest. An event with no stored candidate has its end word at the pins three cycles
+after its close marker reaches the bank writer (F + 3 cycles after the close, F + 4 for the first
+event after ``rst_n`` when its parity is 1), or one cycle after the previous event's end word if
+that is later. The testbench holds this end word only between F + 1 and F + 9 cycles after the
+close, the latter being the end word of a one-candidate event.
 
 
 Drops and counters
@@ -1187,13 +1188,14 @@ given for comparison.
 Candidate input and survivor output
 -----------------------------------
 
-The candidate bus arrives 5.41 ns after the clock edge, so 8.316 - 5.41 = 2.9 ns of the period are
-left, and 2.66 ns after the setup uncertainty. That pays for the wire from the pin to the input
-register and its setup, so the input register sits at the west edge and nothing computes on the
-bus before it. The filter takes the bus from that register.
+Both port budgets count from the mean clock arrival at the block's registers. The candidate bus
+arrives 5.41 ns after the clock edge, so 8.316 - 5.41 = 2.9 ns of the period are left, and 2.66 ns
+after the setup uncertainty. That pays for the wire from the pin to the input register and its
+setup, so the input register sits at the west edge and nothing computes on the bus before it. The
+filter takes the bus from that register.
 
 The track fitter needs the survivor word 3.74 ns before the edge, which leaves 4.33 ns (8.316 -
-3.74 - 0.25) for the clock insertion delay at the output register, its clock-to-output time and
+3.74 - 0.25) for the output register's clock arrival after the mean, its clock-to-output time and
 the wire to the east edge. The output register therefore sits in the east strip next to the pins.
 
 
@@ -1213,13 +1215,12 @@ at the macro stays below about 0.28 ns. Above that the address hold grows faster
 ns at the table's limit, so the clock tree keeps the macro clock sharp.
 
 One delay cell per hold-critical SRAM input is 4 * (64 + 9 + 9 + 2) = 336 cells, counting per bank
-the 64 data bits, the write and read addresses (which both macros of a bank share) and two
-enables. At 16.3 um² each that is about 5,500 um², under 1% of the 0.780 mm² of cells. The
-candidate inputs have a minimum input delay of zero, so each one also needs hold delay of about
-the clock insertion delay at the input register, roughly two delay cells per input if that delay
-is near 1 ns, or about 7,100 um² for the 217 inputs. Both together stay under 2% of the cell
-area, well inside the limit of 8%. The hold-buffer area of the routed block is measured by the
-project's own check (``make hold-area``).
+the 64 data bits, the write and read addresses (which both macros of a bank share) and two enables.
+At 16.3 um² each that is about 5,500 um², under 1% of the 0.780 mm² of cells. The candidate inputs
+have a minimum input delay of zero from the mean clock arrival at the registers, so each one also
+needs hold delay of about the time by which its input register's clock arrives after the mean.
+Both together stay under 2% of the cell area, well inside the limit of 8%. The hold-buffer area of
+the routed block is measured by the project's own check (``make hold-area``).
 
 .. list-table::
    :header-rows: 1
@@ -1664,10 +1665,11 @@ at the pins.
      - t + 12
 
 So F is 11 at 3 lanes, the value that the locked testbench takes for 3 lanes. The merge and the
-emitter do not depend on the lane count, so the rules of `Turn order`_ and `Emission`_ hold with F =
-11. The end word of an event without candidates is at the pins 14 cycles after the close (F + 3),
-or later while the previous event's words are still leaving, and the testbench holds it between 12
-and 20 cycles after the close.
+emitter do not depend on the lane count, so the rules of `Turn order`_ and `Emission`_ hold with
+F = 11. The end word of an event with no stored candidate is at the pins 14 cycles after the close
+(F + 3; 15, F + 4, for the first event after ``rst_n`` when its parity is 1), or later while the
+previous event's words are still leaving, and the testbench holds it between 12 and 20 cycles
+after the close.
 
 
 Latency at three lanes
@@ -2356,8 +2358,8 @@ which OCV scales at both corners.
 One delay cell per hold-critical SRAM input is at most 4 * (64 + 2 * 8 + 2 * 3) = 344 cells,
 counting per bank the 64 data bits, which both macros share, and the address and three enables of
 each macro, which the decode makes separate. At 16.33 um² each that is 5,618 um², 0.58% of the
-966,504 um² of cells. With the candidate inputs' hold cells (about 7,100 um², see `SRAM input hold
-and hold buffers`_) the hold cells stay under 2% of the cell area, well inside the limit of 8%.
+966,504 um² of cells. With the candidate inputs' hold cells (see `SRAM input hold and hold
+buffers`_) the hold cells stay under 2% of the cell area, well inside the limit of 8%.
 
 
 Fill and density of hcm_sp
@@ -3030,13 +3032,6 @@ Revisions, testbench and model
 - ``hcm_fix`` keeps the base's figures (40 ps of hold uncertainty, 1.0 ns transition limit),
   because it is a metal change of first silicon. The next stepping ``hcm_fix_eco`` carries both
   the fix and the ECO figures (release 1.3).
-- The interface gives the write window of PATTERN and THRESHOLD as 24 or more cycles before
-  ``reg_ack`` for the old value. The register port's timing, worked through under `Functional
-  revision hcm_fix`_, gives 25 in the worst case, about 0.2 ns short at 24, and 16 or fewer after
-  the write is looser than needed. SEED_KEEP's window uses 25 and 16 (finding S10 of the design
-  review). The frozen interface of the base was left as it is. In ``hcm_l3`` the grade is taken
-  two cycles sooner, so 24 holds with a cycle to spare, and SEED_KEEP's window is 23 and 14 (see
-  `SEED_KEEP at three lanes`_).
 - The testbench and model are frozen with the base. Reading them for ``hcm_fix`` found the limits
   below. None of them hides a fault that the patched runs showed, and no run record covers the
   reading.
