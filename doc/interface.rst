@@ -431,16 +431,16 @@ present neighbours overlap.
 Revisions
 ---------
 
-The functional revision ``hcm_fix`` adds two register fields and changes nothing else at the
-ports, and its stepping ``hcm_fix_eco`` has the same function. The base revision ``hcm`` and its
-timing ECO ``hcm_eco`` have neither field, and software tells the revisions apart by
-CONFIG[31:24]. The derivative ``hcm_l3`` is a block of its own with three lanes and the function
-of ``hcm_fix``. Its views name the block ``hcm_l3``. At the ports it differs from ``hcm_fix`` only
-in CONFIG, in SPACING and CAP (see `Event windows`_), in the cycles at which its words leave, which
-stay within the same 140 cycles, and in the window of SEED_KEEP (see `Requests that meet`_). The
-derivative ``hcm_sp`` has the function of ``hcm_l3`` cycle for cycle, with single-port memories
-inside, and its views name the block ``hcm_sp``. Everything that this document says of ``hcm_l3``
-holds for it, and only the banks inside differ (see `Requests that meet`_).
+The functional revision ``hcm_fix`` adds two register fields and changes nothing else at the ports,
+and its stepping ``hcm_fix_eco`` has the same function. The base revision ``hcm`` and its timing ECO
+``hcm_eco`` have neither field, and software tells the revisions apart by CONFIG[31:24]. The
+derivative ``hcm_l3`` is a block of its own with three lanes and the function of ``hcm_fix``. Its
+views name the block ``hcm_l3``. At the ports it differs from ``hcm_fix`` only in CONFIG, in SPACING
+and CAP (see `Event windows`_), in the cycles at which its words leave, which stay within the same
+140 cycles, and in the write windows of SEED_KEEP and of the fit registers (see `Requests that
+meet`_). The derivative ``hcm_sp`` has the function of ``hcm_l3`` cycle for cycle, with single-port
+memories inside, and its views name the block ``hcm_sp``. Everything that this document says of
+``hcm_l3`` holds for it, and only the banks inside differ (see `Requests that meet`_).
 
 .. list-table::
    :header-rows: 1
