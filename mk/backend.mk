@@ -81,10 +81,10 @@ endef
 
 .PHONY: signoff-base check-tests layouts layouts-base
 layouts-base: $(FINAL)/$(DESIGN).gds $(BUILD)/1_synth.v
-	@$(MAKE) --no-print-directory eco fix stepping
+	@$(MAKE) --no-print-directory eco fix stepping mend
 
 layouts:
-	@$(MAKE) --no-print-directory fix-source l3-source sp-source
+	@$(MAKE) --no-print-directory fix-source mend-sources l3-source sp-source
 	@$(MAKE) --no-print-directory -j3 layouts-base l3-gds sp-gds
 
 signoff:
@@ -106,7 +106,7 @@ signoff:
 
 check-tests:
 	@status=0; \
-	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests l3-handoff-check-test \
+	for check in masks-check-test eco-check-tests fix-check-tests stepping-check-tests mend-check-tests l3-handoff-check-test \
 	    sp-handoff-check-test sp-check-floorplan-test sp-floorplan-floor-test sp-grid-band-test \
 	    fill-band-check-test fill-timing-check-test fill-rules-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

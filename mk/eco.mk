@@ -6,6 +6,7 @@ ECO_BUILD ?= build/$(ECO_DESIGN)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_FINAL := $(ECO_BUILD)/final
+ECO_MENDED := $(ECO_BUILD)/mended
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_SDC := constraints/eco/$(ECO_DESIGN)_func.sdc
@@ -68,9 +69,9 @@ $(ECO_FINAL)/$(ECO_DESIGN).gds: $(call eco_stamp,$(ECO_FINAL)/$(ECO_DESIGN).def 
 # Own checks of the ECO
 # Each takes its inputs by variable, so that it can be pointed at a bad case.
 ECO_BASE_DEF ?= $(BUILD)/final/$(DESIGN).def
-ECO_DEF ?= $(ECO_FINAL)/$(ECO_DESIGN).def
+ECO_DEF ?= $(ECO_MENDED)/$(ECO_DESIGN).def
 ECO_SETUP_BASE ?= $(ECO_REPORTS)/setup_base.tsv
-ECO_SETUP ?= $(ECO_REPORTS)/setup_eco.tsv
+ECO_SETUP ?= $(ECO_REPORTS)/setup_mend.tsv
 ECO_CHANGE_LIMIT := 5
 ECO_SETUP_MARGIN := 0.83
 
@@ -95,7 +96,10 @@ eco-hold-area:
 	@echo "eco-hold-area: $(ECO_DEF)"
 	@DEF=$(ECO_DEF) $(CHECK_RUN) scripts/hold_area.tcl 2>&1 | tee $(ECO_CHECKS)/hold_area.log | $(SHOW)
 
-# The same scan chains, element by element, in the base and the ECO
+# The same scan chains, element by element, in the base and the ECO, but for
+# the mend's flip-flop after request
+MEND_SCAN := --inserted 'reg_port.dropped$$_DFF_PP0_' 'reg_port.request$$_DFF_PP0_'
+
 eco-scan:
 	@mkdir -p $(ECO_CHECKS)
 	@echo "eco-scan: $(ECO_DEF) against $(ECO_BASE_DEF)"
@@ -103,12 +107,12 @@ eco-scan:
 	  > $(ECO_CHECKS)/scan_base.log 2>&1 || { tail -5 $(ECO_CHECKS)/scan_base.log; exit 1; }
 	@DEF=$(ECO_DEF) CHAINS=$(ECO_CHECKS)/chains_eco.txt $(CHECK_RUN) scripts/eco_scan.tcl \
 	  > $(ECO_CHECKS)/scan_eco.log 2>&1 || { tail -5 $(ECO_CHECKS)/scan_eco.log; exit 1; }
-	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(ECO_CHECKS)/chains_base.txt $(ECO_CHECKS)/chains_eco.txt \
+	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(MEND_SCAN) $(ECO_CHECKS)/chains_base.txt $(ECO_CHECKS)/chains_eco.txt \
 	  2>&1 | tee $(ECO_CHECKS)/scan.log
 
 eco-checks:
 	@status=0; \
-	for check in eco-changes eco-setup eco-hold-area eco-scan; do \
+	for check in eco-changes eco-setup eco-hold-area eco-scan mend-scan-targets-$(ECO_DESIGN); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -130,6 +134,9 @@ eco-check-tests: $(BUILD)/6_final.odb
 	  && { echo "eco-hold-area passed hold buffers over 8%"; status=1; }; \
 	$(PYTHON_EXE) scripts/eco_scan_compare.py tests/cases/eco_chains_base.txt tests/cases/eco_chains_swapped.txt \
 	  > /dev/null 2>&1 && { echo "eco-scan passed two swapped flip-flops"; status=1; }; \
+	$(PYTHON_EXE) scripts/eco_scan_compare.py --inserted 'reg_port.dropped$$_DFF_PP0_' 'input_stage.raw_valid$$_DFF_P_' \
+	  tests/cases/eco_chains_base.txt tests/cases/eco_chains_base.txt \
+	  > /dev/null 2>&1 && { echo "eco-scan passed a chain without the mend's flip-flop"; status=1; }; \
 	mkdir -p $(ECO_BUILD)/check_tests; \
 	STAGE_IN=$(BUILD)/6_final.odb REPORT=$(ECO_BUILD)/check_tests/congestion.rpt \
 	  $(PNR_RUN) tests/cases/eco_route_overflow.tcl > $(ECO_BUILD)/check_tests/route_overflow.log 2>&1; \
@@ -138,7 +145,8 @@ eco-check-tests: $(BUILD)/6_final.odb
 	test $$status = 0 && echo "eco-check-tests: every check refused its bad case"; \
 	exit $$status
 
-# Equivalence of the ECO netlist with the RTL, with the base's synthesis hints
+# Equivalence of the timing ECO's netlist, before the mend, with the base's
+# RTL and synthesis hints
 ECO_NETLIST ?= $(ECO_FINAL)/$(ECO_DESIGN).v
 
 eco-equivalence:
@@ -151,11 +159,13 @@ eco-equivalence:
 	echo "equivalence $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.txt
 	@echo "eco-equivalence: proved"
 
-# Sign-off of the ECO revision, its own checks and its equivalence
-eco-signoff: fill-$(ECO_DESIGN)
+# Sign-off of the ECO revision, its own checks and its equivalence before
+# and after the mend
+eco-signoff: fill-$(ECO_DESIGN) $(ECO_BUILD)/1_synth.v
 	@rm -f $(ECO_BUILD)/signoff.failed
 	@signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) -D base=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
 	  || touch $(ECO_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory eco-checks || touch $(ECO_BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory eco-equivalence || touch $(ECO_BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory mend-equivalence-$(ECO_DESIGN) || touch $(ECO_BUILD)/signoff.failed
 	@test ! -e $(ECO_BUILD)/signoff.failed

@@ -1,6 +1,7 @@
 # Fill stage of the revisions still to be taped out: hcm_eco, hcm_fix_eco and
-# hcm_l3. It runs on each routed database after its ECO or final stage, which
-# keep working on the database without fill. hcm and hcm_fix stay unfilled.
+# hcm_l3. It runs on each routed database after its ECO, mend or final stage,
+# which keep working on the database without fill. hcm and hcm_fix stay
+# unfilled.
 
 STEP_DESIGN ?= hcm_fix_eco
 FIX_BUILD ?= build/hcm_fix
@@ -9,6 +10,8 @@ L3_BUILD ?= build/hcm_l3
 ECO_FILL ?= $(ECO_BUILD)/fill
 STEP_FILL ?= $(STEP_BUILD)/fill
 L3_FILL ?= $(L3_BUILD)/fill
+ECO_MENDED ?= $(ECO_BUILD)/mended
+STEP_MENDED ?= $(STEP_BUILD)/mended
 
 # Nets on paths with less setup slack than this, or with more transition,
 # keep the wider clearance
@@ -78,8 +81,8 @@ $(2)/$(3).gds: $(call fill_stamp,$(2)/$(3)_cells.gds $(2)/fill.gds flow/fill_mer
 	@mv $$@.tmp $$@
 endef
 
-$(eval $(call fill_stage,$(ECO_DESIGN),$(ECO_FILL),$(ECO_DESIGN),$(ECO_BUILD)/7_eco.odb,$(ECO_DESIGN),$(ECO_SDC),$(ECO_FINAL)))
-$(eval $(call fill_stage,$(STEP_DESIGN),$(STEP_FILL),$(STEP_DESIGN),$(STEP_BUILD)/7_eco.odb,$(STEP_DESIGN),constraints/fix_eco/$(STEP_DESIGN)_func.sdc,$(STEP_BUILD)/final))
+$(eval $(call fill_stage,$(ECO_DESIGN),$(ECO_FILL),$(ECO_DESIGN),$(ECO_BUILD)/8_mend.odb,$(ECO_DESIGN),$(ECO_SDC),$(ECO_MENDED)))
+$(eval $(call fill_stage,$(STEP_DESIGN),$(STEP_FILL),$(STEP_DESIGN),$(STEP_BUILD)/8_mend.odb,$(STEP_DESIGN),constraints/fix_eco/$(STEP_DESIGN)_func.sdc,$(STEP_MENDED)))
 $(eval $(call fill_stage,hcm_l3,$(L3_FILL),$(DESIGN),$(L3_BUILD)/6_final.odb,$(DESIGN),constraints/hcm_l3/$(DESIGN)_func.sdc,$(L3_BUILD)/final,l3-gds))
 
 # Density of each filled revision: sign-off's DRC with the kit's density

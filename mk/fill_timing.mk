@@ -73,6 +73,8 @@ fill-timing-check-$(1):
 	  2>&1 | tee $$(FILL_TIMING_$(1))/check.log
 endef
 
+FILL_PREFILL_hcm_eco ?= build/hcm_eco/mended/hcm_eco.def
+FILL_PREFILL_hcm_fix_eco ?= build/hcm_fix_eco/mended/hcm_fix_eco.def
 $(eval $(call fill_timing_revision,hcm_eco,build/hcm_eco,hcm_eco,constraints/eco/hcm_eco))
 $(eval $(call fill_timing_revision,hcm_fix_eco,build/hcm_fix_eco,hcm_fix_eco,constraints/fix_eco/hcm_fix_eco))
 $(eval $(call fill_timing_revision,hcm_l3,build/hcm_l3,hcm,constraints/hcm_l3/hcm))

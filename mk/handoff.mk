@@ -84,7 +84,7 @@ STEP_BUILD ?= build/$(STEP_DESIGN)
 STEP_HANDOFF ?= $(STEP_BUILD)/handoff
 
 $(eval $(call handoff_views,$(DESIGN),$(HANDOFF),$(FINAL),$(BUILD)/6_final.odb,signoff/$(DESIGN).toml,$(SDC),$(LOGS)))
-$(eval $(call handoff_views,$(ECO_DESIGN),$(ECO_HANDOFF),$(ECO_FINAL),$(ECO_BUILD)/7_eco.odb,signoff/$(ECO_DESIGN).toml -D base=$(BUILD) -D eco=$(ECO_BUILD),$(ECO_SDC),$(ECO_LOGS),,$(ECO_FILL)))
+$(eval $(call handoff_views,$(ECO_DESIGN),$(ECO_HANDOFF),$(ECO_MENDED),$(ECO_BUILD)/8_mend.odb,signoff/$(ECO_DESIGN).toml -D base=$(BUILD) -D eco=$(ECO_BUILD),$(ECO_SDC),$(ECO_LOGS),,$(ECO_FILL)))
 $(eval $(call handoff_views,$(FIX_DESIGN),$(FIX_BUILD)/handoff,$(FIX_FINAL),$(FIX_BUILD)/7_fix.odb,signoff/$(FIX_DESIGN).toml -D base=$(BUILD) -D fix=$(FIX_BUILD),$(FIX_SDC),$(FIX_LOGS)))
 
 .PHONY: handoff handoff-$(DESIGN) handoff-$(ECO_DESIGN) handoff-$(FIX_DESIGN)

@@ -8,6 +8,7 @@ STEP_BUILD ?= build/$(STEP_DESIGN)
 STEP_STAMPS := $(STEP_BUILD)/stamps
 STEP_LOGS := $(STEP_BUILD)/logs
 STEP_FINAL := $(STEP_BUILD)/final
+STEP_MENDED := $(STEP_BUILD)/mended
 STEP_CHECKS := $(STEP_BUILD)/checks
 STEP_REPORTS := $(STEP_BUILD)/reports
 STEP_SDC := constraints/fix_eco/$(STEP_DESIGN)_func.sdc
@@ -81,9 +82,9 @@ $(STEP_FINAL)/$(STEP_DESIGN).gds: $(call step_stamp,$(STEP_FINAL)/$(STEP_DESIGN)
 # Own checks of the stepping, against the fix
 # Each takes its inputs by variable, so that it can be pointed at a bad case.
 STEP_BASE_DEF ?= $(FIX_FINAL)/$(FIX_DESIGN).def
-STEP_DEF ?= $(STEP_FINAL)/$(STEP_DESIGN).def
+STEP_DEF ?= $(STEP_MENDED)/$(STEP_DESIGN).def
 STEP_SETUP_BASE ?= $(STEP_REPORTS)/setup_base.tsv
-STEP_SETUP ?= $(STEP_REPORTS)/setup_eco.tsv
+STEP_SETUP ?= $(STEP_REPORTS)/setup_mend.tsv
 STEP_LOG ?= $(STEP_LOGS)/7_eco.log
 
 # Cells added, resized, moved and removed, at most 5% of the fix's standard cells
@@ -112,7 +113,7 @@ stepping-scan:
 	  > $(STEP_CHECKS)/scan_base.log 2>&1 || { tail -5 $(STEP_CHECKS)/scan_base.log; exit 1; }
 	@DEF=$(STEP_DEF) CHAINS=$(STEP_CHECKS)/chains_eco.txt $(CHECK_RUN) scripts/eco_scan.tcl \
 	  > $(STEP_CHECKS)/scan_eco.log 2>&1 || { tail -5 $(STEP_CHECKS)/scan_eco.log; exit 1; }
-	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(STEP_CHECKS)/chains_base.txt $(STEP_CHECKS)/chains_eco.txt \
+	@$(PYTHON_EXE) scripts/eco_scan_compare.py $(MEND_SCAN) $(STEP_CHECKS)/chains_base.txt $(STEP_CHECKS)/chains_eco.txt \
 	  2>&1 | tee $(STEP_CHECKS)/scan.log
 
 # Every spare cell that the fix left free, as it was in the fix
@@ -133,17 +134,18 @@ stepping-route:
 # Scan shift and the three captures on the stepping's routed netlist, with
 # cluster 29 found used behind the MERGE word's enable as in the fix
 stepping-scan-shift:
-	@$(MAKE) --no-print-directory scan-shift NETLIST=$(STEP_FINAL)/$(STEP_DESIGN).v CHECKS=$(STEP_CHECKS)/scan_shift
+	@$(MAKE) --no-print-directory scan-shift NETLIST=$(STEP_MENDED)/$(STEP_DESIGN).v CHECKS=$(STEP_CHECKS)/scan_shift
 
-# The stepping's routed netlist against the fix's, which differ by sizing and
-# buffers alone
+# The timing ECO's routed netlist, before the mend, against the fix's, which
+# differ by sizing and buffers alone
 stepping-equivalence:
 	@$(MAKE) --no-print-directory netlist-equivalence REFERENCE=$(FIX_FINAL)/$(FIX_DESIGN).v \
 	  NETLIST=$(STEP_FINAL)/$(STEP_DESIGN).v NETLIST_PROOF_WORK=$(STEP_BUILD)/equivalence
 
 stepping-checks:
 	@status=0; \
-	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan stepping-scan-shift stepping-spares \
+	for check in stepping-changes stepping-setup stepping-hold-area stepping-scan mend-scan-targets-$(STEP_DESIGN) \
+	  stepping-scan-shift stepping-spares \
 	  stepping-route stepping-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -180,7 +182,11 @@ stepping-check-tests: $(STEP_START) $(STEP_BUILD)/base.guide $(STEP_FINAL)/$(STE
 	exit $$status
 
 # Sign-off of the stepping and its own checks
-stepping-signoff: fill-$(STEP_DESIGN) $(FIX_BUILD)/1_synth.v
+# Sign-off proves the mended netlist against the mended synthesis (equiv)
+# and RTL (rtl). The own proof against the RTL, which serves hcm_eco, leaves
+# the fix's spare flip-flop of SEED_KEEP without a partner and ends
+# undecided, as it did for the fix.
+stepping-signoff: fill-$(STEP_DESIGN) $(STEP_BUILD)/1_synth.v
 	@rm -f $(STEP_BUILD)/signoff.failed
 	@signoff run signoff/$(STEP_DESIGN).toml $(SIGNOFF_FLAGS) -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD) \
 	  --out $(STEP_SIGNOFF_OUT) -j $(THREADS) || touch $(STEP_BUILD)/signoff.failed
@@ -189,7 +195,7 @@ stepping-signoff: fill-$(STEP_DESIGN) $(FIX_BUILD)/1_synth.v
 
 # Hand-off views of the stepping, written from its own constraints and its
 # filled layout
-$(eval $(call handoff_views,$(STEP_DESIGN),$(STEP_HANDOFF),$(STEP_FINAL),$(STEP_BUILD)/7_eco.odb,signoff/$(STEP_DESIGN).toml -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD),$(STEP_SDC),$(STEP_LOGS),,$(STEP_FILL)))
+$(eval $(call handoff_views,$(STEP_DESIGN),$(STEP_HANDOFF),$(STEP_MENDED),$(STEP_BUILD)/8_mend.odb,signoff/$(STEP_DESIGN).toml -D fix=$(FIX_BUILD) -D step=$(STEP_BUILD),$(STEP_SDC),$(STEP_LOGS),,$(STEP_FILL)))
 
 .PHONY: handoff-$(STEP_DESIGN)
 handoff: handoff-$(STEP_DESIGN)

@@ -1,4 +1,5 @@
 # Scan chains of the ECO against those of its base: the same elements in the same order
+# --inserted NEW AFTER: the ECO's chains hold NEW right after AFTER, and nothing else differs
 import sys
 
 
@@ -13,14 +14,35 @@ def chains(path):
             words = head.split()
             if len(words) < 5 or words[0] != "chain":
                 sys.exit(f"eco_scan: {path}: unread line")
-            found[int(words[1])] = (" ".join(words[2:]), elements.split())
+            # names with a dollar sign come in Tcl braces
+            found[int(words[1])] = (" ".join(words[2:]), [element.strip("{}") for element in elements.split()])
     if not found:
         sys.exit(f"eco_scan: {path} holds no chain")
     return found
 
 
-base = chains(sys.argv[1])
-eco = chains(sys.argv[2])
+arguments = sys.argv[1:]
+inserted = []
+while arguments and arguments[0] == "--inserted":
+    if len(arguments) < 3:
+        sys.exit("eco_scan: --inserted needs the new element and the one it follows")
+    inserted.append((arguments[1], arguments[2]))
+    arguments = arguments[3:]
+if len(arguments) != 2:
+    sys.exit("usage: eco_scan_compare.py [--inserted NEW AFTER]... BASE ECO")
+
+base = chains(arguments[0])
+eco = chains(arguments[1])
+
+# Elements that the ECO inserts, placed into the base's chains
+for new, after in inserted:
+    holders = [number for number, (end, elements) in base.items() if after in elements]
+    if len(holders) != 1:
+        sys.exit(f"eco_scan: {after} is in {len(holders)} chains of the base")
+    end, elements = base[holders[0]]
+    position = elements.index(after) + 1
+    base[holders[0]] = (end, elements[:position] + [new] + elements[position:])
+    print(f"chain {holders[0]}: {new} expected after {after}")
 
 faults = 0
 for number in sorted(set(base) | set(eco)):

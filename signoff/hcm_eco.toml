@@ -1,6 +1,6 @@
-# Krefeld-HCM ECO revision: the timing ECO on the base revision's routed database
+# Krefeld-HCM ECO revision: the timing ECO on the base revision's routed database, with the register port mend
 include = ["signoff/hcm_eco.limits.toml", "signoff/hcm_power.toml"]
-design = "design.json"
+design = "$eco/src/design.json"
 
 # A run can judge other builds: -D base=FOLDER -D eco=FOLDER
 [vars]
@@ -10,7 +10,7 @@ eco = "build/hcm_eco"
 # The filled layout: the routed database with its decap cells and metal fill,
 # and its GDS with the Activ and metal fill
 [files]
-synth = "$base/1_synth.v"
+synth = "$eco/1_synth.v"
 def = "$eco/fill/hcm_eco.def"
 gds = "$eco/fill/hcm_eco.gds"
 
@@ -112,13 +112,15 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives both 
 # The locked ECO limits hold every mode to 60 ps of hold uncertainty and the
 # design to a 0.75 ns transition limit, and the ECO constraints set both.
 
-# Macros, pins, the clock tree and the logic stay as in the base's routed
-# layout. The scan chains are compared by make eco-scan, and the share of
-# changed cells by the goal below.
+# Macros, pins and the clock tree stay as in the base's routed layout. The
+# logic differs from the base's by the register port mend, which equiv and
+# rtl prove against the mended RTL. The scan chains are compared by make
+# eco-scan, and the share of changed cells by the goal below.
 [frozen]
 start = "$base/final/hcm.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the timing ECO only sizes cells, adds buffers and routes nets again, and the base's RTL, scan chains and clock tree stay as they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["reg_port.dropped*"]
+reason = "the timing ECO only sizes cells, adds buffers and routes nets again, and the mend adds one sc_clk flip-flop of the register port on the leaf of its neighbours, with eight gates"
 
 # At most 5% of the base's standard cells added, removed, resized or moved
 [[goal]]

@@ -1,6 +1,6 @@
-# Krefeld-HCM stepping with the fix and the ECO figures: the timing ECO on the metal fix's routed database
+# Krefeld-HCM stepping with the fix and the ECO figures: the timing ECO on the metal fix's routed database, with the register port mend
 include = ["signoff/hcm_eco.limits.toml", "signoff/hcm_power.toml"]
-design = "$fix/src/design.json"
+design = "$step/src/design.json"
 
 # A run can judge other builds: -D fix=FOLDER -D step=FOLDER
 [vars]
@@ -10,7 +10,7 @@ step = "build/hcm_fix_eco"
 # The filled layout: the routed database with its decap cells and metal fill,
 # and its GDS with the Activ and metal fill
 [files]
-synth = "$fix/1_synth.v"
+synth = "$step/1_synth.v"
 def = "$step/fill/hcm_fix_eco.def"
 gds = "$step/fill/hcm_fix_eco.gds"
 
@@ -113,14 +113,16 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives both 
 # design to a 0.75 ns transition limit, and the stepping's constraints set
 # both on top of the fix's.
 
-# Macros, pins, the clock tree and the logic stay as in the fix's routed
-# layout. The scan chains are compared by make stepping-scan, the free spare
-# cells by make stepping-spares, and the share of changed cells by the goal
-# below.
+# Macros, pins and the clock tree stay as in the fix's routed layout. The
+# logic differs from the fix's by the register port mend, which equiv and rtl
+# prove against the mended RTL. The scan chains are compared by make
+# stepping-scan, the free spare cells by make stepping-spares, and the share
+# of changed cells by the goal below.
 [frozen]
 start = "$fix/final/hcm_fix.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the stepping is the timing ECO of the metal fix: it only sizes cells, adds buffers and routes nets again, and the fix's function, scan chains and clock tree stay as they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["reg_port.dropped*"]
+reason = "the stepping is the timing ECO of the metal fix, which only sizes cells, adds buffers and routes nets again, and the mend adds one sc_clk flip-flop of the register port on the leaf of its neighbours, with eight gates"
 
 # At most 5% of the fix's standard cells added, removed, resized or moved
 [[goal]]
