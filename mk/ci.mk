@@ -1,12 +1,14 @@
-# Continuous integration: function of the base, the fix and both
-# derivatives, and for the base and the derivatives the flow through
-# placement, equivalence, early constraint checks and the floorplan targets,
-# and the checks' bad cases that need no routed layout. The three groups run
-# side by side, at most three jobs at once.
+# Continuous integration: function of the base, the fix, both ECO
+# revisions with the register port mend and both derivatives, the mend's
+# test against each mended revision's copy with the old port, and for the
+# base and the derivatives the flow through placement, equivalence, early
+# constraint checks and the floorplan targets, and the checks' bad cases that
+# need no routed layout. The four groups run side by side, at most four jobs
+# at once.
 SIGNOFF_CONFIG := signoff/hcm.toml
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-base ci-sp model-tests ci-function ci-early
+.PHONY: ci ci-base ci-sp ci-mend model-tests ci-function ci-early
 
 model-tests:
 	tests/run_model_tests.sh
@@ -21,7 +23,9 @@ ci-base: model-tests ci-function place equivalence ci-early ci-checks fix-functi
 
 ci-sp: sp-ci sp-floorplan-floor-test sp-grid-band-test sp-bank-other-test sp-one-port-test
 
+ci-mend: mend-function mend-test-unmended mend-scan-targets-test
+
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-base l3-ci ci-sp; \
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-base l3-ci ci-sp ci-mend; \
 	status=$$?; echo "ci $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
