@@ -4,9 +4,12 @@
 L3_DESIGN := hcm_l3
 L3_BUILD ?= build/$(L3_DESIGN)
 L3_LANES := 3
+L3_SRC := $(L3_BUILD)/src
+
+# RTL of the patched copy, the package first
 L3_OWN_RTL := $(sort $(wildcard hcm_l3/rtl/*.sv))
-L3_RTL_FILES := rtl/hcm_defaults_pkg.sv \
-  $(sort $(filter-out rtl/hcm_defaults_pkg.sv $(patsubst hcm_l3/rtl/%,rtl/%,$(L3_OWN_RTL)),$(wildcard rtl/*.sv)) $(L3_OWN_RTL))
+L3_RTL_FILES := $(addprefix $(L3_SRC)/,rtl/hcm_defaults_pkg.sv \
+  $(sort $(filter-out rtl/hcm_defaults_pkg.sv $(patsubst hcm_l3/rtl/%,rtl/%,$(L3_OWN_RTL)),$(wildcard rtl/*.sv)) $(L3_OWN_RTL)))
 L3_SDC := constraints/hcm_l3/repair/hcm_func.sdc
 L3_SDC_SOURCES := $(wildcard constraints/hcm_l3/*.sdc) $(wildcard constraints/*.sdc constraints/*.tcl)
 L3_SIGNOFF_OUT ?= build/signoff/$(L3_DESIGN)
@@ -18,24 +21,24 @@ L3_MAKE = $(MAKE) --no-print-directory BUILD=$(L3_BUILD) LANES=$(L3_LANES) RTL_F
 
 .PHONY: l3-synth l3-floorplan l3-place l3-route l3-gds l3-picture
 
-l3-synth:
+l3-synth: $(L3_SRC)/design.json
 	@$(L3_MAKE) synth
 	@awk '/^ *sg13g2_[a-z0-9_]+ /{cells++; if ($$1 ~ /_s?dfr/) flops++} END {printf "l3-synth: %d cells, %d flip-flops\n", cells, flops}' \
 	  $(L3_BUILD)/1_synth.v
 
-l3-floorplan:
+l3-floorplan: $(L3_SRC)/design.json
 	@$(L3_MAKE) floorplan
 
-l3-place:
+l3-place: $(L3_SRC)/design.json
 	@$(L3_MAKE) place
 
-l3-route:
+l3-route: $(L3_SRC)/design.json
 	@$(L3_MAKE) route
 
-l3-gds:
+l3-gds: $(L3_SRC)/design.json
 	@$(L3_MAKE) gds
 
-l3-picture:
+l3-picture: $(L3_SRC)/design.json
 	@$(L3_MAKE) picture
 
 # Worst setup paths of a placed database, by unit

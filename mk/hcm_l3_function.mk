@@ -1,10 +1,10 @@
-# Function of the three-lane derivative: its bench and model patches on a
-# copy of the frozen sources, then testbench, coverage and mutants
+# Function of the three-lane derivative: its bench and model patches, then the
+# register port's patches, on a copy of the frozen sources, then testbench,
+# coverage and mutants
 
 L3_BUILD ?= build/hcm_l3
-L3_SRC := $(L3_BUILD)/src
 L3_SRC_STAMPS := $(L3_BUILD)/source_stamps
-L3_PATCHES := $(sort $(wildcard hcm_l3/*.patch))
+L3_PATCHES := $(sort $(wildcard hcm_l3/*.patch)) $(sort $(wildcard eco/reg_port/*.patch))
 L3_SOURCES := hcm_l3/design.json $(sort $(wildcard rtl/* model/* tb/* hcm_l3/rtl/*))
 L3_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 L3_FUNCTION_OUT ?= build/signoff/l3-function
@@ -44,6 +44,9 @@ $(L3_SRC)/design.json: $(L3_BUILD)/source_list $(call l3_source_stamp,$(L3_SOURC
 	done
 	@mv $(L3_SRC).new $(L3_SRC)
 	@$(PYTHON_EXE) scripts/fix_design.py $@
+
+$(L3_RTL_FILES): $(L3_SRC)/design.json
+	@test -f $@
 
 # Testbench, coverage and mutants of the derivative
 l3-function: $(L3_SRC)/design.json

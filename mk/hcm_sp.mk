@@ -7,11 +7,14 @@ SP_DESIGN := hcm_sp
 SP_BUILD ?= build/$(SP_DESIGN)
 SP_LANES := 3
 SP_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SP_SRC := $(SP_BUILD)/src
+
+# RTL of the patched copy, the package first
 SP_OWN_RTL := $(sort $(wildcard hcm_sp/rtl/*.sv))
 SP_L3_RTL := $(sort $(wildcard hcm_l3/rtl/*.sv))
-SP_RTL_FILES := rtl/hcm_defaults_pkg.sv \
+SP_RTL_FILES := $(addprefix $(SP_SRC)/,rtl/hcm_defaults_pkg.sv \
   $(sort $(filter-out rtl/hcm_defaults_pkg.sv rtl/hcm_sram_2p.sv $(patsubst hcm_l3/rtl/%,rtl/%,$(SP_L3_RTL)) \
-    $(patsubst hcm_sp/rtl/%,rtl/%,$(SP_OWN_RTL)),$(wildcard rtl/*.sv)) $(SP_L3_RTL) $(SP_OWN_RTL))
+    $(patsubst hcm_sp/rtl/%,rtl/%,$(SP_OWN_RTL)),$(wildcard rtl/*.sv)) $(SP_L3_RTL) $(SP_OWN_RTL)))
 SP_SDC := constraints/hcm_sp/repair/hcm_func.sdc
 SP_SDC_SOURCES := $(wildcard constraints/hcm_sp/*.sdc) $(wildcard constraints/*.sdc constraints/*.tcl)
 SP_SIGNOFF_OUT ?= build/signoff/$(SP_DESIGN)
@@ -25,24 +28,24 @@ SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_BUILD) LANES=$(SP_LANES) SRAM=
 
 .PHONY: sp-synth sp-floorplan sp-place sp-route sp-gds sp-picture sp-paths
 
-sp-synth:
+sp-synth: $(SP_SRC)/design.json
 	@$(SP_MAKE) synth
 	@awk '/^ *sg13g2_[a-z0-9_]+ /{cells++; if ($$1 ~ /_s?dfr/) flops++} END {printf "sp-synth: %d cells, %d flip-flops\n", cells, flops}' \
 	  $(SP_BUILD)/1_synth.v
 
-sp-floorplan:
+sp-floorplan: $(SP_SRC)/design.json
 	@$(SP_MAKE) floorplan
 
-sp-place:
+sp-place: $(SP_SRC)/design.json
 	@$(SP_MAKE) place
 
-sp-route:
+sp-route: $(SP_SRC)/design.json
 	@$(SP_MAKE) route
 
-sp-gds:
+sp-gds: $(SP_SRC)/design.json
 	@$(SP_MAKE) gds
 
-sp-picture:
+sp-picture: $(SP_SRC)/design.json
 	@$(SP_MAKE) picture
 
 sp-paths:

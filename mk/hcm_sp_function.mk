@@ -1,11 +1,10 @@
 # Function of the single-port derivative: hcm_l3's bench and model patches,
-# then its own bench patch, on a copy of the frozen sources, then testbench,
-# coverage and mutants
+# its own bench patch, then the register port's patches, on a copy of the
+# frozen sources, then testbench, coverage and mutants
 
 SP_BUILD ?= build/hcm_sp
-SP_SRC := $(SP_BUILD)/src
 SP_SRC_STAMPS := $(SP_BUILD)/source_stamps
-SP_PATCHES := $(sort $(wildcard hcm_l3/*.patch)) $(sort $(wildcard hcm_sp/*.patch))
+SP_PATCHES := $(sort $(wildcard hcm_l3/*.patch)) $(sort $(wildcard hcm_sp/*.patch)) $(sort $(wildcard eco/reg_port/*.patch))
 SP_SOURCES := hcm_sp/design.json $(sort $(wildcard rtl/* model/* tb/* hcm_l3/rtl/* hcm_sp/rtl/*))
 SP_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SP_FUNCTION_OUT ?= build/signoff/sp-function
@@ -32,7 +31,8 @@ sp-source: $(SP_SRC)/design.json
 
 # Copy and patch
 # hcm_l3's patches go first, exactly as that derivative applies them, and
-# hcm_sp's own patch is made against their result. No hunk may take fuzz.
+# hcm_sp's own patch is made against their result. The register port's
+# patches come last, as in hcm_l3. No hunk may take fuzz.
 $(SP_SRC)/design.json: $(SP_BUILD)/source_list $(call sp_source_stamp,$(SP_SOURCES) $(SP_PATCHES) scripts/fix_design.py)
 	@echo "sp-source: copy in $(SP_SRC)"
 	@rm -rf $(SP_SRC) $(SP_SRC).new
@@ -47,6 +47,9 @@ $(SP_SRC)/design.json: $(SP_BUILD)/source_list $(call sp_source_stamp,$(SP_SOURC
 	done
 	@mv $(SP_SRC).new $(SP_SRC)
 	@$(PYTHON_EXE) scripts/fix_design.py $@
+
+$(SP_RTL_FILES): $(SP_SRC)/design.json
+	@test -f $@
 
 # Testbench, coverage and mutants of the derivative
 sp-function: $(SP_SRC)/design.json
@@ -81,7 +84,7 @@ define sp_bank_case
 	@test -f $(2) || { echo "$@: $(2) is missing"; exit 1; }
 	@mkdir -p $(SP_TESTS)
 	@echo "$@: $(2) in place of the bank, +test=turns"
-	@SRAM=$(SP_SRAM) $(SIM_RUN) hcm_tb -- $(filter-out hcm_sp/rtl/hcm_bank.sv,$(SP_RTL_FILES)) $(2) $(SP_BENCH) \
+	@SRAM=$(SP_SRAM) $(SIM_RUN) hcm_tb -- $(filter-out $(SP_SRC)/hcm_sp/rtl/hcm_bank.sv,$(SP_RTL_FILES)) $(2) $(SP_BENCH) \
 	  +test=turns > $(SP_TESTS)/$(1).log 2>&1; echo "exit $$?" >> $(SP_TESTS)/$(1).log
 	@grep -E '^run turns:|^BENCH (PASS|FAIL)|^exit ' $(SP_TESTS)/$(1).log | sed 's/^/$@: /'
 	@grep -q '^run turns:' $(SP_TESTS)/$(1).log || { echo "$@: the run did not finish"; exit 1; }
