@@ -1177,3 +1177,127 @@ pins, the read path (1.72 ns before any advance at the slow corner), the hold at
 registers, the setup of ``A_MEN`` and ``A_WEN`` (0.97 ns at most) and the one-port schedule at
 three lanes (last read of event N in cycle 114, first write of event N+2 in cycle 120), with
 resets, a second candidate on a cell and 24 candidates on one bank.
+
+
+Release 1.7: the register port mend
+===================================
+
+Before the mend was laid out, one reviewer worked cases through the mended port
+(``eco/reg_port/rtl.patch`` on ``hcm_reg_port``) against the requirements, the specification, the
+interface and the integration notes, edge by edge and on a small simulation that ran the old and
+the mended port side by side under one master, with synchronizers that can take an input one edge
+late and crossings delayed up to their one-period bound. It ran 33,600 cases of a request held
+across ``rst_n``, ``sc_rst_n`` or both and dropped at each edge 4 to 10 after the release. The
+mended port had no error in any of them, and the old one 1,921 to 3,414 a run. Edges are counted
+from the later release, so a held request is taken at edge 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A held write is first sampled low at edge 7, where its done comes back, and a read is raised
+       at once. The old port raises ``reg_ack`` at edge 7 with ``reg_req`` low, the master takes the
+       old ``reg_rdata`` as the read's data, and the read is never made.
+     - high
+     - The mend: ``acknowledge`` rises only while ``reg_req`` is high and the request was not
+       dropped. The read is taken at edge 10 and acknowledged at 13 with its own data.
+     - The test at the end of the ``resets`` run (drop at edge 7), which fails on the old port
+       (``make mend-test-unmended``)
+   * - Y2
+     - A held write is first sampled low at edge 5, and a read is raised at once. The old port
+       takes the read at edge 6 while the write's done is in flight, acknowledges it from that done
+       at edge 7, with delays before its access, and a second time at edge 9.
+     - high
+     - The mend holds ``request`` until done is seen, so no take happens before, and ``dropped``
+       keeps that done from acknowledging. The read is taken at edge 10 and acknowledged at 13.
+     - The test (drop at edge 5, the three-cycle lower bound on every acknowledge and the monitor of
+       ``reg_ack`` against ``reg_req``)
+   * - Y3
+     - Drops at each edge 4 to 9 after each reset, for held reads and writes. At 4 the request is
+       not taken again, at 5 to 7 it is made once without an acknowledge, at 8 and 9 it is
+       acknowledged once.
+     - medium
+     - None in the mended port. The test must hold reads as well as writes and raise the next
+       access at once, since the old port fails in simulation only at drops 5 and 7.
+     - The test, for ``rst_n``, ``sc_rst_n`` and both, drops 4 to 9
+   * - Y4
+     - A new request behind a dropped one waits until the dropped request's done has fallen again.
+       The interface said that a new ``reg_req`` waits at most three more cycles.
+     - medium
+     - The interface gives up to six cycles from the first edge that samples the new ``reg_req``
+       high after a dropped request, and the specification derives it with the acknowledge up to
+       ten cycles after that edge (four and seven in simulation).
+     - The test's bound of three to ten cycles on every acknowledge
+   * - Y5
+     - The four-phase handshake of a master that holds ``reg_req`` until ``reg_ack``.
+     - low
+     - None. ``dropped`` can then only rise in the cycle after the request ends, so every added term
+       is zero and every pin moves as before. 3,000 random resets gave equal pins on both ports.
+     - Every other run of the bench on the mended RTL and netlists, sign-off's ``equiv`` and
+       ``rtl`` against the mended RTL
+   * - Y6
+     - A second reset while a dropped request is inside, or while a new request waits behind it.
+     - low
+     - None. ``dropped`` is cleared with ``request`` by the port's reset, and the argument of the
+       specification's section "Resets" holds as it is.
+     - The test's case with a reset during a dropped request and during a waiting one
+   * - Y7
+     - ``reg_rdata`` keeps its value until the next read is acknowledged. The old port loaded a
+       dropped read's data at edge 7. A reset that asserts in the cycle in which ``reg_ack`` rises
+       for a read leaves ``reg_rdata`` holding that read in both ports.
+     - low
+     - The mend opens the read data gate only with ``reg_req`` and not ``dropped``. The interface
+       gives the reset case.
+     - The test's monitor of ``reg_rdata``, which may change only at a read's acknowledge
+   * - Y8
+     - A held write (or counter clear) that the master drops early is made once when ``reg_req``
+       is still high at edge 4, and not at all when it is low there. The interface said that the
+       access "can still be made".
+     - low
+     - The interface says when the access is made.
+     - The test reads the held write's register back after each case
+   * - Y9
+     - The mend's new flip-flop in the ECO revisions. A flip-flop without scan would leave
+       ``hcm_eco`` and ``hcm_fix_eco`` short of full scan, which neither chain comparison nor the
+       scan shift simulation would see.
+     - medium
+     - The stage adds a scan flip-flop and stitches it between ``request`` and ``acknowledge``.
+       The chain comparison expects exactly that insertion.
+     - ``make mend-scan-targets-hcm_eco`` and ``-hcm_fix_eco`` (the floorplan check's full scan
+       and chain balance on the mended layouts) and its bad case, ``make eco-scan`` and ``make
+       stepping-scan``
+   * - Y10
+     - The requirements freeze the clock tree and scan chains of the timing ECO and prove it
+       against the unchanged RTL. The mend adds a sink to an ``sc_clk`` leaf and an element to a
+       chain, and changes the logic.
+     - medium
+     - The timing ECO keeps its database and its proof against the unchanged RTL. The mend is a
+       stage of its own after it, proved against the mended RTL, and the frozen table allows the
+       one new flip-flop on the clock tree. The specification and integration notes say so.
+     - ``make eco-equivalence`` and ``make stepping-equivalence`` on the timing ECOs, sign-off's
+       ``frozen``, ``equiv`` and ``rtl`` on the mended layouts, ``make masks-check``
+   * - Y11
+     - Seven mutants of the mend's terms survive every test of the old bench, because its master
+       never drops ``reg_req`` before an acknowledge.
+     - medium
+     - The test holds reads and writes, raises the next access at once, bounds every acknowledge
+       from below and above and watches ``reg_rdata``.
+     - Each of the seven mutants run against the test (run 061), and sign-off's mutants
+   * - Y12
+     - Software cannot tell a mended revision from ``hcm`` or ``hcm_fix`` by CONFIG.
+     - low
+     - The interface gives the old port's behaviour and a rule for masters of those two revisions
+       that holds on every revision.
+     - Reading of the interface, section "Revisions"
+   * - Y13
+     - Timing, power and layout of the change: new paths from ``reg_req`` to ``acknowledge`` and
+       the read data gate, and new layouts for four revisions.
+     - low
+     - None in the RTL. The four layouts are signed off again, and their checksums recorded.
+     - Sign-off of all six revisions in the release run (run 062), ``make masks-check``

@@ -12,14 +12,16 @@ per event, which the specification's limits ask for at two lanes. The accumulato
 every second cycle and 24 per event. Candidates beyond the block's rate are dropped and counted
 (``drop_close`` and ``drop_full``), so the accumulator should keep to that rate.
 
-Four revisions are delivered, all with the same pins, outline and clock tree: the base revision
-``hcm``, the timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
+Four revisions are delivered, all with the same pins and outline: the base revision ``hcm``, the
+timing ECO revision ``hcm_eco``, the functional revision ``hcm_fix`` and the stepping
 ``hcm_fix_eco``, which carries both the fix and the ECO figures. Release 1.4 adds a fifth block,
 the three-lane derivative ``hcm_l3``, in its own outline (see `Three-lane derivative hcm_l3`_).
 Release 1.5 delivers ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` filled. Release 1.6 adds a sixth
 block, the single-port derivative ``hcm_sp``, which has the function of ``hcm_l3`` in a smaller
-outline and is filled as well (see `Single-port derivative hcm_sp`_). These notes describe release
-1.6, whose sign-off runs and release state the README gives. Releases are named by commit: release
+outline and is filled as well (see `Single-port derivative hcm_sp`_). Release 1.7 mends the
+register port of the four revisions not yet taped out, ``hcm_eco``, ``hcm_fix_eco``, ``hcm_l3`` and
+``hcm_sp`` (see `Register port mend`_). These notes describe release 1.7, whose sign-off runs and
+release state the README gives. Releases are named by commit: release
 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is
 ``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is ``4e40028``, release 1.6 is ``c0c9b70``,
 and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
@@ -187,7 +189,8 @@ Both clocks have their own trees inside the block, and the Liberty views give ti
 clock at the pin. The table gives the insertion delay on sign-off's extraction, as the mean over
 the registers with the earliest and latest, and the SRAM clock advance, which is how much earlier
 the macros see ``clk`` than the registers that read them and drive their inputs. The figures are
-the same in all three revisions, because neither the ECO nor the fix touches the clock tree.
+the same in all four two-lane revisions, because neither the ECO nor the fix touches the clock
+tree, and the register port mend adds one flip-flop to an ``sc_clk`` leaf of the two ECO revisions.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +257,8 @@ Test
 synchronizers so that the tester controls the resets directly. ``scan_en`` selects the scan path and
 enables every clock gate. Full scan has eight chains, from ``scan_in[n]`` to ``scan_out[n]``,
 balanced to within 2%. They hold 1,003 or 1,004 flip-flops each, the 88 spare flip-flops
-included (992 or 993 in release 1.1). In a
+included (992 or 993 in release 1.1), and chain 2 of the two ECO revisions holds 1,005 with the
+register port mend's flip-flop. In a
 capture cycle ``scan_en`` is low, so a flip-flop behind a clock gate captures only when its own
 load enable is high. Release 1.1 gates most registers, so the test patterns must set those
 enables, which all come from scan flip-flops or the ``cand_valid`` pin. A lockup latch sits wherever a chain
@@ -398,8 +402,8 @@ Steppings
 First silicon is ``hcm`` (A0). ``hcm_fix`` (A1) is a metal change of A0's masks and the first
 fix in use. The next stepping is ``hcm_fix_eco`` (B0): the timing ECO stage of ``hcm_eco`` run on
 A1's routed database as released, under 60 ps of hold uncertainty and a 0.75 ns transition limit,
-with the fix's constraints. ``hcm_eco`` stays the timing ECO of A0 on the unchanged RTL, for a
-stepping without the fix.
+with the fix's constraints, and then the register port mend. ``hcm_eco`` is the timing ECO of A0
+with the register port mend, for a stepping without the fix.
 
 .. list-table::
    :header-rows: 1
@@ -420,19 +424,39 @@ stepping without the fix.
    * - B0
      - ``hcm_fix_eco``
      - A1's routed database
-     - as A1, with 60 ps hold uncertainty and a 0.75 ns transition limit
+     - as A1 with the mended register port, 60 ps hold uncertainty and a 0.75 ns transition limit
    * - (none)
      - ``hcm_eco``
      - A0's routed database
-     - base function, with 60 ps and 0.75 ns
+     - base function with the mended register port, 60 ps and 0.75 ns
 
-B0 keeps A1's macros, pins, pin order, outline, clock tree, scan chains and function. Against A1
-it resizes one buffer on the chi-square sum's path (``rebuffer22271``, ``sg13g2_buf_1`` to
-``sg13g2_buf_2``) to bring the flow's worst setup from +0.808 to +0.898 ns, routes the nets of
+B0's timing ECO keeps A1's macros, pins, pin order, outline, clock tree, scan chains and function.
+Against A1 it resizes one buffer on the chi-square sum's path (``rebuffer22271``, ``sg13g2_buf_1``
+to ``sg13g2_buf_2``) to bring the flow's worst setup from +0.808 to +0.898 ns, routes the nets of
 that buffer and four nets near the transition limit again on Metal4 and Metal5, and adds, moves
 or removes no cell (run 037). Every spare cell that A1 left free is unchanged in B0, so a later
 fix of B0 can be made in metal as A1 was made on A0. B0 reads CONFIG[31:24] as 1, like A1,
 because the revision field names the function, not the stepping.
+
+
+Register port mend
+------------------
+
+The four revisions not yet taped out carry the mended register port, and the interface gives what
+A0 and A1 do (section "Revisions"). In ``hcm_eco`` and ``hcm_fix_eco`` the mend is a scripted stage on the
+routed database of each timing ECO, which stays as released in 1.3. It adds nine cells and removes
+two, and routes 21 nets again, so both have base layers of their own:
+
+- one scan flip-flop, ``reg_port.dropped$_DFF_PP0_`` (``sg13g2_sdfrbpq_1``), on the ``sc_clk``
+  leaf and the ``sc_clk`` reset net of the port's ``request`` flip-flop, stitched into scan chain
+  2 between ``request`` and ``acknowledge``, which then holds 1,005 flip-flops;
+- eight gates for the next states of ``request``, ``dropped`` and ``acknowledge`` and the enable
+  of the read data's clock gate, named ``mend_*_gate``;
+- the two old next-state gates of ``request`` and ``acknowledge`` removed.
+
+Timing, power and transition are those of the timing ECO to the digits of the README, since the
+new paths start at ``reg_req`` and the port's own ``sc_clk`` flip-flops. ``hcm_l3`` and ``hcm_sp``
+are laid out again from their mended RTL, with the new flip-flop in a chain as any other.
 
 
 Masks
@@ -441,7 +465,8 @@ Masks
 ``hcm`` and ``hcm_fix`` are taped out, and every later release rebuilds them cell by cell and wire
 by wire. The two ECO revisions are released in 1.3 and are held the same way from release 1.4 on.
 ``make masks-check`` compares each rebuilt routed DEF of the four, with any DATE line left out,
-with the checksum of its release in ``signoff/masks.txt`` before every sign-off. The checksums of
+with the checksum of its release in ``signoff/masks.txt`` before every sign-off. For the two ECO
+revisions that is the DEF of the timing ECO before the register port mend. The checksums of
 ``hcm`` and ``hcm_fix`` are those of the release 1.2 procedure, built from commit ``37b3b8c`` in
 runs 032 and 036, and the release run of 1.3 rebuilt both to the same checksums (run 039). Those of
 ``hcm_eco`` and ``hcm_fix_eco`` are the release run's of 1.3 (run 039), which the working build

@@ -346,12 +346,14 @@ registers ``reg_write``, ``reg_addr`` and ``reg_wdata``. It does not read them a
 request. ``reg_ack`` rises three or four ``sc_clk`` cycles after the edge that takes the request,
 and falls one cycle after the first edge that samples ``reg_req`` low. The block takes the next
 request only after the previous one has cleared inside, which can hold a new ``reg_req`` for up to
-three more cycles. ``reg_rdata`` is valid while ``reg_ack`` is high after a read and keeps that
+three more cycles. A request whose ``reg_req`` falls before ``reg_ack`` rises is still made but is
+never acknowledged, and the block holds the next request until that access has cleared inside, for
+up to six more cycles. ``reg_rdata`` is valid while ``reg_ack`` is high after a read and keeps that
 value until the next read is acknowledged. A write does not change it. ``reg_rdata`` has no reset
 and is unknown until the first read after power-up.
 
 The access itself takes one ``clk`` cycle, somewhere between ``reg_req`` rising and ``reg_ack``
-rising. A read returns the register's value in that cycle.
+rising for an acknowledged request. A read returns the register's value in that cycle.
 
 After a reset the port takes no request until both domains are out of reset. Its ``sc_clk`` side
 leaves reset at the second ``sc_clk`` edge after both ``rst_n`` and ``sc_rst_n`` are high, and
@@ -432,15 +434,24 @@ Revisions
 ---------
 
 The functional revision ``hcm_fix`` adds two register fields and changes nothing else at the ports,
-and its stepping ``hcm_fix_eco`` has the same function. The base revision ``hcm`` and its timing ECO
+and its stepping ``hcm_fix_eco`` has the same function but for the register port (see below). The base revision ``hcm`` and its timing ECO
 ``hcm_eco`` have neither field, and software tells the revisions apart by CONFIG[31:24]. The
 derivative ``hcm_l3`` is a block of its own with three lanes and the function of ``hcm_fix``. Its
 views name the block ``hcm_l3``. At the ports it differs from ``hcm_fix`` only in CONFIG, in SPACING
 and CAP (see `Event windows`_), in the cycles at which its words leave, which stay within the same
-140 cycles, and in the write windows of SEED_KEEP and of the fit registers (see `Requests that
-meet`_). The derivative ``hcm_sp`` has the function of ``hcm_l3`` cycle for cycle, with single-port
+140 cycles, in the write windows of SEED_KEEP and of the fit registers (see `Requests that
+meet`_), and in the register port (see below). The derivative ``hcm_sp`` has the function of ``hcm_l3`` cycle for cycle, with single-port
 memories inside, and its views name the block ``hcm_sp``. Everything that this document says of
 ``hcm_l3`` holds for it, and only the banks inside differ (see `Requests that meet`_).
+
+``hcm`` and ``hcm_fix`` are taped out with an older register port, and this document describes the
+port of the other four revisions. In ``hcm`` and ``hcm_fix``, when the master drops ``reg_req`` of
+a request that the port has taken again after a reset before its acknowledge, the port can raise
+``reg_ack`` at an edge that samples ``reg_req`` low, or let that request's done acknowledge the
+master's next request before its own access. One of the master's next accesses can then be
+acknowledged without being made, and a read can return the previous read's data. A master of these
+two revisions that holds ``reg_req`` across a reset must therefore keep it high until it sees
+``reg_ack`` high again. CONFIG does not tell them from ``hcm_eco`` and ``hcm_fix_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +579,12 @@ Register access during ``rst_n``
    ``rst_n`` resets the ``sc_clk`` side of the port at once, so ``reg_ack`` drops at once if it was
    high and stays low, and a request waits until both domains are out of reset. A request that the
    master holds at that point is then taken, again if the reset cut it off, carried out against the
-   reset values and acknowledged once. If the master drops ``reg_req`` before that acknowledge, the
-   access can still be made, and ``reg_ack`` stays low. Every register returns to its default, so a
+   reset values and acknowledged once. If the master drops ``reg_req`` after the port has taken it
+   again but before that acknowledge, the access is still made once and ``reg_ack`` stays low for
+   it, and the next request is taken once that access has cleared inside (see `Register port`_).
+   A reset that asserts in the cycle in which ``reg_ack`` rises for a read leaves ``reg_rdata``
+   holding that read, though the master may not see the acknowledge. Every register returns to its
+   default, so a
    write made before the reset is lost even if it was acknowledged. The master should read a
    register back after a reset.
 
@@ -581,8 +596,9 @@ Register access during ``sc_rst_n``
    still holds ``reg_req`` high when the port is out of reset, the request is taken again and
    acknowledged, so a write can be made twice with the same data (for a counter, increments
    between the two clears are lost) and a read returns current data. If the master drops
-   ``reg_req`` before that acknowledge, the access can still be made, and ``reg_ack`` stays low.
-   Register contents and traffic are not affected.
+   ``reg_req`` after the port has taken it again but before that acknowledge, the access is still
+   made and ``reg_ack`` stays low for it, and the next request is taken once that access has
+   cleared inside (see `Register port`_). Register contents and traffic are not affected.
 
 Register access in the first cycle after a reset
    A request raised in the first ``sc_clk`` cycle after either reset is released waits until the

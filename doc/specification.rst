@@ -1462,10 +1462,12 @@ compares the scan chains and the slow-corner setup of every endpoint with the ba
 Revisions and RTL freeze
 ========================
 
-The block is delivered in four revisions, all with the pins, outline, clock tree and scan chains of
-the base, so any of them goes into the same slot. ``hcm`` is first silicon (A0), and ``hcm_fix`` is
-a metal change of its masks (A1). The next stepping (B0) is ``hcm_fix_eco``, which carries both
-SEED_KEEP and the ECO figures. ``hcm_eco`` stays as the ECO revision on the unchanged RTL.
+The block is delivered in four revisions, all with the pins and outline of the base, so any of them
+goes into the same slot. ``hcm`` is first silicon (A0), and ``hcm_fix`` is a metal change of its
+masks (A1), both with the base's clock tree and scan chains. The next stepping (B0) is
+``hcm_fix_eco``, which carries SEED_KEEP, the ECO figures and the register port mend. ``hcm_eco``
+is the ECO revision of the base's RTL with the register port mend. The mend adds one flip-flop to
+the scan chains and one sink to an ``sc_clk`` leaf of the clock tree in both.
 
 .. list-table::
    :header-rows: 1
@@ -1478,14 +1480,16 @@ SEED_KEEP and the ECO figures. ``hcm_eco`` stays as the ECO revision on the unch
      - The RTL, by the flow from synthesis to GDS, with the spare cells
      - the base's
    * - ``hcm_eco``
-     - The ECO stage on the routed database of ``hcm``, with the logic frozen
+     - The ECO stage on the routed database of ``hcm``, with the logic frozen, then the register
+       port mend (see `Register port mend`_)
      - the ECO's
    * - ``hcm_fix``
      - The metal fix stage on the routed database of ``hcm``, with the patched copy of the RTL (see
        `Functional revision hcm_fix`_)
      - the base's
    * - ``hcm_fix_eco``
-     - The ECO stage of ``hcm_eco`` on the routed database of ``hcm_fix``, with SEED_KEEP
+     - The ECO stage of ``hcm_eco`` on the routed database of ``hcm_fix``, with SEED_KEEP, then the
+       register port mend
      - the ECO's
 
 The base's limits are in ``signoff/hcm.limits.toml``. The ECO's are in
@@ -1495,7 +1499,7 @@ Both files are locked. A released commit keeps its own copies of the limits that
 off with. A0 and A1 are taped out, so no later change may alter ``hcm`` or ``hcm_fix``, and when
 they are rebuilt at a later commit both must equal the DEFs of release 1.2 cell by cell and wire
 by wire. From release 1.4 on, ``hcm_eco`` and ``hcm_fix_eco`` are held to the DEFs of release 1.3
-in the same way.
+in the same way, which from release 1.7 are the DEFs of their timing ECO before the mend.
 
 The three-lane derivative ``hcm_l3`` of release 1.4 is not a revision of this block. It is a
 block of its own with its own outline and views (see `Three-lane derivative hcm_l3`_).
@@ -1513,8 +1517,84 @@ model as they are. Its functional change is the three patches in ``eco/``, which
 copy under ``build/hcm_fix/src`` (design review, section "Release 1.2", findings S1 to S15).
 Release 1.3 changes no RTL. ``hcm`` and ``hcm_eco`` are built from the same RTL, and
 ``hcm_fix`` and ``hcm_fix_eco`` from the patched copy. Release 1.4 leaves ``rtl/``, ``eco/``, the
-testbench and the model as they are, and the derivative's own sources sit in ``hcm_l3/rtl/``. A
-later change to the RTL needs a reason from a report, a review or a failing test.
+testbench and the model as they are, and the derivative's own sources sit in ``hcm_l3/rtl/``.
+Release 1.7 mends the register port by the patches in ``eco/reg_port/``, for the four revisions
+not yet taped out (see `Register port mend`_). A later change to the RTL needs a reason from a
+report, a review or a failing test.
+
+
+Register port mend
+==================
+
+A request that the master holds across a reset is taken again once the port is out of reset. Its
+master already saw it acknowledged before the reset, so it may drop ``reg_req`` before the new
+acknowledge. The port then has to carry that request to its end without acknowledging it and
+without letting its done count for the next request. The interface gives the behaviour at the
+pins (section "Register port"), and the mend is ``eco/reg_port/rtl.patch`` on ``hcm_reg_port``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Signal
+     - Next state, on ``sc_clk``
+   * - ``request``
+     - ``take | request & ~done_sc | request & reg_req & ~dropped``: a request stays up until its
+       done has come back, even when ``reg_req`` falls first
+   * - ``dropped`` (new)
+     - ``request & (dropped | ~reg_req)``: set when ``reg_req`` falls while the request is up,
+       cleared with it
+   * - ``acknowledge``
+     - ``request & done_sc & ~dropped & (reg_req | acknowledge)``
+   * - read data gate
+     - Opens with ``request & done_sc & ~dropped & reg_req & ~acknowledge & ~request_write``
+
+``take`` is unchanged. A request that is dropped early can be as short as one ``sc_clk`` cycle.
+Its done pulse is then about three ``clk`` cycles long (24.9 ns) and can pass between two edges of
+the 25 ns ``sc_clk``, so the port holds the request until done is seen rather than wait for a done
+that may not come. In the four-phase handshake ``reg_req`` stays high until ``reg_ack``, so
+``dropped`` is set only for the cycle after the request ends, and every pin moves in the same cycle
+as before. After a dropped request the next take waits until done has fallen again. The held
+request is taken at edge T, the earliest drop is sampled at T + 1, and the first edge N that
+samples a new ``reg_req`` high is T + 2 at the earliest. Done is seen at T + 3 or T + 4, where
+``request`` falls, and seen low again three or four edges later, by T + 8, where the new request is
+taken. So a new ``reg_req`` waits up to six cycles from N, and its ``reg_ack`` rises three or four
+edges after the take, up to ten cycles after N. In a simulation without delays no synchronizer
+takes its input late, and the two are four and seven.
+
+The four revisions not yet taped out carry the mend, each on its own copy of the sources (the
+interface gives what ``hcm`` and ``hcm_fix`` do, section "Revisions"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Revision
+     - How the mend is made
+   * - ``hcm_eco``
+     - ``rtl/``, ``model/``, ``tb/`` and ``design.json`` with ``eco/reg_port/*.patch`` in
+       ``build/hcm_eco/src``, synthesized into ``build/hcm_eco/1_synth.v``, and the mend stage on
+       the routed database of the timing ECO
+   * - ``hcm_fix_eco``
+     - The same after ``eco/*.patch``, in ``build/hcm_fix_eco/src``, and the mend stage on the
+       routed database of the stepping's timing ECO
+   * - ``hcm_l3``
+     - ``eco/reg_port/*.patch`` after the derivative's own patches, and its layout flow from the
+       patched copy's RTL
+   * - ``hcm_sp``
+     - The same after ``hcm_sp``'s patch
+
+The mend stage (``flow/mend.tcl``, ``make mend``) works on the routed database of each timing ECO,
+which stays as released in ``final/`` and is still compared with its release. It finds the port's
+flip-flops, clock gates and the buffered ``reg_req`` by name and adds ``dropped`` as a scan
+flip-flop (``sg13g2_sdfrbpq_1``) on the ``sc_clk`` leaf and reset net of ``request``, stitched into
+the chain between ``request`` and ``acknowledge`` on the nearest scan-enable leaf with room. Eight
+gates make the three next states and the read data gate's enable, and the two old next-state gates
+are removed. The new cells are legalized with every other cell locked, and the changed nets, the
+``sc_clk`` leaf among them, are routed again over the global routes of all the others. The stage
+stops when its global route overflows, and it repairs hold if the new paths need it. The mended
+layout goes to ``mended/``, from which the fill, sign-off and the hand-off views start.
+
 
 
 Three-lane derivative hcm_l3
@@ -1732,9 +1812,9 @@ in t + 1, its seed check is in t + 5 and its grade in t + 10. The edge that ends
 two cycles sooner than the t + 12 of two lanes.
 
 A write of MERGE made in access cycle a reaches a candidate at the pins in cycle t when t + 10 > a,
-and the candidate sees the old value when t + 10 <= a. The register port is that of the base, so
-the access cycle still ends more than 50 ns and at most 100 ns before ``reg_ack`` rises, 6.0 to
-12.0 cycles of ``clk``. Against ``reg_ack``:
+and the candidate sees the old value when t + 10 <= a. The register port times an acknowledged
+access as the base's does, so the access cycle still ends more than 50 ns and at most 100 ns before
+``reg_ack`` rises, 6.0 to 12.0 cycles of ``clk``. Against ``reg_ack``:
 
 .. list-table::
    :header-rows: 1
@@ -2902,6 +2982,21 @@ refuse its bad case (``masks-check-test``, ``eco-check-tests``, ``fix-check-test
 ``stepping-check-tests``, ``l3-handoff-check-test``, ``fill-band-check-test``,
 ``fill-timing-check-test`` and ``fill-rules-test``).
 
+From release 1.7 the benches of the four revisions that carry the register port mend have the
+patch ``eco/reg_port/tb.patch`` on top of their own. It adds a monitor to every run that fails
+when ``reg_ack`` rises at an ``sc_clk`` edge that sampled ``reg_req`` low, and a test at the end
+of the ``resets`` run: a request held across ``rst_n``, ``sc_rst_n`` or both and dropped so that
+each edge from the fourth to the ninth after the release is the first to sample it low, followed
+by accesses raised as soon as ``reg_ack`` is sampled low. Each must be acknowledged once, three to
+ten cycles after its first high sample, with the model's read data. ``make mend-test-unmended``
+runs each of the four benches on its copy with the old port and requires the ``resets`` run to
+fail and every other run to pass. ``make mend-function`` runs the function checks of the two ECO
+revisions. The two ECO revisions also get the proof of the mended netlist against the mended RTL
+(``hcm_eco``, ``make mend-equivalence``) and the scan targets of the floorplan check on their
+mended layout, and their change count, setup comparison, hold-buffer area and scan chains are
+taken on the mended layout, the chains against the start's with the mend's flip-flop after
+``request``.
+
 From release 1.5 ``make signoff`` first fills ``hcm_eco``, ``hcm_fix_eco`` and ``hcm_l3`` (``make
 fill``), and the masks check covers their filled GDS as well as their DEF before the fill. Their
 main configurations judge the filled layouts, and their density configurations run the kit's
@@ -3032,6 +3127,15 @@ Revisions, testbench and model
 - ``hcm_fix`` keeps the base's figures (40 ps of hold uncertainty, 1.0 ns transition limit),
   because it is a metal change of first silicon. The next stepping ``hcm_fix_eco`` carries both
   the fix and the ECO figures (release 1.3).
+- The register port mend's own proof with the equivalence tool decides ``hcm_eco`` in about 30 s,
+  but on ``hcm_fix_eco`` it ends undecided, because the fix's spare flip-flop of SEED_KEEP has no
+  partner in the RTL, as for ``hcm_fix`` (run 061). Sign-off's ``equiv`` and ``rtl`` prove the
+  mended netlist of both, and ``hcm_fix_eco``'s own proof against ``hcm_fix`` applies to its timing
+  ECO before the mend.
+- The mend's test drives the port's pins 1 ns after an ``sc_clk`` edge, because the simulator lets
+  a change that the bench makes at an edge reach the flip-flops of that same edge. The locked
+  register master drives its pins at the edge, so elsewhere in the bench a request can be taken one
+  edge earlier than a master on silicon would have it taken.
 - The testbench and model are frozen with the base. Reading them for ``hcm_fix`` found the limits
   below. None of them hides a fault that the patched runs showed, and no run record covers the
   reading.
