@@ -347,8 +347,9 @@ request. ``reg_ack`` rises three or four ``sc_clk`` cycles after the edge that t
 and falls one cycle after the first edge that samples ``reg_req`` low. The block takes the next
 request only after the previous one has cleared inside, which can hold a new ``reg_req`` for up to
 three more cycles. A request whose ``reg_req`` falls before ``reg_ack`` rises is still made but is
-never acknowledged, and the block holds the next request until that access has cleared inside, for
-up to six more cycles. ``reg_rdata`` is valid while ``reg_ack`` is high after a read and keeps that
+never acknowledged, and the block holds the next request until that access has cleared inside. That
+can hold a new ``reg_req`` for up to six more cycles, so that its ``reg_ack`` rises up to ten
+cycles after the first edge that samples it high. ``reg_rdata`` is valid while ``reg_ack`` is high after a read and keeps that
 value until the next read is acknowledged. A write does not change it. ``reg_rdata`` has no reset
 and is unknown until the first read after power-up.
 
