@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 
 # Global routing
 # Metal2 keeps 30% of its tracks back for pin access. Metal3 carries most of
-# the horizontal wire and keeps 43% back, Metal4 10%, because it is the only
+# the horizontal wire and keeps 43% back, Metal4 5%, because it is the only
 # other vertical layer in the 30 um gaps of a bank row and beside the macros,
 # and Metal5, which reaches no pin, 5%. Earlier layouts routed clean in
 # detail with more than 100 edges over a reserve of 50% and 15% on these
@@ -39,11 +39,13 @@ foreach inst [$block getInsts] {
 # of the bank rows, which the macros half cover. With 45% on Metal3 the spare
 # cells left one to three edges one track over there, all with free tracks,
 # and with 10% on Metal5 the reset trees built region by region left one at
-# the north-east corner of bank 1.
+# the north-east corner of bank 1. With 10% on Metal4 the repair buffers of
+# the layout with the register port mend left one vertical edge a track over
+# beside the east strip (17 of 16), so Metal4 keeps 5%.
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.43
-set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
