@@ -69,19 +69,19 @@ hcm_fix_eco,wire_length_um,3.26055e+06
 hcm_l3,bench_candidates_per_event,24
 hcm_l3,bench_cycles_per_event,54
 hcm_l3,bench_latency_cycles,139
-hcm_l3,cell_area_um2,1.12898e+06
+hcm_l3,cell_area_um2,1.12896e+06
 hcm_l3,core_area_um2,4.16e+06
 hcm_l3,die_area_um2,4.22987e+06
 hcm_l3,excepted_endpoints,32460
 hcm_l3,exceptions,20
-hcm_l3,hold_slack_ns,0.048976
+hcm_l3,hold_slack_ns,0.048788
 hcm_l3,max_delays_ns,8.316
 hcm_l3,period_ns,8.316
-hcm_l3,power_mw,26.4686
-hcm_l3,setup_slack_ns,1.07176
+hcm_l3,power_mw,26.4967
+hcm_l3,setup_slack_ns,1.07095
 hcm_l3,synth_cells,45131
 hcm_l3,timed_endpoints,70110
-hcm_l3,wire_length_um,3.94094e+06
+hcm_l3,wire_length_um,3.94088e+06
 hcm_sp,bench_candidates_per_event,24
 hcm_sp,bench_cycles_per_event,54
 hcm_sp,bench_latency_cycles,139
@@ -96,5 +96,5 @@ hcm_sp,period_ns,8.316
 hcm_sp,power_mw,27.4898
 hcm_sp,setup_slack_ns,0.973432
 hcm_sp,synth_cells,46030
-hcm_sp,timed_endpoints,70622
+hcm_sp,timed_endpoints,70630
 hcm_sp,wire_length_um,4.51373e+06
