@@ -1,6 +1,6 @@
 --- a/tb/hcm_tb.sv
 +++ b/tb/hcm_tb.sv
-@@ -385,6 +385,37 @@
+@@ -385,6 +385,40 @@
      end
    end
  
@@ -13,6 +13,7 @@
 +  logic        write_sampled = 1'b0;
 +  logic        ack_made = 1'b0;
 +  logic [31:0] rdata_made;
++  bit          rdata_known = 1'b0;
 +
 +  always @(negedge sc_clk) begin
 +    req_sampled = reg_req;
@@ -25,9 +26,11 @@
 +      fail("reg_ack rose at an sc_clk edge that sampled reg_req low");
 +    end
 +
-+    // reg_rdata loads only in the edge that raises reg_ack for a read
-+    if (checking && reg_rdata !== rdata_made &&
-+        !(reg_ack === 1'b1 && ack_made !== 1'b1 && req_sampled === 1'b1 && write_sampled === 1'b0)) begin
++    // reg_rdata loads only in the edge that raises reg_ack for a read. It has
++    // no reset, so it is judged from the first such load after power-up.
++    if (reg_ack === 1'b1 && ack_made !== 1'b1 && req_sampled === 1'b1 && write_sampled === 1'b0) begin
++      rdata_known = 1'b1;
++    end else if (checking && rdata_known && reg_rdata !== rdata_made) begin
 +      fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h without the acknowledge of a read", rdata_made,
 +                     reg_rdata));
 +    end
@@ -38,7 +41,7 @@
    // Watchdog
    real watchdog_ns = 3.0e6;
  
-@@ -1581,6 +1612,9 @@
+@@ -1581,6 +1615,9 @@
  
    int reset_hits [3][4];
  
@@ -48,7 +51,7 @@
    task automatic reset_case(input int kind, input int offset);
      stim_window windows [$];
      logic [7:0] changed [$];
-@@ -1660,9 +1694,17 @@
+@@ -1660,9 +1697,17 @@
          end
        join_none
        @(posedge reg_req);
@@ -68,7 +71,7 @@
  
      // reset, with the handshake phase at that moment
      phase = reg_req ? (reg_ack ? 1 : 0) : (reg_ack ? 2 : 3);
-@@ -1731,6 +1773,304 @@
+@@ -1731,6 +1776,304 @@
      reg_check(ADDR_STATUS);
    endtask
  
@@ -373,7 +376,7 @@
    task automatic test_resets();
      string kind_name [3] = '{"rst_n", "sc_rst_n", "both"};
      string phase_name [4] = '{"request raised", "acknowledge high", "request dropped", "idle"};
-@@ -1743,6 +2083,18 @@
+@@ -1743,6 +2086,18 @@
          reset_case(kind, offset);
        end
      end
@@ -392,7 +395,7 @@
      foreach (reset_hits[kind, phase]) begin
        $display("resets: %s in phase '%s': %0d times", kind_name[kind], phase_name[phase],
                 reset_hits[kind][phase]);
-@@ -1750,6 +2102,7 @@
+@@ -1750,6 +2105,7 @@
          fail($sformatf("resets: %s never applied in phase '%s'", kind_name[kind], phase_name[phase]));
        end
      end
