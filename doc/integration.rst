@@ -58,9 +58,10 @@ any revision, and the chip draws and fills it over the block at the chip's densi
 ``hcm`` and ``hcm_fix`` (A0 and A1) were taped out without fill and stay so.
 
 The chip's density windows straddle the block's edges, so the table gives each owned layer's
-density in the 100 um strip inside each edge of the filled revisions (``make density-report``,
-run 050), in percent. ``hcm_fix_eco`` equals ``hcm_eco`` within 0.05 points. Over the whole die
-every owned layer is inside the kit's bounds, Metal2 of ``hcm_l3`` nearest (35.41% against 35%).
+density in the 100 um strip inside each edge of the filled revisions (``make density-report`` on
+the layouts with the register port mend, run 061), in percent. ``hcm_fix_eco`` equals ``hcm_eco``
+within 0.05 points. Over the whole die every owned layer is inside the kit's bounds, Metal2 of
+``hcm_l3`` nearest (35.62% against 35%).
 
 .. list-table::
    :header-rows: 1
@@ -72,39 +73,39 @@ every owned layer is inside the kit's bounds, Metal2 of ``hcm_l3`` nearest (35.4
      - South
      - North
    * - Activ
-     - 33.79 (``hcm_l3`` 34.01)
-     - 33.92 (``hcm_l3`` 35.04)
-     - 34.65 (``hcm_l3`` 34.70)
+     - 33.79 (``hcm_l3`` 34.09)
+     - 33.92 (``hcm_l3`` 35.07)
+     - 34.66 (``hcm_l3`` 34.85)
      - 34.49 (``hcm_l3`` 34.93)
    * - GatPoly
-     - 26.11 (``hcm_l3`` 25.64)
-     - 24.39 (``hcm_l3`` 23.21)
-     - 22.78 (``hcm_l3`` 23.00)
+     - 26.11 (``hcm_l3`` 25.70)
+     - 24.39 (``hcm_l3`` 23.05)
+     - 22.77 (``hcm_l3`` 22.64)
      - 23.19 (``hcm_l3`` 23.61)
    * - Metal1
-     - 36.97 (``hcm_l3`` 36.84)
-     - 36.82 (``hcm_l3`` 36.27)
-     - 35.56 (``hcm_l3`` 35.47)
+     - 36.97 (``hcm_l3`` 36.91)
+     - 36.82 (``hcm_l3`` 36.37)
+     - 35.54 (``hcm_l3`` 35.49)
      - 36.75 (``hcm_l3`` 36.69)
    * - Metal2
-     - 39.78 (``hcm_l3`` 38.65)
-     - 34.90 (``hcm_l3`` 31.39)
-     - 43.56 (``hcm_l3`` 43.24)
+     - 39.78 (``hcm_l3`` 39.28)
+     - 34.90 (``hcm_l3`` 30.40)
+     - 43.54 (``hcm_l3`` 42.87)
      - 44.99 (``hcm_l3`` 45.63)
    * - Metal3
-     - 38.10 (``hcm_l3`` 37.40)
-     - 34.11 (``hcm_l3`` 29.95)
-     - 47.78 (``hcm_l3`` 47.83)
+     - 38.10 (``hcm_l3`` 36.91)
+     - 34.11 (``hcm_l3`` 29.34)
+     - 47.76 (``hcm_l3`` 46.52)
      - 49.36 (``hcm_l3`` 49.51)
    * - Metal4
-     - 39.62 (``hcm_l3`` 40.74)
-     - 33.48 (``hcm_l3`` 31.08)
-     - 44.24 (``hcm_l3`` 44.56)
+     - 39.62 (``hcm_l3`` 41.67)
+     - 33.48 (``hcm_l3`` 30.26)
+     - 44.20 (``hcm_l3`` 44.67)
      - 46.18 (``hcm_l3`` 46.44)
    * - Metal5
-     - 44.31 (``hcm_l3`` 45.19)
-     - 41.89 (``hcm_l3`` 38.85)
-     - 48.26 (``hcm_l3`` 48.71)
+     - 44.31 (``hcm_l3`` 46.02)
+     - 41.89 (``hcm_l3`` 39.62)
+     - 48.26 (``hcm_l3`` 48.79)
      - 49.33 (``hcm_l3`` 45.54)
    * - TopMetal1
      - 27.43 (``hcm_l3`` 27.48)
@@ -454,9 +455,10 @@ two, and routes 21 nets again, so both have base layers of their own:
   of the read data's clock gate, named ``mend_*_gate``;
 - the two old next-state gates of ``request`` and ``acknowledge`` removed.
 
-Timing, power and transition are those of the timing ECO to the digits of the README, since the
-new paths start at ``reg_req`` and the port's own ``sc_clk`` flip-flops. ``hcm_l3`` and ``hcm_sp``
-are laid out again from their mended RTL, with the new flip-flop in a chain as any other.
+Timing and transition are those of the timing ECO to the digits of the README, since the new paths
+start at ``reg_req`` and the port's own ``sc_clk`` flip-flops, and the workload power is 18.00 mW in
+``hcm_eco`` and 18.01 mW in ``hcm_fix_eco`` (18.00 before the mend). ``hcm_l3`` and ``hcm_sp`` are
+laid out again from their mended RTL, with the new flip-flop in a chain as any other.
 
 
 Masks
@@ -484,7 +486,10 @@ grid step and one fill box of ``hcm_fix_eco``'s GDS by 5 nm, and sees the check 
 and pass the others. The checksums of the filled streams are those of the working build of run
 050, which the release run of 1.5 (run 051) rebuilt byte for byte. ``hcm_sp`` joined the list with
 release 1.6: its routed DEF and its filled GDS carry the checksums of the release run of 1.6 (run
-060), which equal those of the working build of run 059.
+060), which equal those of the working build of run 059. Release 1.7 lists the mended DEFs of the
+two ECO revisions and the routed DEFs of the two derivatives, laid out again, with the filled GDS
+of all four, from the working build of run 061 at four threads, and the earlier checksums of the
+four stay in the commits of their releases.
 
 .. list-table::
    :header-rows: 1
@@ -504,17 +509,19 @@ release 1.6: its routed DEF and its filled GDS carry the checksums of the releas
      - The next stepping (B0), with a mask set of its own. It resizes one cell of A1, so its base
        layers differ from A1's at that cell only, but a timing ECO may add and resize cells in
        general.
-     - ``18f0cefd946d7f003726a593dc95a44c`` in release 1.3, not taped out; filled GDS
-       ``853f7c70e09682cdffc41548a9a254aa`` from release 1.5
+     - ``18f0cefd946d7f003726a593dc95a44c`` in release 1.3 (the timing ECO), not taped out;
+       with the register port mend ``447b7d885c314232f82c99361484221e`` and filled GDS
+       ``74224f7120a9d0cdcac6394b328b3355`` from release 1.7
    * - ``hcm_eco``
      - The ECO of A0 without the fix, with a mask set of its own if it is ever built.
-     - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3, not taped out; filled GDS
-       ``b215a7ff5eff33a9b0d8f00a5594a030`` from release 1.5
+     - ``bf53d57dc6216c7db1a63d735dffb235`` in release 1.3 (the timing ECO), not taped out;
+       with the register port mend ``fc8430540733f920638a37e254a95fb1`` and filled GDS
+       ``41940c1c07bed9433359892288ac050a`` from release 1.7
    * - ``hcm_l3``
      - The three-lane derivative, a mask set of its own. Its routed DEF names the block ``hcm``;
        the hand-off renames it.
-     - ``f38a0eb9ecf5f9a841eec68381b38ee0`` in release 1.4, not taped out; filled GDS
-       ``ac9629cf5088772dd6911f600c6ea32e`` from release 1.5
+     - ``a7f3e1d3f3f5bf0ab755a10ec0caeaa3`` from release 1.7, not taped out; filled GDS
+       ``913e4916c3146ac92ad7204a47035919``
 
 
 Three-lane derivative hcm_l3
@@ -525,8 +532,9 @@ three filter lanes, so it takes a candidate every second cycle and 24 an event, 
 fix's function (SEED_KEEP and revision 1) in its own RTL. It is a new tape-out in its own outline,
 signed off at the ECO figures from the start. A chip may carry a two-lane block in one sector and
 ``hcm_l3`` in the other, and every hand-off view of the derivative names the block ``hcm_l3`` (see
-`Hand-off views`_). The picture shows its routed layout (``make l3-picture-doc``): the bank rows
-stand against the wider east strip, and the west strip holds the three lanes.
+`Hand-off views`_). The picture shows its routed layout of release 1.6 (``make l3-picture-doc``),
+whose floorplan the layout with the register port mend keeps: the bank rows stand against the wider
+east strip, and the west strip holds the three lanes.
 
 .. image:: hcm_l3_layout.png
    :width: 480
@@ -557,7 +565,7 @@ stand against the wider east strip, and the west strip holds the three lanes.
      - 40 ps and 1.0 ns (``hcm_eco`` and ``hcm_fix_eco``: 60 ps and 0.75 ns)
      - 60 ps and 0.75 ns
    * - Scan chains
-     - 8 chains of 1,003 to 1,004 flip-flops
+     - 8 chains of 1,003 to 1,004 flip-flops (chain 2 of ``hcm_eco`` and ``hcm_fix_eco``: 1,005)
      - 8 chains of 1,202 to 1,203 flip-flops
    * - Spare cells
      - 44 clusters, 836 cells
@@ -593,11 +601,13 @@ CONFIG (0x01021803) and the worst-case latency of 139 cycles. The specification 
 and their one-port schedule in its section "Single-port derivative hcm_sp". Like ``hcm_l3`` it is
 a new tape-out in its own outline, signed off at the ECO figures from the start, and every hand-off
 view names the block ``hcm_sp``. The figures in this section come from its routed and filled
-layout and the logs of its layout stages; its sign-off figures are those of the README, from the
-release run of 1.6 (run 060).
+layout with the register port mend and the logs of its layout stages, in the working build of run
+061; its sign-off figures are those of the README.
 
-The picture shows its routed layout (``make sp-picture-doc``): the eight macros stand in one
-column between the west and east strips, and the wiring of the four channels crosses the column.
+The picture shows its routed layout of release 1.6 (``make sp-picture-doc``), whose floorplan the
+layout with the register port mend keeps but for an east strip 0.96 um wider: the eight macros
+stand in one column between the west and east strips, and the wiring of the four channels crosses
+the column.
 
 .. image:: hcm_sp_layout.png
    :width: 480
@@ -611,7 +621,7 @@ column between the west and east strips, and the wiring of the four channels cro
      - ``hcm_sp``
    * - Die
      - 2,432.64 x 1,738.80 um
-     - 2,165.28 x 1,549.80 um
+     - 2,166.24 x 1,549.80 um
    * - Macros
      - 8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um²
      - 8 ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 745,444 um²
@@ -631,7 +641,7 @@ column between the west and east strips, and the wiring of the four channels cro
      - ``signoff/hcm_l3_power.toml``
      - ``signoff/hcm_sp_power.toml``
 
-The die of ``hcm_sp`` is 3,355,751 um², about 21% less than that of ``hcm_l3``, and lies inside
+The die of ``hcm_sp`` is 3,357,239 um², about 21% less than that of ``hcm_l3``, and lies inside
 the chip's slot of 2,200 by 1,575 um and 3,450,000 um² that the specification's limits of
 ``hcm_sp`` give. Its die, macros, column and channels are those of the routed DEF and the
 floorplan stage's log, and its scan chains and spare cells those of the placement stage's log.
@@ -656,10 +666,10 @@ that to ``hcm_l3``. The table gives the range of the pin centres in the routed D
      - Pin centres, um
    * - West, Metal3
      - ``cand_*`` (217 pins)
-     - y 694.68 to 1,354.08
+     - y 497.28 to 1,333.08
    * - East, Metal3
      - ``surv_*`` (68 pins)
-     - y 549.78 to 1,081.08
+     - y 530.88 to 709.38
    * - South, Metal2, below the west strip
      - ``reg_*``, ``clk``, ``rst_n``, ``sc_clk``, ``sc_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[3:0]``, ``scan_out[3:0]`` (89 pins)
@@ -676,7 +686,7 @@ Column of macros
 ----------------
 
 The column stands between a west strip 753.92 um wide, which holds the input stage, the filter,
-the register file and the bank writer, and an east strip 607.68 um wide, which holds the merge
+the register file and the bank writer, and an east strip 608.64 um wide, which holds the merge
 sequencer, the comparator array and the emitter, so the data still flows from west to east. Each
 bank's two macros face each other across a channel of their own. The parity-0 macro
 (``gen_bank[n].bank.half[0].sram.sram``) stands above the channel in R0, with its pins on its south
@@ -716,8 +726,8 @@ other revisions Metal5 over the macros carries only their supply stripes and, wh
 is filled, fill. In ``hcm_sp`` it also carries signals between the supply stripes, because the
 channels and supply gaps alone left the global route over its capacity at the channels' east
 mouths. The supply stripes are 1.8 um wide, ``VDD`` and ``VSS`` alternating 10.5 um apart, and
-are placed for each orientation from the macro's supply pins as oriented. In the routed DEF 62
-signal nets have Metal5 wire over the macros, 16.8 mm of it, and the fill takes what the stripes
+are placed for each orientation from the macro's supply pins as oriented. In the routed DEF 53
+signal nets have Metal5 wire over the macros, 18.4 mm of it, and the fill takes what the stripes
 and those wires leave free there at its usual distances. The chip routes nothing over the column below TopMetal2,
 as over the rest of the block.
 
@@ -740,7 +750,7 @@ keeps 3.0 um from the outline on every layer and none lies on TopMetal2, and ``m
 fill-band-check`` holds its filled GDS to that band as it holds the others. The chip must not add
 fill of its own inside the outline on the owned layers. The table gives each owned layer's density
 in the 100 um strip inside each edge of the filled layout, in percent, from the density report of
-``scripts/density_windows.py``, which ``make density-report`` runs (run 059).
+``scripts/density_windows.py``, which ``make density-report`` runs (run 061).
 
 .. list-table::
    :header-rows: 1
@@ -752,51 +762,51 @@ in the 100 um strip inside each edge of the filled layout, in percent, from the 
      - South
      - North
    * - Activ
-     - 36.00
-     - 34.41
-     - 33.59
-     - 34.01
+     - 35.97
+     - 33.43
+     - 33.55
+     - 33.93
    * - GatPoly
-     - 20.85
-     - 25.28
-     - 22.55
-     - 23.80
+     - 20.66
+     - 25.51
+     - 22.47
+     - 23.76
    * - Metal1
-     - 36.08
-     - 37.03
-     - 37.39
-     - 36.67
+     - 35.68
+     - 37.62
+     - 37.41
+     - 36.72
    * - Metal2
-     - 37.72
-     - 49.11
-     - 51.07
-     - 50.64
+     - 39.56
+     - 49.91
+     - 50.61
+     - 50.60
    * - Metal3
-     - 38.45
-     - 50.41
-     - 49.40
-     - 49.63
+     - 37.72
+     - 50.86
+     - 48.75
+     - 50.16
    * - Metal4
-     - 31.65
-     - 38.31
-     - 45.36
-     - 47.29
+     - 32.74
+     - 41.04
+     - 45.22
+     - 47.57
    * - Metal5
-     - 42.63
-     - 42.14
-     - 43.27
-     - 46.77
+     - 43.17
+     - 42.89
+     - 43.82
+     - 46.94
    * - TopMetal1
      - 27.43
      - 28.29
-     - 27.37
-     - 27.27
+     - 27.36
+     - 27.26
 
 The same report reads every owned layer inside the kit's bounds over the whole die and in every
-window, with Activ nearest its global minimum (36.06%, one point inside) and Metal4 nearest its
-window minimum (26.57% against 25%). Metal2 and Metal3 carry a room fill of shapes of 1.0 to 2.58
+window, with Activ nearest its global minimum (35.98%, 0.98 points inside) and Metal4 nearest its
+window minimum (26.65% against 25%). Metal2 and Metal3 carry a room fill of shapes of 1.0 to 2.58
 um, cut on a 3 um grid from the die's corner, in place of the other revisions' bars, and reach
-40.73 and 38.36% over the die; the specification, section "Fill and density of hcm_sp", gives the
+40.15 and 37.91% over the die; the specification, section "Fill and density of hcm_sp", gives the
 cause and the attempts. The fill keeps the same distances from the block's wiring and pins as the
 bars of the other revisions, so the chip's wiring beside the outline sees the same band.
 
@@ -861,8 +871,10 @@ chi-square sum's path (``rebuffer22271``) and routes the nets near the transitio
 Metal4 and Metal5, as ``hcm_fix_eco`` does on the fix (run 037). Its worst transition is 0.738 ns
 at the slow corner, its setup slack +1.004 ns and its hold slack 37 ps at the fast corner with
 60 ps of uncertainty. In release 1.2 it changed no cell, and in release 1.1 it added 24 cells and
-resized 5 (run 026). Its pins, outline, LEF abstract, clock insertion delays and scan chains are
-those of the base revision, so any of the four revisions can be placed in the same slot.
+resized 5 (run 026). From release 1.7 the register port mend follows it (see `Register port
+mend`_), and the mended layout keeps these figures. Its pins, outline, LEF abstract and clock
+insertion delays are those of the base revision, and so are its scan chains but for the mend's
+flip-flop in chain 2, so any of the four revisions can be placed in the same slot.
 
 
 Hand-off views
@@ -904,12 +916,13 @@ Every view of these four revisions names the block ``hcm``.
        final database so that they source no other file. Those of ``hcm_eco`` and ``hcm_fix_eco``
        carry their 60 ps of hold uncertainty and their 0.75 ns transition limit.
 
-The views of release 1.3 come from its release run from a clean checkout (run 039). The base's
-and the fix's are those of release 1.2. The ECO revisions differ from the layout that each starts
-from in one resized buffer, in the wiring of the nets that they routed again and in the SDC's hold
-uncertainty and transition limit. The fix's differ from the base's in the wiring of its 37 nets and
-in the timing of the paths through them. The Liberty views of each revision are written from its
-own constraints.
+The views of release 1.3 come from its release run from a clean checkout (run 039). The base's and
+the fix's are those of release 1.2. The ECO revisions differ from the layout that each starts from
+in one resized buffer, in the wiring of the nets that they routed again and in the SDC's hold
+uncertainty and transition limit, and from release 1.7 also in the register port mend's nine added
+and two removed cells and the 21 nets that it routed again. The fix's differ from the base's in the
+wiring of its 37 nets and in the timing of the paths through them. The Liberty views of each
+revision are written from its own constraints.
 
 The three-lane derivative's views are built by ``make l3-handoff`` under ``build/hcm_l3/handoff/``
 and name the block ``hcm_l3``, so that a chip can carry it beside a two-lane block. Its layout

@@ -1893,23 +1893,24 @@ utilization gave the three-lane netlist of the first freeze (2,438.40 by 1,742.5
 `Floorplan`_). Width and height are bounded as well as the area, so the die must lie inside the slot
 on both sides. The 24.2 mW of the base was release 1.1's recovery and sets no limit here.
 
-The first synthesis of the derivative (run 042) gave 45,217 cells and 9,527 flip-flops. The
-outline follows from that netlist by the base's rule, 52% starting utilization and 1.4:1, and the
-die is 2,432.64 by 1,738.80 um (4,229,874 um²), so about 1.2% of area is left in the slot. The
-third lane adds about a third to the filter in the west strip, and the 24-entry lists, kill vectors
-and emit buffers add about 5,000 cells, mostly in the east strip. The split of the width beside the
-bank rows is therefore derived again from the cell area of each strip's units. Counted with scan
-twins, the west strip's units take 599,363 um² and the east strip's (merge sequencer, comparator
-and emitter with the gates that feed only them) 343,059 um². Each strip is sized for the density
-at which the base's strip routed (57.2% west and 41.1% east in release 1.3), and both are scaled
-to fill the 1,012.32 um beside the rows. That gives 563.52 um west and 448.80 um east, against the
-base's 542.40 and 364.80 um, so the east share rises from 0.40 to 0.44. The east strip stays the
-sparser, because the read data of both channels and the kill vectors converge on it. A placed trial
-with the base's share instead (605.28 and 407.04 um) overflowed the global route at the corners of
-the bank rows (run 043). The bank rows, channels, pins by edge, the closed Metal5 over the macros,
-the supply grid and its feed points follow the new outline by the base's rules. The two channel
-mouths at the west end of the rows, where the write port's buses turn past banks 1 and 2 into the
-channels, are held to 40% of cells over 40 by 80 um.
+The first synthesis of the derivative (run 042) gave 45,217 cells and 9,527 flip-flops, and the
+synthesis with the register port mend (run 061) gives 45,131 cells and 9,528 flip-flops. The
+outline follows from the netlist by the base's rule, 52% starting utilization and 1.4:1, and both
+give a die of 2,432.64 by 1,738.80 um (4,229,874 um²), so about 1.2% of area is left in the slot.
+The third lane adds about a third to the filter in the west strip, and the 24-entry lists, kill
+vectors and emit buffers add about 5,000 cells, mostly in the east strip. The split of the width
+beside the bank rows is therefore derived again from the cell area of each strip's units. Counted
+with scan twins, the west strip's units take 599,465 um² and the east strip's (merge sequencer,
+comparator and emitter with the gates that feed only them) 342,996 um² in the layout of run 061.
+Each strip is sized for the density at which the base's strip routed (57.2% west and 41.1% east in
+release 1.3), and both are scaled to fill the 1,012.32 um beside the rows. That gives 563.52 um
+west and 448.80 um east, against the base's 542.40 and 364.80 um, so the east share rises from 0.40
+to 0.44. The east strip stays the sparser, because the read data of both channels and the kill
+vectors converge on it. A placed trial with the base's share instead (605.28 and 407.04 um)
+overflowed the global route at the corners of the bank rows (run 043). The bank rows, channels,
+pins by edge, the closed Metal5 over the macros, the supply grid and its feed points follow the new
+outline by the base's rules. The two channel mouths at the west end of the rows, where the write
+port's buses turn past banks 1 and 2 into the channels, are held to 40% of cells over 40 by 80 um.
 
 The third lane adds a fourth operand to each of the fit's sums in the same cycle (``sum_q``,
 ``sum_p`` and the chi-square sum). At 2 lanes these paths are the block's worst (+0.921 ns at the
@@ -2202,13 +2203,13 @@ starting utilization and a 1.4:1 rectangle. The column adds a second rule. Eight
 100 um, so the core must be at least 1,380.24 um high. The floorplan takes the larger of the two
 rules, so a smaller netlist cannot squeeze the channels (design review, row W2). The column rule
 governs below about 641,000 um² of cells (1.4 * 1,380.24² * 0.52 - 745,444). The netlist of the
-layout (run 055) has 965,453 um² of cells, counting every flip-flop as its scan version, so the
-area rule governs:
+layout with the register port mend (run 061, working build) has 967,014 um² of cells, counting
+every flip-flop as its scan version, so the area rule governs:
 
-- core area (965,453 + 745,444) / 0.52 = 3,290,187 um², a height of 1,533.02 um at 1.4:1
-- core width 1,533.02 * 1.4 = 2,146.23 um, rounded to 4,471 sites of 0.48 um, 2,146.08 um
-- core height 3,290,187 / 2,146.08 = 1,533.12 um, rounded to 406 rows of 3.78 um, 1,534.68 um
-- die 2,165.28 by 1,549.80 um (3,355,751 um²), with the base's margin of 20 sites and two rows
+- core area (967,014 + 745,444) / 0.52 = 3,293,189 um², a height of 1,533.71 um at 1.4:1
+- core width 1,533.71 * 1.4 = 2,147.20 um, rounded to 4,473 sites of 0.48 um, 2,147.04 um
+- core height 3,293,189 / 2,147.04 = 1,533.83 um, rounded to 406 rows of 3.78 um, 1,534.68 um
+- die 2,166.24 by 1,549.80 um (3,357,239 um²), with the base's margin of 20 sites and two rows
 
 The global router counts capacity in cells of 15 Metal2 tracks, 7.2 um square, and a cell that a
 macro's edge cuts keeps only the few tracks beside the edge. The channels' edges and the column's
@@ -2264,18 +2265,18 @@ take alternate rows. The write data of the bank reaches both macros from the sam
 global placement holds the bank writer's write-port registers in a band 60 um wide along the west
 side of the column.
 
-The column is 784.48 um wide, and 2,146.08 - 784.48 = 1,361.60 um remain for the strips. They are
+The column is 784.48 um wide, and 2,147.04 - 784.48 = 1,362.56 um remain for the strips. They are
 split by each strip's cell area as ``hcm_l3`` derives it (see `Limits and implementation`_), each
 sized for the density at which the base's strips routed (57.2% west, 41.1% east) and both scaled to
 fill the width. The east strip holds the merge sequencer, the comparator array, the emitter and the
 gates that feed only them, the channels hold the read registers with their multiplexers, and the
-west strip the rest, every flip-flop counted as its scan version. In run 055:
+west strip the rest, every flip-flop counted as its scan version. In the layout of run 061:
 
-- west 602,190 / 0.572 = 1,052,780 um², east 343,074 / 0.411 = 834,730 um², so the east share is
-  0.442 and the east strip 602.40 um on the site grid
+- west 602,321 / 0.572 = 1,053,009 um², east 344,536 / 0.411 = 838,287 um², so the east share is
+  0.443 and the east strip 603.84 um on the site grid
 - the column's east edge goes onto the router's grid at x = 1,548.00 um, so the column starts at
-  x = 763.52 um, which gives a west strip of 753.92 um and an east strip of 607.68 um
-- over the core height the strips start at 52.0% and 36.8% of cells
+  x = 763.52 um, which gives a west strip of 753.92 um and an east strip of 608.64 um
+- over the core height the strips start at 52.1% and 36.9% of cells
 
 The candidate pins are on the west edge and the survivor pins on the east edge. The register port,
 clocks, resets, test pins and scan chains 0 to 3 sit on the south edge below the west strip, and
@@ -2326,26 +2327,26 @@ run record of the layout (run 055) gives the attempts that led there. The merge 
 comparator array and emitter are fenced into the east strip during global placement, as in the
 base.
 
-The layout of the derivative (runs 054 and 055) gave these figures:
+The layout with the register port mend (run 061, working build) gave these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Layout (runs 054 and 055)
+     - Layout (run 061)
    * - Synthesis
-     - 45,934 cells, 9,531 flip-flops
+     - 46,030 cells, 9,532 flip-flops
    * - Cells and macros, scan versions counted
-     - 965,453 um² and 745,444 um²
+     - 967,014 um² and 745,444 um²
    * - Core and die (area rule)
-     - 2,146.08 by 1,534.68 um and 2,165.28 by 1,549.80 um
+     - 2,147.04 by 1,534.68 um and 2,166.24 by 1,549.80 um
    * - Cells by strip
-     - west 602,190 um², east 343,074 um², channels 20,189 um², east share 0.442
+     - west 602,321 um², east 344,536 um², channels 20,156 um², east share 0.443
    * - Column, channels, supply gaps
      - column from x = 763.52 to 1,548.00 um, channels 129.60 um, gaps 14.44 um
    * - Strips
-     - west 753.92 um, east 607.68 um
+     - west 753.92 um, east 608.64 um
    * - Metal5 stripes, centre lines from each macro's lower edge
      - R0: ``VDD`` from 8.82 um, ``VSS`` from 19.32 um. MX: ``VDD`` from 5.04 um, ``VSS`` from
        15.54 um. 21 um per net, 1.8 um wide, at least two in every supply band
@@ -2438,7 +2439,7 @@ which OCV scales at both corners.
 One delay cell per hold-critical SRAM input is at most 4 * (64 + 2 * 8 + 2 * 3) = 344 cells,
 counting per bank the 64 data bits, which both macros share, and the address and three enables of
 each macro, which the decode makes separate. At 16.33 um² each that is 5,618 um², 0.58% of the
-966,504 um² of cells. With the candidate inputs' hold cells (see `SRAM input hold and hold
+967,014 um² of cells. With the candidate inputs' hold cells (see `SRAM input hold and hold
 buffers`_) the hold cells stay under 2% of the cell area, well inside the limit of 8%.
 
 
@@ -2447,11 +2448,11 @@ Fill and density of hcm_sp
 
 ``hcm_sp`` is filled by the fill stage of release 1.5 (see `The fill stage`_), with its 3 um band
 along the outline, its decap cells and its wider clearance around clock nets and nets with little
-margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative puts the same
-wiring into a fifth less area: its cells take 43.8% of the area outside the macros, against 37.1%
-in ``hcm_l3``, and the cell area's own Metal2 and Metal3 are split into short gaps by the wires and
-the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16% on Metal3
-and 33.09% on Metal4 (run 056). Six attempts followed, the first three on the same routed
+margin, on settings of its own (``flow/hcm_sp/fill.settings``). The derivative puts the same wiring
+into a fifth less area: its cells take 44.5% of the area outside the macros, against 37.3% in
+``hcm_l3`` (run 061), and the cell area's own Metal2 and Metal3 are split into short gaps by the
+wires and the cells' pin access. With the base's settings the fill reached 29.96% on Metal2, 30.16%
+on Metal3 and 33.09% on Metal4 (run 056). Six attempts followed, the first three on the same routed
 layout:
 
 .. list-table::
@@ -2507,15 +2508,16 @@ nets' wider clearance, inside the 3 um band. The room is drawn in by half the fi
 slots of 0.42 um on a grid of 3 um from the die's corner, so that no shape is wider than 2.58 um
 (the kit allows 5 um), and opened by the kit's least fill width of 1.0 um. Every shape is then held
 to the kit's least fill width and spacing, to the 5 nm grid and to right angles by the same
-geometry engine as the kit's deck, and left out if it breaks one: 357 of Metal2's 174,680 shapes
-and 164 of Metal3's 129,638 were. Each shape lies at the spacing of the bars from the wiring, so a
-wire meets fill at the same distance as before, along more of its length. Where a layer is empty,
-the room fill covers at most 74% of it (squares of 2.58 um on a 3 um grid; bars 62%), under the
-kit's 75% for a window, and the highest window of 800 um reads 45.20%. The DEF carries each shape
-as rectangles, and the fill stage of the other revisions, whose settings name no room fill, gives
-their released layouts as before. The last row is the derivative's settings. On its final layout,
-where no net has less than 1.08 ns of setup slack, they give these densities with fill (run 059),
-against the kit's global bounds:
+geometry engine as the kit's deck, and left out if it breaks one: on the layout of run 061, 392 of
+Metal2's 211,074 shapes and 126 of Metal3's 140,469 were. Each shape lies at the spacing of the
+bars from the wiring, so a wire meets fill at the same distance as before, along more of its
+length. Where a layer is empty, the room fill covers at most 74% of it (squares of 2.58 um on a 3
+um grid; bars 62%), under the kit's 75% for a window, and the highest window of 800 um reads
+44.39%. The DEF carries each shape as rectangles, and the fill stage of the other revisions, whose
+settings name no room fill, gives their released layouts as before. The last row is the
+derivative's settings. On the layout with the register port mend (run 061, working build), where
+720 nets have less than 1.08 ns of setup slack and keep the wider clearance, they give these
+densities with fill (``make density-report``), against the kit's global bounds:
 
 .. list-table::
    :header-rows: 1
@@ -2526,44 +2528,52 @@ against the kit's global bounds:
      - Bounds
      - Margin
    * - Activ
-     - 36.06%
+     - 35.98%
      - 35 to 55
-     - +1.06 points
+     - +0.98 points
    * - Metal1
-     - 36.60%
+     - 36.49%
      - 35 to 60
-     - +1.60 points
+     - +1.49 points
    * - Metal2
-     - 40.73%
+     - 40.15%
      - 35 to 60
-     - +5.73 points
+     - +5.15 points
    * - Metal3
-     - 38.36%
+     - 37.91%
      - 35 to 60
-     - +3.36 points
+     - +2.91 points
    * - Metal4
-     - 36.38%
+     - 36.26%
      - 35 to 60
-     - +1.38 points
+     - +1.26 points
    * - Metal5
-     - 38.16%
+     - 38.19%
      - 35 to 60
-     - +3.16 points
+     - +3.19 points
    * - TopMetal1
-     - 28.25%
+     - 28.19%
      - 25 to 70
-     - +3.25 points
+     - +3.19 points
 
-Every window of 800 um lies inside its bounds; the lowest margin is Metal4's, 1.57 points over
-the kit's 25% (26.57%), and Metal2's and Metal3's lowest windows read 34.84% and 33.79%
-(``make density-report``). The derivative's density configuration is open on TopMetal2's global
-minimum alone, as the other filled revisions' are (see `Density sign-off`_).
+Every window of 800 um lies inside its bounds; the lowest margin is Metal4's, 1.65 points over the
+kit's 25% (26.65%), and Metal2's and Metal3's lowest windows read 33.70% and 32.73%. Activ keeps
+0.98 points over its global minimum, under the aim of one point. On the layout of release 1.6 (run
+059) the same settings gave 36.06% of Activ and 40.73% and 38.36% of Metal2 and Metal3, and the
+derivative's density configuration was open on TopMetal2's global minimum alone, as the other
+filled revisions' were (run 060). It was not run on the layout of run 061 (see `Density
+sign-off`_).
 
-The room fill adds coupling where the bars left a wire bare. With it, ``make fill-timing-hcm_sp``
-reads +1.136 ns of setup at the slow corner (router, grounded fill), +0.056 ns of hold at 60 ps
-(shift, sign-off's engine, grounded fill) and 0.582 ns of core-net transition, against +1.193 ns,
-+0.055 ns and 0.575 ns with the bars (runs 056 and 059): the fill costs 57 ps of setup and 7 ps of
-transition, and every state stays within its limits (see `Timing with fill`_).
+The room fill adds coupling where the bars left a wire bare. On the layout of release 1.6, ``make
+fill-timing-hcm_sp`` read +1.136 ns of setup at the slow corner (router, grounded fill), +0.056 ns
+of hold at 60 ps and 0.582 ns of core-net transition, against +1.193 ns, +0.055 ns and 0.575 ns
+with the bars (runs 056 and 059), so the room fill cost 57 ps of setup and 7 ps of transition more
+than the bars. On the layout with the register port mend (run 061) it reads +0.864 ns of setup,
++0.040 ns of hold (shift) and 0.673 ns of transition, each the worst with grounded fill on
+sign-off's engine, against +0.973 ns, +0.044 ns and 0.598 ns without fill. There the fill costs
+109 ps of setup, where the long wires of the merge sequencer and the bank writer lose up to 281 ps
+and become the worst paths (``next_backward`` and ``oldest_backward``), and 75 ps of transition.
+Every state stays within its limits (see `Timing with fill`_), the setup by 34 ps.
 
 Limits of hcm_sp
 ----------------
@@ -2596,12 +2606,12 @@ signed off at the ECO figures from the start. Its limits are locked in
      - none, measured and reported against ``hcm_l3``'s
 
 The die goals are the chip's slot for the block. The first synthesis of the derivative (run 054)
-gave 46,023 cells and 9,531 flip-flops, and the synthesis of the bank as released 45,934 cells,
-four flip-flops more than ``hcm_l3``'s first synthesis (run 042), one ``read_parity`` a bank. Its
-die of 2,165.28 by 1,549.80 um lies 34.72 um inside the slot's width, 25.20 um inside its height
-and 94,249 um² (2.7%) under its area. That is about 21% less area
-than ``hcm_l3``'s die (4,229,874 um²). By the outline rule, about 49,000 um² more cells (5%) would
-give a die of 2,196.48 by 1,572.48 um, over the area goal.
+gave 46,023 cells and 9,531 flip-flops. The synthesis with the register port mend (run 061) gives
+46,030 cells and 9,532 flip-flops, four flip-flops more than ``hcm_l3``'s, one ``read_parity`` a
+bank. Its die of 2,166.24 by 1,549.80 um lies 33.76 um inside the slot's width, 25.20 um inside its
+height and 92,761 um² (2.7%) under its area. That is about 21% less area than ``hcm_l3``'s die
+(4,229,874 um²). By the outline rule, about 48,600 um² more cells (5%) would give a die of
+2,196.48 by 1,572.48 um, over the area goal.
 
 The flow is ``hcm_l3``'s where its scripts serve unchanged, with the derivative's design file,
 constraints, spare clusters and eight scan chains within 2%, and with its own floorplan, grid,
@@ -2751,17 +2761,18 @@ of the kit's least width and more; only ``hcm_sp`` uses it (see `Fill and densit
 
 Activ is the hard layer. Activ fill may not lie on any cell, filler cells included, so outside the
 cells only the core margin and the corners of the macro rows are free. In the two-lane revisions
-that room is 91,364 um² inside the band and 1.1 um from the cells, and the pattern fills 30,427
-um² of it, which brings Activ from 34.25% to 35.04%. Not enough for the aim, so filler cells give
-way to decap cells, whose Activ is larger: a 4-site ``sg13g2_fill_4`` becomes one
-``sg13g2_decap_4`` (+1.05 um² of Activ) and an 8-site ``sg13g2_fill_8`` becomes two (+1.75 um²). A
-decap cell's Metal1 plates reach its edges, so only a filler cell whose two neighbours in the row
-are filler cells, and which no routed Metal1 or via comes within 0.3 um of, may be exchanged.
-In ``hcm_eco`` 79,539 filler cells qualify, and 35% of them, chosen by a hash of their place, are
-exchanged for 55,250 decap cells (+48,344 um²), which brings Activ to 36.3%. The decap cells are
-part of the fill. They are cells of the database without a signal pin, so sign-off's count of
-cells that the ECO changed leaves them out (0.0021% in ``hcm_eco``, run 050), and the fill stage
-reports them apart (``fill.rpt``).
+that room is 99,425 um² inside the band and 1.1 um from the cells, and the pattern fills 37,145 um²
+of it, which brings Activ from 34.25% to 35.21% (``hcm_eco`` with the register port mend, run 061).
+Not enough for the aim, so filler cells give way to decap cells, whose Activ is larger: a 4-site
+``sg13g2_fill_4`` becomes one ``sg13g2_decap_4`` (+1.05 um² of Activ) and an 8-site
+``sg13g2_fill_8`` becomes two (+1.75 um²). A decap cell's Metal1 plates reach its edges, so only a
+filler cell whose two neighbours in the row are filler cells, and which no routed Metal1 or via
+comes within 0.3 um of, may be exchanged. In ``hcm_eco`` 79,519 filler cells qualify, and 35% of
+them, chosen by a hash of their place, are exchanged for 55,242 decap cells (+48,337 um²), which
+brings Activ to 36.46%. The decap cells are part of the fill. They are cells of the database
+without a signal pin, so sign-off's count of cells that the ECO changed leaves them out (0.0021% in
+``hcm_eco`` before the register port mend, run 050, and 0.026% with the mend's cells, run 061), and
+the fill stage reports them apart (``fill.rpt``).
 
 The stage writes the filled database (``build/<revision>/fill/<name>.def``, the routed DEF with
 the exchanged cells and the metal fill), the same without FILLS for streaming, and the filled GDS
@@ -2787,52 +2798,67 @@ by the worst slack of each mode for hold. Its own figures are reported beside. `
 fill-timing`` fails when any state misses 0.83 ns of setup at the slow corner, hold at the fast
 corner with 60 ps of uncertainty, or the 0.75 ns transition limit.
 
-The table gives the worst figure of each revision in each state (run 050), judged as described,
-against sign-off's figure without fill. Transition is the worst core-net pin at the slow corner,
-``net4404``'s load pin ``_55149_/A`` in the two-lane revisions.
+The table gives the worst figure of each revision in each state, judged as described, on the
+layouts with the register port mend (run 061), against sign-off's figure without fill. Transition is
+the worst core-net pin at the slow corner, ``net4404``'s load pin ``_55149_/A`` in the two-lane
+revisions. In shift and capture the reference engine reads hold lower than sign-off does on the
+derivatives (``hcm_l3`` +0.021 against +0.049 ns, ``hcm_sp`` +0.044 against +0.048 ns), and the
+table gives its own figures.
 
 .. list-table:: Timing with fill, project's extraction (ns)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Figure and state
      - ``hcm_eco``
      - ``hcm_fix_eco``
      - ``hcm_l3``
+     - ``hcm_sp``
    * - Setup, ``func``, slow, no fill (sign-off's engine)
      - +1.004
      - +1.004
-     - +0.985
+     - +1.071
+     - +0.973
    * - Setup, fill floating (router's change)
      - +0.990
      - +0.990
-     - +0.973
+     - +1.073
+     - +0.969
    * - Setup, fill grounded (sign-off's engine)
      - +0.970
      - +0.970
-     - +0.925
+     - +1.063
+     - +0.864
    * - Hold, fast, 60 ps, no fill
      - +0.038
      - +0.038
-     - +0.043
+     - +0.021
+     - +0.044
    * - Hold, fill floating / grounded
      - +0.040 / +0.040
      - +0.039 / +0.040
-     - +0.043 / +0.043
+     - +0.020 / +0.025
+     - +0.045 / +0.040
    * - Transition, no fill
      - 0.738
      - 0.741
-     - 0.532
+     - 0.558
+     - 0.598
    * - Transition, fill floating / grounded
      - 0.739 / 0.740
      - 0.742 / 0.742
-     - 0.541 / 0.545
+     - 0.566 / 0.571
+     - 0.640 / 0.673
 
-Fill tied to ground takes up to 60 ps from the worst setup slack (``hcm_l3``, where the merge
-sequencer's long wires in the east strip lose up to 133 ps and become the worst paths) and adds up
-to 13 ps of transition. Floating fill takes about a third of that. Every figure keeps room to its
-limit, the least being 8 ps of transition on ``hcm_fix_eco``. Hold changes by a few picoseconds
-either way, because the clock nets move with the data.
+Fill tied to ground takes 109 ps from the worst setup slack of ``hcm_sp``, where the long wires of
+the merge sequencer and the bank writer lose up to 281 ps and become the worst paths, and adds 75
+ps of transition there (see `Fill and density of hcm_sp`_). In the other revisions it takes at most
+35 ps and adds at most 15 ps. Floating fill takes less. Every figure keeps room to its limit, the
+least being 8 ps of transition on ``hcm_fix_eco`` and 34 ps of setup on ``hcm_sp``. Hold changes by
+a few picoseconds either way, because the clock nets move with the data. The fill of the two ECO
+revisions changed with the mend only around its cells and nets, and their figures equal release
+1.6's. On the layout of release 1.6 grounded fill took 60 ps from ``hcm_l3``, whose merge
+sequencer's wires then lost up to 133 ps (run 050).
 
 The static drop is judged by sign-off on the filled database, whose decap cells it reads.
 
@@ -2852,61 +2878,74 @@ release bars. Its one open item is ``TM2.c``, in a pending row whose reason star
 Every other density rule passes there. Run 052 tried the three rows again with the same
 sign-off version on release 1.5's filled layouts, with the same result, and the release run of 1.6
 (run 060) ran the four density configurations, ``hcm_sp``'s included, with sign-off 1.6d: each was
-open on ``TM2.c`` alone. ``hcm_sp``'s densities are in `Fill and density of hcm_sp`_.
+open on ``TM2.c`` alone. The density configurations were not run on the layouts with the
+register port mend in the working build (run 061). On those layouts ``make density-report`` gives
+the densities below. On the two-lane revisions, whose fill the mend changed only around its cells,
+this report and sign-off's deck of run 050 differ by 0.03 points at most.
 
-.. list-table:: Density with fill, sign-off's deck (percent of the die, run 050)
+.. list-table:: Density with fill, ``make density-report`` (percent of the die, run 061)
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 17 16
 
    * - Layer
      - ``hcm_eco``
      - ``hcm_fix_eco``
      - ``hcm_l3``
+     - ``hcm_sp``
      - Bounds
    * - Activ
-     - 36.49
-     - 36.49
-     - 36.68
+     - 36.46
+     - 36.46
+     - 36.71
+     - 35.98
      - 35 to 55
    * - GatPoly
      - 24.39
      - 24.39
-     - 24.11
+     - 24.08
+     - 23.28
      - 15 or more
    * - Metal1
+     - 37.09
+     - 37.09
      - 37.11
-     - 37.11
-     - 36.98
+     - 36.49
      - 35 to 60
    * - Metal2
      - 36.86
      - 36.87
-     - 35.42
+     - 35.62
+     - 40.15
      - 35 to 60
    * - Metal3
      - 37.60
      - 37.60
-     - 36.22
+     - 35.94
+     - 37.91
      - 35 to 60
    * - Metal4
      - 37.45
-     - 37.45
-     - 36.09
+     - 37.44
+     - 36.22
+     - 36.26
      - 35 to 60
    * - Metal5
      - 39.68
      - 39.68
-     - 38.67
+     - 39.58
+     - 38.19
      - 35 to 60
    * - TopMetal1
      - 28.03
      - 28.04
-     - 28.20
+     - 28.21
+     - 28.19
      - 25 to 70
 
-Every window lies inside its bounds. The lowest is Metal2's in each revision (28.6% in the
-two-lane revisions and 27.7% in ``hcm_l3``, against 25%). Metal2 of ``hcm_l3`` is the one layer
-under the aim of one point inside the bound.
+Every window lies inside its bounds. The lowest is Metal2's in the two-lane revisions and in
+``hcm_l3`` (28.6% and 27.7%, against 25%) and Metal4's in ``hcm_sp`` (26.65%). Metal2 of ``hcm_l3``
+(0.62 points) and Activ of ``hcm_sp`` (0.98 points) are under the aim of one point inside the
+bound.
 
 ``make density-report`` gives each owned layer's density over the die and its lowest and highest
 800 um window for all five revisions (``scripts/density_windows.py``), with the margin to each
@@ -3159,15 +3198,20 @@ Three-lane derivative
 - The outline leaves about 1.2% of area inside the slot (design review, row U6). About 166 more
   scan flip-flops in the netlist would push the die over the area goal, so an RTL change to the
   derivative must be weighed against the slot.
-- Setup at the slow corner is +0.985 ns, 155 ps above the 0.83 ns margin (run 044). The worst
-  placed paths are inside the lanes' multipliers and the SRAM reads, as at two lanes (run 042).
+- Setup at the slow corner is +1.071 ns, 241 ps above the 0.83 ns margin, on the SRAM reads of bank
+  0, with the lanes' weighted squares next at +1.079 ns (run 061). The worst placed paths are inside
+  the lanes' multipliers and the SRAM reads, as at two lanes (run 042).
 - The layout stages repair transition to 0.61 ns from the gap that run 041 measured on release
-  1.3's layouts, and sign-off reads 0.532 ns on the derivative (run 044). The gap was not measured
+  1.3's layouts, and sign-off reads 0.558 ns on the derivative (run 061). The gap was not measured
   again on the derivative's own layout.
 - The routing stage's SRAM clock tuning alternated between two chains for four rounds and stopped
-  at 0.488 and 0.225 ns, inside its bands (run 043). The alternation is left as it is.
+  at 0.488 and 0.225 ns, inside its bands (run 043). On the layout with the register port mend it
+  settled after one change at 0.452 and 0.195 ns (run 061). The alternation is left as it is.
 - The global route is clean only with the two west channel mouths held to 40% of cells (run 043).
-  The mouths' size (40 by 80 um) was chosen once and not varied.
+  The mouths' size (40 by 80 um) was chosen once and not varied. With the register port mend, the
+  routing stage's repair left one vertical gcell edge beside the east strip (at x 1,973 um, y 634
+  um) a track over its adjusted capacity while Metal4 kept 10% of its tracks, and the stage
+  stopped. Metal4 now keeps 5%, and the global route ends with no edge over (run 061).
 - A second draw of mutants on the derivative (sign-off's mutant seed 2) leaves three survivors
   that no test at the ports or registers can catch (29 of 30 and 18 of 20): ``read_done`` in
   ``hcm_bank`` stuck at 1 or never reset, which only reloads the word that the read register
@@ -3193,12 +3237,14 @@ Single-port derivative
 - The one-port rule rests on the gap of 54 - 2 * CAP cycles between an event's last read and the
   first write of the event after next (see `One port per cycle`_). It holds up to 26 candidates an
   event in windows of 54 cycles, and any other window or CAP must be proved again.
-- The outline leaves 2.7% of area inside the slot. About 49,000 um² more cells (5%) would take the
+- The outline leaves 2.7% of area inside the slot. About 48,600 um² more cells (5%) would take the
   die over the area goal (see `Limits of hcm_sp`_), so an RTL change to the derivative must be
   weighed against the slot.
-- The derivative's figures in this specification come from its placement trial (run 054), its
-  layout (run 055), its sign-off in the working build (run 056), its room fill (run 059) and the
-  kit's Liberty views; the release run of 1.6 (run 060) rebuilt the same layout and fill.
+- The derivative's layout figures in this specification come from its layout, fill and sign-off
+  with the register port mend in the working build (run 061), which no release run has rebuilt
+  yet. The derivations rest on its placement trial (run 054), its first layout (run 055), its room
+  fill (run 059) and the kit's Liberty views.
 - The room fill of ``hcm_sp``'s Metal2 and Metal3 lies along more of each wire's length than the
-  bars of the other revisions. Timing with fill on the project's own extraction judges it (57 ps
-  of setup, run 059); sign-off's extraction leaves the fill out, as for every filled revision.
+  bars of the other revisions. Timing with fill on the project's own extraction judges it (109 ps
+  of setup on the layout of run 061, 34 ps above the 0.83 ns margin); sign-off's extraction leaves
+  the fill out, as for every filled revision.
