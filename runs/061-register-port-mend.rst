@@ -99,9 +99,60 @@ sign-off runs shared the 48 GB machine; its logic checks had passed on the unfil
 Derivatives
 -----------
 
-``hcm_l3`` and ``hcm_sp`` were laid out again from their mended copies, filled and signed off in
-a folder of their own. Both layouts routed clean. ``hcm_sp``'s sign-off passed every check but
-``mutants`` (above) and ``record``, since the new layout moved setup (+0.973 ns against +1.304),
-power (27.46 against 26.75 mW) and wire length (4.51 against 4.35 m); its figures were recorded
-again. The outline, which the floorplan derives from the synthesized area, grew by 0.96 um to
-2,166.24 um, inside the slot.
+``hcm_l3`` and ``hcm_sp`` were first laid out again from their mended copies, filled and signed off
+in a folder of their own, ``hcm_l3`` by a trial copy of its routing stage that only warned on an
+overflow of the global route. ``hcm_sp``'s sign-off passed every check
+but ``mutants`` (above) and ``record``, since the new layout moved setup (+0.973 ns against
++1.304), power (27.46 against 26.75 mW) and wire length (4.51 against 4.35 m). The outline, which
+the floorplan derives from the synthesized area, grew by 0.96 um to 2,166.24 um, inside the slot.
+At four threads, as the release lays them out, ``hcm_sp`` came out the same file for file, while
+``hcm_l3``'s routing stage stopped on one gcell edge over the capacity (run 062); with Metal4
+keeping 5% of its tracks it routed clean, with the flow's setup at +0.978 ns. Both were filled
+and recorded again at four threads, and their DEFs and filled streams joined the masks list.
+
+Gate-level runs
+---------------
+
+The first sign-off of the four with the release bars failed ``gatesim`` from random starts: the
+test's monitor saw ``reg_rdata``, which has no reset, change in the fourth cycle, before any read.
+The monitor now judges ``reg_rdata`` from the first read after power-up, as the interface gives it,
+and the four sign-offs ran again.
+
+Sign-off with the release bars
+------------------------------
+
+The four mended revisions were then signed off with the release bars in the working build, at the
+commit of the bench's last change (``32a3a89``) and the flow of ``a65a00b``:
+
+===============  ==========================================  ===================================
+Revision         Verdict                                     Figures
+===============  ==========================================  ===================================
+``hcm_eco``      SIGNOFF PASS, 31 checks                     setup +1.004 ns, hold +0.037 ns,
+                                                             18.00 mW, mutants 30 of 30 and 20
+                                                             of 20
+``hcm_fix_eco``  SIGNOFF PASS, 31 checks                     setup +1.004 ns, hold +0.037 ns,
+                                                             18.01 mW, mutants 30 of 30 and 20
+                                                             of 20
+``hcm_l3``       not finished, 16 passed and none failed     setup +1.071 ns, hold +0.049 ns,
+                 when this record was written                26.50 mW (recording run)
+``hcm_sp``       not finished, 15 passed and none failed     setup +0.973 ns, hold +0.048 ns,
+                 when this record was written                27.49 mW (recording run)
+===============  ==========================================  ===================================
+
+``make eco-signoff`` and ``make stepping-signoff`` also passed every own check (change count,
+setup comparison, hold-buffer area, chains, scan targets, and for the stepping the scan shift and
+captures, free spares, routes and the proof of its timing ECO against ``hcm_fix``) and, for
+``hcm_eco``, both equivalence proofs. Both density configurations are open on ``TM2.c`` alone,
+under its 'tool:' row. ``make density-report`` gave the lowest margins::
+
+   density-report: hcm_eco: lowest margin to a bound: +1.46 points globally (Activ), +3.59 points in the windows (Metal2)
+   density-report: hcm_fix_eco: lowest margin to a bound: +1.46 points globally (Activ), +3.60 points in the windows (Metal2)
+   density-report: hcm_l3: lowest margin to a bound: +0.62 points globally (Metal2), +2.66 points in the windows (Metal2)
+   density-report: hcm_sp: lowest margin to a bound: +0.98 points globally (Activ), +1.65 points in the windows (Metal4)
+
+The first sign-off of ``hcm_l3`` with the release bars was killed by the kernel when a fourth
+run and two density configurations shared the machine, after 7 checks had passed. ``hcm_sp``'s
+layout equals that of its first full sign-off in a folder of its own, which passed 28 checks and
+failed ``mutants`` (the reset cases before they were aimed) and ``record`` (before the figures were
+recorded again); with the final bench its mutants (30 of 30 and 20 of 20) and gate-level runs
+pass. The derivatives' density configurations had not finished either.
