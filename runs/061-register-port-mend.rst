@@ -133,10 +133,12 @@ Revision         Verdict                                     Figures
 ``hcm_fix_eco``  SIGNOFF PASS, 31 checks                     setup +1.004 ns, hold +0.037 ns,
                                                              18.01 mW, mutants 30 of 30 and 20
                                                              of 20
-``hcm_l3``       not finished, 16 passed and none failed     setup +1.071 ns, hold +0.049 ns,
-                 when this record was written                26.50 mW (recording run)
-``hcm_sp``       not finished, 15 passed and none failed     setup +0.973 ns, hold +0.048 ns,
-                 when this record was written                27.49 mW (recording run)
+``hcm_l3``       SIGNOFF PASS, 30 checks                     setup +1.071 ns, hold +0.049 ns,
+                                                             26.50 mW, mutants 30 of 30 and 20
+                                                             of 20
+``hcm_sp``       SIGNOFF PASS, 30 checks                     setup +0.973 ns, hold +0.048 ns,
+                                                             27.49 mW, IR drop 0.065%, mutants
+                                                             30 of 30 and 20 of 20
 ===============  ==========================================  ===================================
 
 ``make eco-signoff`` and ``make stepping-signoff`` also passed every own check (change count,
@@ -155,4 +157,5 @@ run and two density configurations shared the machine, after 7 checks had passed
 layout equals that of its first full sign-off in a folder of its own, which passed 28 checks and
 failed ``mutants`` (the reset cases before they were aimed) and ``record`` (before the figures were
 recorded again); with the final bench its mutants (30 of 30 and 20 of 20) and gate-level runs
-pass. The derivatives' density configurations had not finished either.
+pass. The second sign-off of each derivative passed; their own checks after sign-off and their
+density configurations had not finished when this record was written.
