@@ -24,7 +24,7 @@ register port of the four revisions not yet taped out, ``hcm_eco``, ``hcm_fix_ec
 release state the README gives. Releases are named by commit: release
 1.0 is ``bcbb00a``, release 1.1 is ``61cd303``, release 1.2 is ``37b3b8c``, release 1.3 is
 ``c7c085b``, release 1.4 is ``f635da8``, release 1.5 is ``4e40028``, release 1.6 is ``c0c9b70``,
-and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
+release 1.7 is ``310ba3e``, and a release is rebuilt from a fresh clone with ``git checkout <commit>`` and ``make signoff
 SIGNOFF_FLAGS=--release THREADS=4``.
 
 Release 1.2 added 44 clusters of spare cells to the base, so that a functional change can be made
@@ -488,8 +488,10 @@ and pass the others. The checksums of the filled streams are those of the workin
 release 1.6: its routed DEF and its filled GDS carry the checksums of the release run of 1.6 (run
 060), which equal those of the working build of run 059. Release 1.7 lists the mended DEFs of the
 two ECO revisions and the routed DEFs of the two derivatives, laid out again, with the filled GDS
-of all four, from the working build of run 061 at four threads, and the earlier checksums of the
-four stay in the commits of their releases.
+of all four, from the working build of run 061 at four threads (``hcm_sp``'s filled GDS from its
+fill of 45% decap cells on the same routed layout), and the release run of 1.7 rebuilt all twelve
+listed files to these checksums (run 063). The earlier checksums of the four stay in the commits
+of their releases.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +524,11 @@ four stay in the commits of their releases.
        the hand-off renames it.
      - ``a7f3e1d3f3f5bf0ab755a10ec0caeaa3`` from release 1.7, not taped out; filled GDS
        ``913e4916c3146ac92ad7204a47035919``
+   * - ``hcm_sp``
+     - The single-port derivative, a mask set of its own. Its routed DEF names the block ``hcm``;
+       the hand-off renames it.
+     - ``344e85383720f33468b6d0ab0aff0380`` from release 1.7, not taped out; filled GDS
+       ``29079b3e21f139e8cf773264a962d1f5``
 
 
 Three-lane derivative hcm_l3
@@ -532,9 +539,9 @@ three filter lanes, so it takes a candidate every second cycle and 24 an event, 
 fix's function (SEED_KEEP and revision 1) in its own RTL. It is a new tape-out in its own outline,
 signed off at the ECO figures from the start. A chip may carry a two-lane block in one sector and
 ``hcm_l3`` in the other, and every hand-off view of the derivative names the block ``hcm_l3`` (see
-`Hand-off views`_). The picture shows its routed layout of release 1.6 (``make l3-picture-doc``),
-whose floorplan the layout with the register port mend keeps: the bank rows stand against the wider
-east strip, and the west strip holds the three lanes.
+`Hand-off views`_). The picture shows its routed layout of release 1.7, with the register port mend (``make
+l3-picture-doc``): the bank rows stand against the wider east strip, and the west strip holds the
+three lanes.
 
 .. image:: hcm_l3_layout.png
    :width: 480
@@ -602,12 +609,13 @@ and their one-port schedule in its section "Single-port derivative hcm_sp". Like
 a new tape-out in its own outline, signed off at the ECO figures from the start, and every hand-off
 view names the block ``hcm_sp``. The figures in this section come from its routed and filled
 layout with the register port mend and the logs of its layout stages, in the working build of run
-061; its sign-off figures are those of the README.
+061, which the release run of 1.7 rebuilt to the same checksum (run 063); its sign-off figures are
+those of the README.
 
-The picture shows its routed layout of release 1.6 (``make sp-picture-doc``), whose floorplan the
-layout with the register port mend keeps but for an east strip 0.96 um wider: the eight macros
-stand in one column between the west and east strips, and the wiring of the four channels crosses
-the column.
+The picture shows its routed layout of release 1.7, with the register port mend (``make
+sp-picture-doc``), whose floorplan is release 1.6's but for an east strip 0.96 um wider: the eight
+macros stand in one column between the west and east strips, and the wiring of the four channels
+crosses the column.
 
 .. image:: hcm_sp_layout.png
    :width: 480
@@ -750,7 +758,7 @@ keeps 3.0 um from the outline on every layer and none lies on TopMetal2, and ``m
 fill-band-check`` holds its filled GDS to that band as it holds the others. The chip must not add
 fill of its own inside the outline on the owned layers. The table gives each owned layer's density
 in the 100 um strip inside each edge of the filled layout, in percent, from the density report of
-``scripts/density_windows.py``, which ``make density-report`` runs (run 061).
+``scripts/density_windows.py``, which ``make density-report`` runs (run 063).
 
 .. list-table::
    :header-rows: 1
@@ -762,20 +770,20 @@ in the 100 um strip inside each edge of the filled layout, in percent, from the 
      - South
      - North
    * - Activ
-     - 35.97
-     - 33.43
-     - 33.55
-     - 33.93
+     - 36.13
+     - 33.92
+     - 33.94
+     - 34.33
    * - GatPoly
-     - 20.66
-     - 25.51
-     - 22.47
-     - 23.76
+     - 20.65
+     - 25.48
+     - 22.45
+     - 23.74
    * - Metal1
-     - 35.68
-     - 37.62
-     - 37.41
-     - 36.72
+     - 35.49
+     - 36.92
+     - 36.96
+     - 36.27
    * - Metal2
      - 39.56
      - 49.91
@@ -803,8 +811,8 @@ in the 100 um strip inside each edge of the filled layout, in percent, from the 
      - 27.26
 
 The same report reads every owned layer inside the kit's bounds over the whole die and in every
-window, with Activ nearest its global minimum (35.98%, 0.98 points inside) and Metal4 nearest its
-window minimum (26.65% against 25%). Metal2 and Metal3 carry a room fill of shapes of 1.0 to 2.58
+window, with Metal1 nearest its global minimum (36.19%, 1.19 points inside; Activ 36.22%) and
+Metal4 nearest its window minimum (26.65% against 25%). Metal2 and Metal3 carry a room fill of shapes of 1.0 to 2.58
 um, cut on a 3 um grid from the die's corner, in place of the other revisions' bars, and reach
 40.15 and 37.91% over the die; the specification, section "Fill and density of hcm_sp", gives the
 cause and the attempts. The fill keeps the same distances from the block's wiring and pins as the

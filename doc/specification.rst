@@ -2203,7 +2203,7 @@ starting utilization and a 1.4:1 rectangle. The column adds a second rule. Eight
 100 um, so the core must be at least 1,380.24 um high. The floorplan takes the larger of the two
 rules, so a smaller netlist cannot squeeze the channels (design review, row W2). The column rule
 governs below about 641,000 um² of cells (1.4 * 1,380.24² * 0.52 - 745,444). The netlist of the
-layout with the register port mend (run 061, working build) has 967,014 um² of cells, counting
+layout with the register port mend (run 061, rebuilt by the release run of 1.7, run 063) has 967,014 um² of cells, counting
 every flip-flop as its scan version, so the area rule governs:
 
 - core area (967,014 + 745,444) / 0.52 = 3,293,189 um², a height of 1,533.71 um at 1.4:1
@@ -2327,7 +2327,8 @@ run record of the layout (run 055) gives the attempts that led there. The merge 
 comparator array and emitter are fenced into the east strip during global placement, as in the
 base.
 
-The layout with the register port mend (run 061, working build) gave these figures:
+The layout with the register port mend (run 061, rebuilt to the same checksum by the release run
+of 1.7, run 063) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -2515,9 +2516,9 @@ length. Where a layer is empty, the room fill covers at most 74% of it (squares 
 um grid; bars 62%), under the kit's 75% for a window, and the highest window of 800 um reads
 44.39%. The DEF carries each shape as rectangles, and the fill stage of the other revisions, whose
 settings name no room fill, gives their released layouts as before. The last row is the
-derivative's settings. On the layout with the register port mend (run 061, working build), where
-720 nets have less than 1.08 ns of setup slack and keep the wider clearance, they give these
-densities with fill (``make density-report``), against the kit's global bounds:
+derivative's settings. On the layout with the register port mend (run 061), where 720 nets have
+less than 1.08 ns of setup slack and keep the wider clearance, they give these densities with fill
+(``make density-report``, run 063), against the kit's global bounds:
 
 .. list-table::
    :header-rows: 1
@@ -2528,13 +2529,13 @@ densities with fill (``make density-report``), against the kit's global bounds:
      - Bounds
      - Margin
    * - Activ
-     - 35.98%
+     - 36.22%
      - 35 to 55
-     - +0.98 points
+     - +1.22 points
    * - Metal1
-     - 36.49%
+     - 36.19%
      - 35 to 60
-     - +1.49 points
+     - +1.19 points
    * - Metal2
      - 40.15%
      - 35 to 60
@@ -2557,11 +2558,17 @@ densities with fill (``make density-report``), against the kit's global bounds:
      - +3.19 points
 
 Every window of 800 um lies inside its bounds; the lowest margin is Metal4's, 1.65 points over the
-kit's 25% (26.65%), and Metal2's and Metal3's lowest windows read 33.70% and 32.73%. Activ keeps
-0.98 points over its global minimum, under the aim of one point. On the layout of release 1.6 (run
+kit's 25% (26.65%), and Metal2's and Metal3's lowest windows read 33.70% and 32.73%. With the
+base's share of 35% of the clean filler cells as decap cells, Activ of this layout read 35.98%,
+0.98 points over its global minimum and under the aim of one point (run 061). The derivative
+therefore exchanges 45% of them (``decap_share`` in its settings): 20,509 of the 45,728 clean
+filler cells become 41,018 decap cells, and Activ reads 36.22%. Metal1, whose fill keeps its
+spacing from the decap cells' plates, falls from 36.49 to 36.19%, and the routed layout is the
+same. On the layout of release 1.6 (run
 059) the same settings gave 36.06% of Activ and 40.73% and 38.36% of Metal2 and Metal3, and the
 derivative's density configuration was open on TopMetal2's global minimum alone, as the other
-filled revisions' were (run 060). It was not run on the layout of run 061 (see `Density
+filled revisions' were (run 060). On the layout with the register port mend and its fill of 45%
+decap cells the release run of 1.7 ran it with the same result (run 063, see `Density
 sign-off`_).
 
 The room fill adds coupling where the bars left a wire bare. On the layout of release 1.6, ``make
@@ -2878,12 +2885,12 @@ release bars. Its one open item is ``TM2.c``, in a pending row whose reason star
 Every other density rule passes there. Run 052 tried the three rows again with the same
 sign-off version on release 1.5's filled layouts, with the same result, and the release run of 1.6
 (run 060) ran the four density configurations, ``hcm_sp``'s included, with sign-off 1.6d: each was
-open on ``TM2.c`` alone. The density configurations were not run on the layouts with the
-register port mend in the working build (run 061). On those layouts ``make density-report`` gives
-the densities below. On the two-lane revisions, whose fill the mend changed only around its cells,
+open on ``TM2.c`` alone. The release run of 1.7 (run 063) ran the four on the layouts with the
+register port mend, with sign-off 1.6d, and each was again open on ``TM2.c`` alone. On those
+layouts ``make density-report`` gives the densities below. On the two-lane revisions, whose fill the mend changed only around its cells,
 this report and sign-off's deck of run 050 differ by 0.03 points at most.
 
-.. list-table:: Density with fill, ``make density-report`` (percent of the die, run 061)
+.. list-table:: Density with fill, ``make density-report`` (percent of the die, runs 061 and 063)
    :header-rows: 1
    :widths: 16 17 17 17 17 16
 
@@ -2897,19 +2904,19 @@ this report and sign-off's deck of run 050 differ by 0.03 points at most.
      - 36.46
      - 36.46
      - 36.71
-     - 35.98
+     - 36.22
      - 35 to 55
    * - GatPoly
      - 24.39
      - 24.39
      - 24.08
-     - 23.28
+     - 23.26
      - 15 or more
    * - Metal1
      - 37.09
      - 37.09
      - 37.11
-     - 36.49
+     - 36.19
      - 35 to 60
    * - Metal2
      - 36.86
@@ -2944,8 +2951,9 @@ this report and sign-off's deck of run 050 differ by 0.03 points at most.
 
 Every window lies inside its bounds. The lowest is Metal2's in the two-lane revisions and in
 ``hcm_l3`` (28.6% and 27.7%, against 25%) and Metal4's in ``hcm_sp`` (26.65%). Metal2 of ``hcm_l3``
-(0.62 points) and Activ of ``hcm_sp`` (0.98 points) are under the aim of one point inside the
-bound.
+(0.62 points) is under the aim of one point inside the bound. Activ of ``hcm_sp`` was too with the
+base's decap share (0.98 points, run 061) and meets it with the derivative's 45% (1.22 points, run
+063), where Metal1 is its lowest layer (1.19 points).
 
 ``make density-report`` gives each owned layer's density over the die and its lowest and highest
 800 um window for all five revisions (``scripts/density_windows.py``), with the margin to each
@@ -3241,8 +3249,8 @@ Single-port derivative
   die over the area goal (see `Limits of hcm_sp`_), so an RTL change to the derivative must be
   weighed against the slot.
 - The derivative's layout figures in this specification come from its layout, fill and sign-off
-  with the register port mend in the working build (run 061), which no release run has rebuilt
-  yet. The derivations rest on its placement trial (run 054), its first layout (run 055), its room
+  with the register port mend in the working build (run 061), which the release run of 1.7
+  rebuilt to the same checksum and signed off (run 063). The derivations rest on its placement trial (run 054), its first layout (run 055), its room
   fill (run 059) and the kit's Liberty views.
 - The room fill of ``hcm_sp``'s Metal2 and Metal3 lies along more of each wire's length than the
   bars of the other revisions. Timing with fill on the project's own extraction judges it (109 ps
