@@ -61,3 +61,4 @@ run,date,commit,lanes,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overfl
 060-release-1.6,2026-12-26,c0c9b70,2/3,release 1.6 from a fresh clone: make signoff with the release bars,1.304,0.000,0.068,0,0,1144589,"exit 0 in 2 h 50 min (layouts 685 s, fill 1054 s, sign-off 5167 s, fill timing 1479 s, density report 1092 s); SIGNOFF PASS on all six, the four density configurations open on TM2.c alone; five released revisions rebuilt to their checksums, hcm_sp equal to run 059 and listed in signoff/masks.txt; every own check and check test passed; figures are hcm_sp's"
 061-register-port-mend,2026-12-26,0d81f0d,2/3,register port mend: ECO stage on both timing ECOs and new layouts of both derivatives (working build),0.973,0.000,0.037,0,0,1162214,"hcm_eco and hcm_fix_eco: 9 cells added and 2 removed on each timing ECO (12 of 46,832 changed with the ECO), 0 router violations, timing, power and area as release 1.6 (+1.004 ns, +0.037 ns, 18.00 mW); hcm_l3 +1.072 ns and hcm_sp +0.973 ns on new layouts; the test fails on every old port in the resets run alone; mutants stopped on the resets run's phase coverage until aimed cases were added; figures recorded again; setup and cell area are hcm_sp's, hold hcm_eco's"
 062-release-procedure-1.7,2026-12-26,d9812ff,2/3,release procedure from a fresh clone: stopped in the layouts step,,,,1,,,"hcm_l3 routing stopped on one vertical gcell edge a track over after repair (17 of 16 beside the east strip), also at four threads in the working build; Metal4 keeps 5% and routes clean (flow +0.978 ns); not run again in this session; a trial make ci on 9fe28ee failed only on hcm_sp's generated feed-point header"
+063-release-1.7,2026-12-27,310ba3e,2/3,release 1.7 from a fresh clone: make signoff with the release bars,0.973,0.000,0.048,0,0,1162214,"exit 0 in 3 h 48 min (layouts 881 s, fill 1592 s, sign-off 6972 s, fill timing 2006 s, density report 1336 s); SIGNOFF PASS on all six with the release bars, the four density configurations open on TM2.c alone; all twelve files of signoff/masks.txt rebuilt to their checksums; every own check, the derivatives checks after sign-off, and every check test passed; hcm_sp fill with 45% decap cells (Activ 36.22%, Metal1 36.19%); figures are hcm_sp's"
